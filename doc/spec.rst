@@ -1,0 +1,560 @@
+.. -----------------------------------------------------------------------------
+.. spec.rst : Adzen-DCU specification
+.. -----------------------------------------------------------------------------
+
+=========================
+Adzen-DCU Specification
+=========================
+
+1 Design
+========
+
+Adzen-DCU is the CXL memory pooling and dynamic capacity unit of an eight-host
+memory expander, built in ASAP7 for a 1.0 GHz core clock. It is built at two
+levels. The partition ``dcu_part`` is hardened once and placed eight times
+(``u_part0`` to ``u_part7``), one per host port. The top ``dcu_top`` holds the
+shared logic in a spine between two rows of four partitions.
+
+A partition checks each host request against the host's four windows, reads its
+block map, checks the entry, records the access in its outstanding table and
+sends the request to the crossbar with the device address. The crossbar routes
+requests to four DDR5 channel ports and routes completions back by host
+number. A request that fails a check is completed by the partition with an
+error status and never reaches a channel.
+
+The fabric manager reaches the block over AXI4-Lite. Add and release events
+are written into an event queue, the sequencer writes them into the block maps,
+and the scoreboard holds each release's acknowledgment until no partition has
+an access to that device block in flight.
+
+The planned size is 26,000 cells per partition and 16,000 at the top, 224,000
+in all, with two ``fakeram_256x64`` SRAMs in every partition. Ports, registers
+and handshakes are specified in the Adzen-DCU Interface document. Figures
+measured on the design are recorded under ``runs/``.
+
+2 Partition
+===========
+
+2.1 Request pipeline
+--------------------
+
+A request moves one stage per core_clk edge when nothing stalls. The stages
+are listed below, counted from the edge at which the host port accepts the
+request (edge 0).
+
+====  =======  ====================================================================
+Edge  Stage    Work
+====  =======  ====================================================================
+0     P0       request captured in the two-entry skid buffer of the host port
+1     P1       HPA[51:28] compared with the four windows, entry index formed
+2     P2       SRAM address and enable driven from P1 registers, read issued
+3     P3       word of the enabled SRAM captured in a two-entry buffer
+4     P4       entry select, parity, valid and writable against opcode class
+5     P5       table entry allocated, device address formed, crossbar request
+               registered (or an error entry written already done)
+6     T6       request written into the crossbar queue of its channel
+7     T7       channel arbiter winner registered in the channel output stage
+8              channel handshake
+====  =======  ====================================================================
+
+The SRAM drives unknown data in a cycle without enable, so its word is captured
+at the edge after the read and only the SRAM select mux lies before the P3
+registers. P3 is a two-entry buffer, so a read issues on registered state alone
+and P2 never has to predict a stall one cycle ahead. A read issues when P1
+holds a request, no map update holds the slot and the P3 occupancy plus the
+read in flight minus the entry leaving P3 at this edge is at most 1. A window
+miss issues no read but keeps its place in the pipeline.
+
+P5 stalls when the table is full or when an OK request finds no credit for its
+channel. An error request needs a table entry but no credit. Every valid and
+ready on a port of either level comes from a register, or from a register
+ANDed with the reset stage.
+
+2.2 Block map
+-------------
+
+The block map has 2,048 entries of 16 bits, four to a 64-bit word, in two
+``dcu_map_sram`` instances (``u_map_sram0``, ``u_map_sram1``). Index bit 10
+selects the SRAM, bits 9:2 the word and bits 1:0 the entry, which lies in word
+bits 16e+15 to 16e. Only the addressed SRAM is enabled on a lookup. The entry
+format is given in the Interface document, section 4.
+
+The SRAM powers up with random contents, and an all-ones entry passes every
+check. After every core reset, and after memory BIST, the partition therefore
+writes zero to all 256 words of both SRAMs with the BIST address counter
+(both enabled, 256 cycles) before ``host_req_ready`` and ``map_wr_ready`` can
+rise. The simulation model ``tb/fakeram_256x64.v`` replaces the word on a write
+(the platform model ORs it in) and returns unknown data after a cycle without
+enable.
+
+The SRAM has no write mask, so a map update is a read of the word in the slot
+after its acceptance, a merge of the entry with new parity straight from the
+SRAM output, and a write of the word in the following slot. Lookups issue no
+read in either slot. ``map_wr_done`` pulses once the write slot has passed,
+whether or not P5 is stalled at that time.
+
+2.3 Outstanding table
+---------------------
+
+The outstanding table has ``OT_DEPTH`` entries in flops. ``OT_DEPTH`` is 64
+pending the first synthesis, which sets it between 32 and 96 to bring the
+partition nearest 26,000 cells. The channel tag is the entry index,
+``$clog2(OT_DEPTH)`` bits wide. The fields of an entry are listed below.
+
+===============  =====  ======================================================
+Field            Bits   Meaning
+===============  =====  ======================================================
+valid            1      entry allocated
+host tag         16     restored on the host completion
+opcode class     1      opcode[3]
+device block     13     compared by the drain query
+device_pending   1      sent to the crossbar, completion not yet received
+done             1      ready for the host completion port
+status           2      error status, or the device status when completed
+===============  =====  ======================================================
+
+P5 allocates the lowest free entry. An OK request sets ``device_pending`` and
+is sent with its index as the tag. An error request is written with ``done``
+set and its status. A completion from the crossbar is always accepted, one per
+cycle, and sets ``done`` with the device status, so ``xbar_cpl`` has no ready
+and a host that holds ``host_cpl_ready`` low stalls only its own partition.
+A round-robin picker moves one done entry per cycle into the two-entry host
+completion buffer and frees the entry at that edge. An entry freed at an edge
+can be allocated at the same edge, because the rate below depends on it.
+
+An access holds its entry for the round trip at the table R, from allocation
+to release. The block's own share of R is 6 cycles:
+
+* allocation at edge 5 to the channel handshake at edge 8, 3 cycles
+* channel completion handshake at edge c (completion FIFO written), xbar_cpl
+  registered at c+1, ``done`` set at c+2, release at c+3, 3 cycles
+
+With D the device latency, from the channel request handshake to the channel
+completion handshake, R = D + 6. One host sustains one request per cycle while
+R <= ``OT_DEPTH``, which is D <= ``OT_DEPTH`` - 6 (58 for 64 entries, 26 for 32
+and 90 for 96). Beyond that the rate is ``OT_DEPTH`` / (D + 6) per cycle, for
+example 985 per 1,000 cycles at D = 59.
+
+2.4 Drain query
+---------------
+
+The scoreboard puts one device block at a time on ``drain_block``. One cycle
+later each partition returns ``drain_busy`` high if the block equals the
+selected entry of any valid word in the P3 buffer (entry valid bit set), the
+block of a window hit in P4 or P5, or the block of any table entry with
+``device_pending`` set. A lookup that read a word before a map update's write
+is therefore in P3, P4, P5 or the table when any later query is made, and is
+seen by it.
+
+The ordering rules of the release protocol (when a release may be
+acknowledged, and what the map update, lookup and drain query may overtake)
+and the cases checked for them are stated in the Release protocol models
+document.
+
+2.5 Memory BIST
+---------------
+
+An ``mbist_start`` pulse closes the host request port and the map update port.
+The partition then waits until P0 to P5 and the table are empty, with every
+completion delivered to the host. The engine runs March C- over both SRAMs in
+parallel with all-zero and all-one data: up w0; up r0,w1; up r1,w0; down r0,w1;
+down r1,w0; down r0. That is 10 operations per word, 2,560 cycles. Any mismatch
+sets ``mbist_fail``. The map clear follows, then ``mbist_done``, ``map_empty``
+and ``map_ready`` are set and the ports reopen. A run takes about 2,820 cycles
+after the drain. A start during a run is ignored.
+
+2.6 Window registers
+--------------------
+
+Each partition holds four windows, each a base block (HPA bits 51:28), a size
+in 256 MB blocks, a first entry index and an enable. A request hits the
+lowest-numbered enabled window with base <= HPA[51:28] < base + size, and its
+index is (first + HPA[51:28] - base) mod 2048. The device address is the 13-bit
+device block followed by HPA bits 27:0, and the channel is device address bits
+9:8 (HPA bits 9:8), so consecutive 256-byte granules rotate over the four
+channels. A register write takes effect at the edge at which it is sampled.
+
+3 Top
+=====
+
+3.1 Units
+---------
+
+The top contains the units below. Clock group g is described in section 4.1.
+
+================  ==========  ====================================================
+Unit              Clock       Function
+================  ==========  ====================================================
+dcu_clk_rst       core_clk    axi_clk gate, four group gates, shift pulse
+                              generator, capture controller, reset synchronizers
+dcu_axi_slave     axi_clk     AXI4-Lite slave, register file, ``fm_irq``
+dcu_event_queue   group 0     16-entry event FIFO
+dcu_sequencer     group 0     one event at a time onto the map write bus of its
+                              partition
+dcu_scoreboard    group 0     up to 8 pending releases, drain query round robin,
+                              16-entry acknowledgment FIFO
+dcu_cfg_bus       group 0     window register reads and writes to the partitions
+dcu_xbar          groups 0-3  32 request queues, 4 channel arbiters and output
+                              stages, 32 completion FIFOs, 8 completion arbiters
+dcu_tap           tck         IEEE 1149.1 TAP
+================  ==========  ====================================================
+
+3.2 Crossbar
+------------
+
+The crossbar has one request queue of ``XBAR_QUEUE_DEPTH`` = 4 entries for each
+partition and channel. Flow control from a partition to its four queues is by
+credits, so no ready crosses the spine within a cycle. Each partition holds a
+counter per channel, reset to ``CREDITS_PER_CHANNEL`` = 4, and spends one at
+P5. The crossbar returns it on ``xbar_credit[ch]`` from a register set at the
+edge at which the entry leaves the queue.
+
+The credit loop is 4 cycles. A credit spent at edge 5 reaches the queue at edge
+6, leaves it at edge 7, is counted at edge 8 and can be spent at edge 9. Four
+credits therefore carry one request per cycle from one partition to one
+channel, which a 1 KB stride asks for. Three would give 750 per 1,000 cycles.
+
+Each channel has a round-robin arbiter over its eight queues and a two-entry
+output stage, so ``ch<m>_req_ready`` only loads registers. Completions from
+channel m are written into a four-entry FIFO for their partition. Each
+partition's completion arbiter takes one completion per cycle, round robin over
+the four channels, and registers it onto ``xbar_cpl``. ``ch<m>_cpl_ready`` is a
+register that is high when every FIFO of channel m will have a free entry after
+the edge, so a channel stalls only while one host receives a burst from
+several channels.
+
+3.3 Events, sequencer and scoreboard
+------------------------------------
+
+The sequencer takes one event at a time from the event queue. An add writes the
+entry (block, valid, writable) and pushes its acknowledgment when
+``map_wr_done`` returns. A release writes an all-zero entry, passes its tag and
+block to the scoreboard at ``map_wr_done`` and the sequencer moves on. The
+scoreboard queries its pending releases in turn and acknowledges one when a
+query issued after its write finds ``drain_busy`` low at all eight partitions.
+The sequencer starts no event while 8 releases are pending or the
+acknowledgment FIFO is full, and an acknowledgment that finds the FIFO full
+waits. No acknowledgment is ever dropped.
+
+The write that ``ERR_INJECT`` arms is the next map update that the sequencer
+issues, whatever its kind. The event and acknowledgment formats are in the
+Interface document, section 7.
+
+3.4 TAP
+-------
+
+The TAP has a 4-bit instruction register with IDCODE, BYPASS, MBIST_CTRL and
+MBIST_STATUS. Its state, instruction and BIST control registers are cleared
+asynchronously by ``trst_n``, so it is reset on a board that holds ``tck``
+still. The control bits pass through ``dcu_sync`` into core_clk, where a rising
+edge becomes the ``mbist_start`` pulse of that partition. The edge detector
+takes the synchronized value as its previous value while the core is in reset,
+so a bit left high never starts BIST after a core reset. The done and fail
+bits are synchronized into tck for MBIST_STATUS.
+
+4 Clocks and modes
+==================
+
+4.1 Clocks
+----------
+
+Every clock of the block is core_clk passed through an integrated clock gate
+behind ``dcu_clock_gate``. The clocks are listed below.
+
+==================  ======================================  ========  ================
+Clock               Source                                  Period    Modes
+==================  ======================================  ========  ================
+core_clk            top port ``core_clk``, partition        1.0 ns    all
+                    port ``clk``
+axi_clk             axi gate, enabled every second cycle    2.0 ns    func, capture
+axi_clk_out         forwarded on output port ``axi_clk``    2.0 ns    func, capture
+shift_clk0 to 3     group gates 0 to 3                      5.0 ns    shift
+shift_clk_axi       axi gate, pulsing with group 0          5.0 ns    shift
+shift_clk           partition port ``clk`` in shift         5.0 ns    shift
+tck                 top port ``tck``, asynchronous          20.0 ns   all
+==================  ======================================  ========  ================
+
+Group gate g drives partitions 2g and 2g+1 and crossbar slice g (the queues,
+arbiter and output stage of channel g, and the completion FIFOs written by
+channel g). The event queue, sequencer, scoreboard and configuration bus are
+on group 0. The reset synchronizers, shift pulse generator, capture controller
+and TAP are not scanned and stay on core_clk (the TAP on tck). The group and
+axi gates take ``test_enable`` low and are driven only by their enables, while
+every other clock gate takes ``scan_en`` on ``test_enable`` so that every flop
+shifts.
+
+axi_clk rises on every second core_clk edge, so the core and AXI domains are
+synchronous. A path from core_clk to axi_clk is timed as one core cycle. A
+signal from core_clk logic to axi_clk logic must be held until an axi_clk edge
+has sampled it, and a value from axi_clk logic is seen by core_clk logic for
+two cycles, so core_clk logic acts on it once.
+
+4.2 Modes
+---------
+
+The modes are set by two static pins, as listed below.
+
+=======  =============  ===========  ================================================
+Mode     ``test_mode``  ``scan_en``  Clocks at the partitions
+=======  =============  ===========  ================================================
+func     0              0            core_clk, axi gate toggling
+shift    1              1            shift_clk0 to shift_clk3
+capture  1              0            two core_clk pulses from the capture controller
+=======  =============  ===========  ================================================
+
+In shift a mod-5 counter on core_clk, cleared while ``test_mode`` is low,
+enables group g in the cycle in which it equals g. Each group gets one pulse
+every five cycles, the groups are offset by one core cycle, and the frame is
+fixed by the entry into test mode. Each pulse therefore clocks about a quarter of all
+flops, which is why shift is analysed for IR drop like the traffic workload.
+
+4.3 Capture controller
+----------------------
+
+The capture controller gives the scan clocks a fixed number of pulses, so a
+pattern does not depend on how long the tester holds ``scan_en`` low. In test
+mode ``scan_en`` is synchronized into core_clk through two stages. Its
+sequence is listed below, and the exact edges are given in the Interface
+document, section 10.
+
+====================================  ============================================
+Event                                 Scanned clocks
+====================================  ============================================
+synchronized ``scan_en`` falls        all off for at least ``CAPTURE_SETTLE`` = 8
+                                      cycles
+settle ends                           ``CAPTURE_PULSES`` = 2 pulses on every group
+                                      gate, and 2 pulses on the axi gate
+pulses done                           all off until ``scan_en`` rises
+synchronized ``scan_en`` rises        all off for at least 8 cycles, then shift
+                                      pulses
+====================================  ============================================
+
+The two group pulses fall on consecutive core_clk edges. The two axi pulses fall
+two core cycles apart, as in func, because the AXI logic is timed for a 2.0 ns
+period in capture as well. The 8-cycle settle lets the ``scan_en`` tree, which
+reaches about 43,500 flops, reach its final value before any clock edge.
+
+5 Resets
+========
+
+``core_rst_n`` and ``axi_rst_n`` are each synchronized for assertion and release
+through ``dcu_reset_sync`` (two plain flops on core_clk, no asynchronous
+clear), so every reset is an ordinary timed signal and no ready can change
+near an edge. The partition registers its ``rst_n`` once more (``rst_stage``)
+and every ready is ANDed with that stage, so nothing is accepted at an edge at
+which the logic behind it resets. With ``test_mode`` high both stages are
+bypassed by the reset pin. All registers use synchronous reset except the TAP.
+
+A reset of one domain alone has the effects below. The port-level timing is in
+the Interface document, section 11.
+
+=========================  ============================================================
+Reset                      Effect
+=========================  ============================================================
+``core_rst_n`` alone       every core_clk register resets (queues, tables, windows,
+                           credits), the maps are cleared, accepted host requests are
+                           dropped, the AXI slave refuses new transfers and completes
+                           accepted ones with SLVERR
+``axi_rst_n`` alone        the slave and its register file reset, responses to
+                           transfers accepted before the reset are discarded, event
+                           queue, maps and windows keep their state
+``trst_n`` alone           the TAP resets asynchronously (IDCODE, BIST control clear)
+=========================  ============================================================
+
+The channel controllers must be reset with ``core_rst_n`` and discard every
+accepted request and pending completion before the block leaves reset, because
+the block reuses channel tags from zero after a reset.
+
+6 Scan
+======
+
+Scan is full, with mux-D flops replaced after synthesis. A chain holds at most
+320 flops and lies in one clock group, and all 154 chains are within 5% of one
+length (the shortest at least 95% of the longest), because they shift together.
+
+A partition has about 4,500 flops, which needs at least 15 chains of 320. It
+has ``PART_SCAN_CHAINS`` = 16 chains of 281 or 282 flops, leaving room for
+growth to 5,120 flops. The top has about 7,500 flops, of which the request
+queues hold 32 x 4 x 45 = 5,760. A chain may not cross between clock groups,
+so the chains are split by group as below, for ``TOP_SCAN_CHAINS`` = 26 chains
+of about 288 flops.
+
+==========================================  =======  ========  ===================
+Group                                       Flops    Chains    Flops per chain
+==========================================  =======  ========  ===================
+group 1, 2 or 3 (crossbar slice)            1,730    6 each    288
+group 0 (crossbar slice 0, control units,   2,310    8         289
+AXI slave on shift_clk_axi)
+partition                                   4,500    16        281
+==========================================  =======  ========  ===================
+
+The AXI slave shares group 0's chains because its shift pulses come from the
+same core_clk edge as group 0's. With partition chains of 281 flops, top chains
+must hold 268 to 295 flops. If the first synthesis puts a group outside that
+range, the chain counts are set again before the scan ports are frozen.
+The scan ports take 2 x 154 = 308 pins on the west edge.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition core is derived from the cell estimate and the SRAM outline
+(16.72 x 42.0 um, 702 um2) at 53% utilization::
+
+    (3,150 + 2 x 702) / 0.53 = 8,593 um2, side 92.7 um
+
+The partition is therefore 93 x 93 um. The SRAMs are stacked on the west edge,
+84.0 um together, with their pins facing east into the logic (the macro's pins
+are on its west side, so it is placed mirrored about the y axis). Data flows
+from the host pins on the north edge through the window and map stages to the
+table and the crossbar and control pins on the south edge. Partitions route on
+M1 to M6 and bring VDD and VSS out on M6.
+
+7.2 Top
+-------
+
+The top is a rectangle of two rows of four partitions around the spine. Its
+dimensions are derived below.
+
+=========================================  ===========================  ========
+Dimension                                  Sum                          Size
+=========================================  ===========================  ========
+width                                      3 + 4 x 93 + 3 x 10 + 3      408 um
+height                                     5 + 93 + 64 + 93 + 5         260 um
+spine                                      12 + 40 + 12                 64 um
+=========================================  ===========================  ========
+
+Partitions 0 to 3 form the north row and 4 to 7 the south row, west to east, at
+x = 3, 106, 209 and 312 um. The south row is mirrored about the x axis, so one
+partition layout serves both rows and all crossbar pins face the spine. The
+channels between partitions are 10 um, below the 12 um limit. The 5 um strips
+along the north and south edges hold the host port buffers, and the 3 um strips
+along the west and east edges hold the buffers of the AXI4-Lite, test and
+channel ports that lie beside the rows.
+
+The keep-out is 40 x 40 um, centred a third of the way from the west edge
+(x = 116 to 156 um, y = 110 to 150 um). It holds no cell, wire, via or supply
+metal on any layer. West of it are the AXI4-Lite slave, event queue,
+sequencer, scoreboard, TAP and clock and reset unit. East of it is the
+crossbar, with the channel ports on the spine's east edge. The top routes
+signals to M7.
+
+7.3 Routing bands
+-----------------
+
+The 12 um bands above and below the keep-out carry every signal that passes
+it. The horizontal tracks of one band and the signals that pass it are
+compared below. The count assumes every control signal is wired to each
+partition separately, and that the partition places its crossbar pins on the
+east half of its south edge and its control and test pins on the west half.
+
+==================================================  ========
+Item                                                Count
+==================================================  ========
+M2 tracks (7 per 0.27 um row)                       311
+M4 tracks (48 nm pitch)                             250
+M6 tracks (64 nm pitch)                             187
+tracks in one band                                  748
+crossbar bus of the west column partition           67
+control and test of three partitions, 3 x 154       462
+group clocks and resets                             5
+signals through one band                            534
+==================================================  ========
+
+A band is thus 71% full. Sharing the drain query, configuration write data and
+map write fields among partitions brings it to about 370 signals. The bands are
+checked at global route.
+
+8 Power
+=======
+
+Partitions carry M1 and M2 rails and M5 and M6 straps. The top adds M7 straps
+over the partitions and spine and an M8 and M9 mesh fed from bumps at a 50 um
+pitch, VDD and VSS alternating, which is one bump per rail for every 5,000 um2.
+No bump or strap lies over the keep-out, and the straps on every layer stop at
+its edge. Each bump is modelled as its pad area on the M9 straps, and the M8
+and M9 strap widths are set by an early IR run of the top with the partitions
+as current sinks.
+
+The static IR limit is 3% per rail at 1.25 times the power of each workload.
+Static drop scales with current, so the limit at workload power is
+3% / 1.25 = 2.4%. It is shared between the levels, since their drops add:
+
+* partition, from its M6 pins to the cells: 0.5%
+* top, from the bumps to the partition pins: 1.9%
+
+The top takes the larger share because it carries every partition's current
+from fewer, longer paths and detours round the keep-out. At about 1.2 W/mm2 the
+die (0.106 mm2) draws about 127 mW.
+
+The two workloads are full-rate traffic from all hosts during an add event,
+and a shift of random data. Each block-map SRAM is counted as 3.5 mW in the
+traffic workload, as if read every cycle, and 0.2 mW in shift, where its
+enable is held low by ``scan_en``. That is 56 mW and 3.2 mW for the 16 SRAMs.
+These SRAM figures are estimates, because the SRAM model is an abstract view
+without power data.
+
+9 Budgets
+=========
+
+The latency is 8 cycles from the host handshake edge to the channel handshake
+edge (section 2.1) against a limit of 9. The reserve cycle may be spent only on
+a spine register between P5 and T6, if the wire from the farthest partition
+to the crossbar misses timing after placement. That register makes the
+latency 9, the credit loop 5 cycles (so the queues and credits become 5), and
+the round trip D + 7 (so D <= ``OT_DEPTH`` - 7). Any other use needs a new
+review.
+
+The budgets are summarized below, with the figures of the reference model
+(``model/dcu_model.py``) where it gives one.
+
+=======================================  ========================  =================
+Item                                     Budget                    Model
+=======================================  ========================  =================
+latency, host to channel handshake       9 cycles                  8
+all hosts busy, sequential lines         3,900 per 1,000 cycles    4,000
+one host, D = ``OT_DEPTH`` - 6           990 per 1,000 cycles      1,000
+one host, one error in 100 requests      990 per 1,000 cycles      1,000
+one host, 1 KB stride on one channel     990 per 1,000 cycles      1,000
+crossbar queue depth and credits         credit loop, 4 cycles     4
+device latency covered                   D <= ``OT_DEPTH`` - 6     58 at 64
+static IR drop, partition and top        0.5% and 1.9%
+scan chain length                        320 flops, within 5%      281 to 289
+=======================================  ========================  =================
+
+With uniform random addresses from all hosts the model gives about 3,870 per
+1,000 cycles. P5 issues in order, so a partition whose head request waits for a
+credit holds the requests behind it. Eight-entry queues recover only part of
+this (about 3,930). The workload run uses a stream of sequential 64-byte lines
+per host, each host starting on a different channel.
+
+10 Verification
+===============
+
+The reference model ``model/dcu_model.py`` follows this specification and is
+checked by ``tests/test_model.py``. The testbench ``dcu_top_tb`` tests all
+eight partitions in place, and its runs are listed below.
+
+============  ===============================================================
+Run           Purpose
+============  ===============================================================
+workload      all hosts busy, ``channel_requests_per_kcycle`` and the traffic
+              activity for power
+latency       ``host_to_channel_latency_cycles`` without contention
+single_host   ``single_host_requests_per_kcycle`` at R = ``OT_DEPTH``, with
+              sequential lines and a 1 KB stride
+errors        error statuses, error completions at full rate, maps after reset
+resets        each reset alone in mid-traffic, an access in the first cycle
+              after each reset ends
+map_updates   add and release events against traffic on the same words and
+              blocks, and a host holding ``host_cpl_ready`` low
+mbist         BIST through the TAP in mid-traffic, and a planted SRAM fault
+shift         shift through every chain at the four shift clocks
+capture       capture pulses against a long and a short ``scan_en`` low time
+============  ===============================================================
+
+The release protocol is model-checked before the RTL of the sequencer,
+scoreboard and drain query, as described in the Release protocol models
+document.
