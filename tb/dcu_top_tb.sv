@@ -1,0 +1,2051 @@
+// -----------------------------------------------------------------------------
+// dcu_top_tb.sv : self-checking testbench of dcu_top
+// -----------------------------------------------------------------------------
+
+module dcu_top_tb;
+
+  import dcu_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map and codes
+  // ---------------------------------------------------------------------------
+
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_STATUS       = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE   = 12'h00C;
+  localparam logic [11:0] REG_EVENT_LO     = 12'h010;
+  localparam logic [11:0] REG_EVENT_HI     = 12'h014;
+  localparam logic [11:0] REG_ACK          = 12'h018;
+  localparam logic [11:0] REG_QUEUE_STATUS = 12'h01C;
+  localparam logic [11:0] REG_ERR_INJECT   = 12'h020;
+  localparam logic [11:0] REG_UNUSED       = 12'h024;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4443_5501;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1DC0_1001;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+  localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  localparam int RESET_ACTS = 4;
+  localparam int MAP_CLEAR  = 256;
+
+  // ---------------------------------------------------------------------------
+  // Clocks, resets and test pins
+  // ---------------------------------------------------------------------------
+
+  real   period_ns;
+  string test_name;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic axi_clk;
+  logic axi_rst_n;
+  logic tck;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic trst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    core_rst_n = 1'b0;
+    axi_rst_n  = 1'b0;
+    trst_n     = 1'b0;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    tms        = 1'b1;
+    tdi        = 1'b0;
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // TCK runs at 50 MHz with edges set apart from core_clk edges
+  initial begin
+    tck = 1'b0;
+    #0.25;
+    forever #10 tck = ~tck;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port arrays
+  // ---------------------------------------------------------------------------
+
+  logic                  host_req_valid   [NUM_HOSTS];
+  logic                  host_req_ready   [NUM_HOSTS];
+  logic [HPA_W-1:0]      host_req_addr    [NUM_HOSTS];
+  logic [HOST_TAG_W-1:0] host_req_tag     [NUM_HOSTS];
+  logic [OPCODE_W-1:0]   host_req_opcode  [NUM_HOSTS];
+  logic                  host_cpl_valid   [NUM_HOSTS];
+  logic                  host_cpl_ready   [NUM_HOSTS];
+  logic [HOST_TAG_W-1:0] host_cpl_tag     [NUM_HOSTS];
+  logic [STATUS_W-1:0]   host_cpl_status  [NUM_HOSTS];
+
+  logic                  channel_req_valid  [NUM_CHANNELS];
+  logic                  channel_req_ready  [NUM_CHANNELS];
+  logic [DEV_ADDR_W-1:0] channel_req_addr   [NUM_CHANNELS];
+  logic [OT_INDEX_W-1:0] channel_req_tag    [NUM_CHANNELS];
+  logic [2:0]            channel_req_host   [NUM_CHANNELS];
+  logic [OPCODE_W-1:0]   channel_req_opcode [NUM_CHANNELS];
+  logic                  channel_cpl_valid  [NUM_CHANNELS];
+  logic                  channel_cpl_ready  [NUM_CHANNELS];
+  logic [OT_INDEX_W-1:0] channel_cpl_tag    [NUM_CHANNELS];
+  logic [2:0]            channel_cpl_host   [NUM_CHANNELS];
+  logic [STATUS_W-1:0]   channel_cpl_status [NUM_CHANNELS];
+
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        fm_irq;
+
+  initial begin
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr  = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_bready  = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_rready  = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+
+  dcu_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .host0_req_valid  (host_req_valid[0]),
+    .host0_req_ready  (host_req_ready[0]),
+    .host0_req_addr   (host_req_addr[0]),
+    .host0_req_tag    (host_req_tag[0]),
+    .host0_req_opcode (host_req_opcode[0]),
+    .host0_cpl_valid  (host_cpl_valid[0]),
+    .host0_cpl_ready  (host_cpl_ready[0]),
+    .host0_cpl_tag    (host_cpl_tag[0]),
+    .host0_cpl_status (host_cpl_status[0]),
+    .host1_req_valid  (host_req_valid[1]),
+    .host1_req_ready  (host_req_ready[1]),
+    .host1_req_addr   (host_req_addr[1]),
+    .host1_req_tag    (host_req_tag[1]),
+    .host1_req_opcode (host_req_opcode[1]),
+    .host1_cpl_valid  (host_cpl_valid[1]),
+    .host1_cpl_ready  (host_cpl_ready[1]),
+    .host1_cpl_tag    (host_cpl_tag[1]),
+    .host1_cpl_status (host_cpl_status[1]),
+    .host2_req_valid  (host_req_valid[2]),
+    .host2_req_ready  (host_req_ready[2]),
+    .host2_req_addr   (host_req_addr[2]),
+    .host2_req_tag    (host_req_tag[2]),
+    .host2_req_opcode (host_req_opcode[2]),
+    .host2_cpl_valid  (host_cpl_valid[2]),
+    .host2_cpl_ready  (host_cpl_ready[2]),
+    .host2_cpl_tag    (host_cpl_tag[2]),
+    .host2_cpl_status (host_cpl_status[2]),
+    .host3_req_valid  (host_req_valid[3]),
+    .host3_req_ready  (host_req_ready[3]),
+    .host3_req_addr   (host_req_addr[3]),
+    .host3_req_tag    (host_req_tag[3]),
+    .host3_req_opcode (host_req_opcode[3]),
+    .host3_cpl_valid  (host_cpl_valid[3]),
+    .host3_cpl_ready  (host_cpl_ready[3]),
+    .host3_cpl_tag    (host_cpl_tag[3]),
+    .host3_cpl_status (host_cpl_status[3]),
+    .host4_req_valid  (host_req_valid[4]),
+    .host4_req_ready  (host_req_ready[4]),
+    .host4_req_addr   (host_req_addr[4]),
+    .host4_req_tag    (host_req_tag[4]),
+    .host4_req_opcode (host_req_opcode[4]),
+    .host4_cpl_valid  (host_cpl_valid[4]),
+    .host4_cpl_ready  (host_cpl_ready[4]),
+    .host4_cpl_tag    (host_cpl_tag[4]),
+    .host4_cpl_status (host_cpl_status[4]),
+    .host5_req_valid  (host_req_valid[5]),
+    .host5_req_ready  (host_req_ready[5]),
+    .host5_req_addr   (host_req_addr[5]),
+    .host5_req_tag    (host_req_tag[5]),
+    .host5_req_opcode (host_req_opcode[5]),
+    .host5_cpl_valid  (host_cpl_valid[5]),
+    .host5_cpl_ready  (host_cpl_ready[5]),
+    .host5_cpl_tag    (host_cpl_tag[5]),
+    .host5_cpl_status (host_cpl_status[5]),
+    .host6_req_valid  (host_req_valid[6]),
+    .host6_req_ready  (host_req_ready[6]),
+    .host6_req_addr   (host_req_addr[6]),
+    .host6_req_tag    (host_req_tag[6]),
+    .host6_req_opcode (host_req_opcode[6]),
+    .host6_cpl_valid  (host_cpl_valid[6]),
+    .host6_cpl_ready  (host_cpl_ready[6]),
+    .host6_cpl_tag    (host_cpl_tag[6]),
+    .host6_cpl_status (host_cpl_status[6]),
+    .host7_req_valid  (host_req_valid[7]),
+    .host7_req_ready  (host_req_ready[7]),
+    .host7_req_addr   (host_req_addr[7]),
+    .host7_req_tag    (host_req_tag[7]),
+    .host7_req_opcode (host_req_opcode[7]),
+    .host7_cpl_valid  (host_cpl_valid[7]),
+    .host7_cpl_ready  (host_cpl_ready[7]),
+    .host7_cpl_tag    (host_cpl_tag[7]),
+    .host7_cpl_status (host_cpl_status[7]),
+    .ch0_req_valid    (channel_req_valid[0]),
+    .ch0_req_ready    (channel_req_ready[0]),
+    .ch0_req_addr     (channel_req_addr[0]),
+    .ch0_req_tag      (channel_req_tag[0]),
+    .ch0_req_host     (channel_req_host[0]),
+    .ch0_req_opcode   (channel_req_opcode[0]),
+    .ch0_cpl_valid    (channel_cpl_valid[0]),
+    .ch0_cpl_ready    (channel_cpl_ready[0]),
+    .ch0_cpl_tag      (channel_cpl_tag[0]),
+    .ch0_cpl_host     (channel_cpl_host[0]),
+    .ch0_cpl_status   (channel_cpl_status[0]),
+    .ch1_req_valid    (channel_req_valid[1]),
+    .ch1_req_ready    (channel_req_ready[1]),
+    .ch1_req_addr     (channel_req_addr[1]),
+    .ch1_req_tag      (channel_req_tag[1]),
+    .ch1_req_host     (channel_req_host[1]),
+    .ch1_req_opcode   (channel_req_opcode[1]),
+    .ch1_cpl_valid    (channel_cpl_valid[1]),
+    .ch1_cpl_ready    (channel_cpl_ready[1]),
+    .ch1_cpl_tag      (channel_cpl_tag[1]),
+    .ch1_cpl_host     (channel_cpl_host[1]),
+    .ch1_cpl_status   (channel_cpl_status[1]),
+    .ch2_req_valid    (channel_req_valid[2]),
+    .ch2_req_ready    (channel_req_ready[2]),
+    .ch2_req_addr     (channel_req_addr[2]),
+    .ch2_req_tag      (channel_req_tag[2]),
+    .ch2_req_host     (channel_req_host[2]),
+    .ch2_req_opcode   (channel_req_opcode[2]),
+    .ch2_cpl_valid    (channel_cpl_valid[2]),
+    .ch2_cpl_ready    (channel_cpl_ready[2]),
+    .ch2_cpl_tag      (channel_cpl_tag[2]),
+    .ch2_cpl_host     (channel_cpl_host[2]),
+    .ch2_cpl_status   (channel_cpl_status[2]),
+    .ch3_req_valid    (channel_req_valid[3]),
+    .ch3_req_ready    (channel_req_ready[3]),
+    .ch3_req_addr     (channel_req_addr[3]),
+    .ch3_req_tag      (channel_req_tag[3]),
+    .ch3_req_host     (channel_req_host[3]),
+    .ch3_req_opcode   (channel_req_opcode[3]),
+    .ch3_cpl_valid    (channel_cpl_valid[3]),
+    .ch3_cpl_ready    (channel_cpl_ready[3]),
+    .ch3_cpl_tag      (channel_cpl_tag[3]),
+    .ch3_cpl_host     (channel_cpl_host[3]),
+    .ch3_cpl_status   (channel_cpl_status[3]),
+    .axi_clk          (axi_clk),
+    .axi_rst_n        (axi_rst_n),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .fm_irq           (fm_irq),
+    .tck              (tck),
+    .tms              (tms),
+    .tdi              (tdi),
+    .tdo              (tdo),
+    .trst_n           (trst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Host agents
+  // ---------------------------------------------------------------------------
+
+  logic        host_enable        [NUM_HOSTS];
+  logic [7:0]  host_issue_percent [NUM_HOSTS];
+  logic [23:0] host_base_block    [NUM_HOSTS];
+  logic [63:0] host_slot_mask     [NUM_HOSTS];
+  logic [63:0] host_write_mask    [NUM_HOSTS];
+  logic [7:0]  host_write_percent [NUM_HOSTS];
+  logic [1:0]  host_pattern       [NUM_HOSTS];
+  logic [15:0] host_error_period  [NUM_HOSTS];
+  logic [31:0] host_issue_limit   [NUM_HOSTS];
+  logic [5:0]  host_error_slot    [NUM_HOSTS];
+  logic [7:0]  host_ready_percent [NUM_HOSTS];
+  logic        host_cpl_hold      [NUM_HOSTS];
+  logic [31:0] host_issued        [NUM_HOSTS];
+  logic [31:0] host_accepted      [NUM_HOSTS];
+  logic [31:0] host_completed     [NUM_HOSTS];
+
+  initial begin
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_enable[h]        = 1'b0;
+      host_issue_percent[h] = 8'd100;
+      host_base_block[h]    = base_block_of(h);
+      host_slot_mask[h]     = '0;
+      host_write_mask[h]    = '0;
+      host_write_percent[h] = 8'd0;
+      host_pattern[h]       = 2'd0;
+      host_error_period[h]  = '0;
+      host_issue_limit[h]   = '0;
+      host_error_slot[h]    = '0;
+      host_ready_percent[h] = 8'd100;
+      host_cpl_hold[h]      = 1'b0;
+    end
+  end
+
+  for (genvar h = 0; h < NUM_HOSTS; h++) begin : host
+    dcu_tb_host u_agent (
+      .clk           (core_clk),
+      .enable        (host_enable[h]),
+      .issue_percent (host_issue_percent[h]),
+      .base_block    (host_base_block[h]),
+      .slot_mask     (host_slot_mask[h]),
+      .write_mask    (host_write_mask[h]),
+      .write_percent (host_write_percent[h]),
+      .pattern       (host_pattern[h]),
+      .error_period  (host_error_period[h]),
+      .issue_limit   (host_issue_limit[h]),
+      .error_slot    (host_error_slot[h]),
+      .ready_percent (host_ready_percent[h]),
+      .cpl_hold      (host_cpl_hold[h]),
+      .req_valid     (host_req_valid[h]),
+      .req_ready     (host_req_ready[h]),
+      .req_addr      (host_req_addr[h]),
+      .req_tag       (host_req_tag[h]),
+      .req_opcode    (host_req_opcode[h]),
+      .cpl_valid     (host_cpl_valid[h]),
+      .cpl_ready     (host_cpl_ready[h]),
+      .cpl_tag       (host_cpl_tag[h]),
+      .cpl_status    (host_cpl_status[h]),
+      .issued        (host_issued[h]),
+      .accepted      (host_accepted[h]),
+      .completed     (host_completed[h])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Channel agents
+  // ---------------------------------------------------------------------------
+
+  logic [7:0]  channel_ready_percent;
+  logic [15:0] channel_latency;
+  logic [15:0] channel_slow_latency;
+  logic        channel_slow_enable;
+  logic [12:0] channel_slow_block;
+  logic [7:0]  channel_error_percent;
+  logic [31:0] channel_accepted [NUM_CHANNELS];
+  logic [15:0] channel_pending  [NUM_CHANNELS];
+
+  initial begin
+    channel_ready_percent = 8'd100;
+    channel_latency       = 16'd20;
+    channel_slow_latency  = 16'd150;
+    channel_slow_enable   = 1'b0;
+    channel_slow_block    = '0;
+    channel_error_percent = 8'd0;
+  end
+
+  for (genvar m = 0; m < NUM_CHANNELS; m++) begin : channel
+    dcu_tb_channel u_agent (
+      .clk           (core_clk),
+      .rst_n         (core_rst_n),
+      .ready_percent (channel_ready_percent),
+      .latency       (channel_latency),
+      .slow_latency  (channel_slow_latency),
+      .slow_enable   (channel_slow_enable),
+      .slow_block    (channel_slow_block),
+      .error_percent (channel_error_percent),
+      .req_valid     (channel_req_valid[m]),
+      .req_ready     (channel_req_ready[m]),
+      .req_addr      (channel_req_addr[m]),
+      .req_tag       (channel_req_tag[m]),
+      .req_host      (channel_req_host[m]),
+      .req_opcode    (channel_req_opcode[m]),
+      .cpl_valid     (channel_cpl_valid[m]),
+      .cpl_ready     (channel_cpl_ready[m]),
+      .cpl_tag       (channel_cpl_tag[m]),
+      .cpl_host      (channel_cpl_host[m]),
+      .cpl_status    (channel_cpl_status[m]),
+      .accepted      (channel_accepted[m]),
+      .pending       (channel_pending[m])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Verdict
+  // ---------------------------------------------------------------------------
+
+  int     error_count;
+  longint cycle;
+  longint watchdog_cycles;
+
+  initial begin
+    error_count     = 0;
+    cycle           = 0;
+    watchdog_cycles = 60000;
+  end
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+    if (error_count >= 20) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR at cycle %0d: watchdog expired in run %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Standard layout
+  // ---------------------------------------------------------------------------
+
+  // Host h sees device blocks from base_block_of(h) as slots 0 to 63: window 0
+  // covers slots 0 to 31, window 1 slots 32 to 35, window 2 (disabled) slots 36
+  // to 39, and window 3 overlaps window 0 on slots 16 to 23
+  function automatic logic [23:0] base_block_of(input int h);
+    return 24'h040000 + 24'(h) * 24'h000100;
+  endfunction
+
+  function automatic logic [10:0] first_index_of(input int h);
+    return 11'((2040 + 37 * h) % 2048);
+  endfunction
+
+  function automatic logic [12:0] device_block_of(input int h, input int slot);
+    return 13'(256 + 64 * h + slot);
+  endfunction
+
+  function automatic logic slot_writable(input int slot);
+    return slot % 2 == 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Configuration shadow
+  // ---------------------------------------------------------------------------
+
+  logic [23:0] win_base   [NUM_HOSTS][4];
+  logic [11:0] win_size   [NUM_HOSTS][4];
+  logic [10:0] win_first  [NUM_HOSTS][4];
+  logic        win_enable [NUM_HOSTS][4];
+
+  logic [15:0] map_entry  [NUM_HOSTS][2048];
+  logic [15:0] map_next   [NUM_HOSTS][2048];
+  logic        map_moving [NUM_HOSTS][2048];
+
+  logic        event_valid    [256];
+  logic        event_release  [256];
+  logic [2:0]  event_host     [256];
+  logic [10:0] event_index    [256];
+  logic [12:0] event_block    [256];
+  int          events_pending;
+  logic [7:0]  next_event_tag;
+  logic        inject_armed;
+
+  function automatic void clear_shadow();
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      for (int w = 0; w < 4; w++) begin
+        win_base[h][w]   = '0;
+        win_size[h][w]   = '0;
+        win_first[h][w]  = '0;
+        win_enable[h][w] = 1'b0;
+      end
+      clear_map(h);
+    end
+    for (int t = 0; t < 256; t++)
+      event_valid[t] = 1'b0;
+    events_pending = 0;
+  endfunction
+
+  function automatic void clear_map(input int h);
+    for (int i = 0; i < 2048; i++) begin
+      map_entry[h][i]  = '0;
+      map_next[h][i]   = '0;
+      map_moving[h][i] = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [15:0] entry_value(input logic [12:0] block, input logic valid,
+                                              input logic writable, input logic bad_parity);
+    logic [14:0] body;
+    body = {writable, valid, block};
+    return {^body ^ bad_parity, body};
+  endfunction
+
+  function automatic logic window_index(input int h, input logic [23:0] block,
+                                        output logic [10:0] index);
+    logic hit;
+    hit = 1'b0;
+    index = '0;
+    for (int w = 3; w >= 0; w--) begin
+      if (win_enable[h][w] && block >= win_base[h][w] &&
+          25'(block) < 25'(win_base[h][w]) + 25'(win_size[h][w])) begin
+        hit = 1'b1;
+        index = win_first[h][w] + 11'(block - win_base[h][w]);
+      end
+    end
+    return hit;
+  endfunction
+
+  function automatic logic [10:0] slot_index(input int h, input int slot);
+    logic [10:0] index;
+    if (!window_index(h, base_block_of(h) + 24'(slot), index))
+      fail($sformatf("bench: slot %0d of host %0d is outside every window", slot, h));
+    return index;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Prediction
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic                  ok;
+    logic [STATUS_W-1:0]   status;
+    logic [DEV_ADDR_W-1:0] addr;
+    logic                  moving;
+  } outcome_t;
+
+  function automatic outcome_t predict(input int h, input logic [HPA_W-1:0] addr,
+                                       input logic write, input logic next_map);
+    outcome_t    result;
+    logic [10:0] index;
+    logic [15:0] entry;
+
+    result = '0;
+    if (!window_index(h, addr[51:28], index)) begin
+      result.status = STATUS_DECODE;
+      return result;
+    end
+    result.moving = map_moving[h][index];
+    entry = next_map && map_moving[h][index] ? map_next[h][index] : map_entry[h][index];
+    if (^entry)
+      result.status = STATUS_PARITY;
+    else if (!entry[13])
+      result.status = STATUS_DECODE;
+    else if (write && !entry[14])
+      result.status = STATUS_PROTECT;
+    else begin
+      result.ok     = 1'b1;
+      result.status = STATUS_OK;
+      result.addr   = {entry[12:0], addr[27:0]};
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Transfer bookkeeping
+  // ---------------------------------------------------------------------------
+
+  localparam int TAG_SLOTS = 1024;
+
+  typedef enum logic [2:0] {
+    TAG_FREE,
+    TAG_ERROR,
+    TAG_EITHER,
+    TAG_PIPE,
+    TAG_DEVICE,
+    TAG_DONE
+  } tag_state_t;
+
+  typedef struct packed {
+    logic [HOST_TAG_W-1:0] tag;
+    logic [DEV_ADDR_W-1:0] addr_a;
+    logic [DEV_ADDR_W-1:0] addr_b;
+    logic [OPCODE_W-1:0]   opcode;
+    logic                  either;
+  } expect_t;
+
+  tag_state_t            tag_state   [NUM_HOSTS][TAG_SLOTS];
+  logic [HOST_TAG_W-1:0] tag_value   [NUM_HOSTS][TAG_SLOTS];
+  logic [STATUS_W-1:0]   tag_status  [NUM_HOSTS][TAG_SLOTS];
+  logic [STATUS_W-1:0]   tag_other   [NUM_HOSTS][TAG_SLOTS];
+  logic [12:0]           tag_block   [NUM_HOSTS][TAG_SLOTS];
+  logic                  tag_counted [NUM_HOSTS][TAG_SLOTS];
+  expect_t               expect_queue [NUM_HOSTS * NUM_CHANNELS][$];
+  logic                  table_used  [NUM_HOSTS][OT_DEPTH];
+  logic [HOST_TAG_W-1:0] table_tag   [NUM_HOSTS][OT_DEPTH];
+  int                    outstanding [NUM_HOSTS];
+  int                    block_inflight [8192];
+
+  longint host_request_count   [NUM_HOSTS];
+  longint host_error_count     [NUM_HOSTS];
+  longint channel_request_count;
+  longint channel_request_edge [NUM_CHANNELS];
+  longint host_request_edge    [NUM_HOSTS];
+
+  function automatic void clear_transfers();
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      for (int t = 0; t < TAG_SLOTS; t++) begin
+        tag_state[h][t]   = TAG_FREE;
+        tag_counted[h][t] = 1'b0;
+      end
+      for (int m = 0; m < NUM_CHANNELS; m++)
+        expect_queue[h * NUM_CHANNELS + m].delete();
+      for (int t = 0; t < OT_DEPTH; t++)
+        table_used[h][t] = 1'b0;
+      outstanding[h] = 0;
+    end
+    for (int b = 0; b < 8192; b++)
+      block_inflight[b] = 0;
+  endfunction
+
+  function automatic int total_outstanding();
+    int total;
+    total = 0;
+    for (int h = 0; h < NUM_HOSTS; h++)
+      total += outstanding[h];
+    return total;
+  endfunction
+
+  initial begin
+    clear_shadow();
+    clear_transfers();
+    next_event_tag = '0;
+    inject_armed   = 1'b0;
+    channel_request_count = 0;
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_request_count[h] = 0;
+      host_error_count[h]   = 0;
+      host_request_edge[h]  = 0;
+    end
+    for (int m = 0; m < NUM_CHANNELS; m++)
+      channel_request_edge[m] = 0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reference checker
+  // ---------------------------------------------------------------------------
+
+  function automatic void host_request(input int h);
+    outcome_t   now;
+    outcome_t   later;
+    int         slot;
+    logic       write;
+    expect_t    entry;
+
+    write = host_req_opcode[h][3];
+    slot  = int'(host_req_tag[h] % TAG_SLOTS);
+    if (tag_state[h][slot] != TAG_FREE) begin
+      fail($sformatf("bench: host %0d reused tag %h while outstanding", h, host_req_tag[h]));
+      return;
+    end
+    now   = predict(h, host_req_addr[h], write, 1'b0);
+    later = predict(h, host_req_addr[h], write, 1'b1);
+    tag_value[h][slot]   = host_req_tag[h];
+    tag_counted[h][slot] = 1'b0;
+    outstanding[h]++;
+    host_request_count[h]++;
+    host_request_edge[h] = cycle;
+
+    if (!now.ok && !later.ok) begin
+      tag_state[h][slot]  = TAG_ERROR;
+      tag_status[h][slot] = now.status;
+      tag_other[h][slot]  = later.status;
+      host_error_count[h]++;
+      return;
+    end
+
+    entry.tag    = host_req_tag[h];
+    entry.opcode = host_req_opcode[h];
+    entry.addr_a = now.ok ? now.addr : later.addr;
+    entry.addr_b = later.ok ? later.addr : now.addr;
+    entry.either = now.ok != later.ok;
+    expect_queue[h * NUM_CHANNELS + int'(host_req_addr[h][9:8])].push_back(entry);
+    if (entry.either) begin
+      tag_state[h][slot]  = TAG_EITHER;
+      tag_status[h][slot] = now.ok ? later.status : now.status;
+    end else begin
+      tag_state[h][slot] = TAG_PIPE;
+      if (now.addr[40:28] == later.addr[40:28]) begin
+        tag_block[h][slot]   = now.addr[40:28];
+        tag_counted[h][slot] = 1'b1;
+        block_inflight[int'(now.addr[40:28])]++;
+      end
+    end
+  endfunction
+
+  function automatic void channel_request(input int m);
+    int      h;
+    int      queue;
+    int      slot;
+    expect_t head;
+    logic    matched;
+
+    h = int'(channel_req_host[m]);
+    queue = h * NUM_CHANNELS + m;
+    channel_request_count++;
+    channel_request_edge[m] = cycle;
+    if (channel_req_addr[m][9:8] != 2'(m))
+      fail($sformatf("channel %0d got address %h of channel %0d", m, channel_req_addr[m], channel_req_addr[m][9:8]));
+    matched = 1'b0;
+    while (!matched && expect_queue[queue].size() != 0) begin
+      head = expect_queue[queue][0];
+      slot = int'(head.tag % TAG_SLOTS);
+      if ((channel_req_addr[m] == head.addr_a || channel_req_addr[m] == head.addr_b) &&
+          channel_req_opcode[m] == head.opcode) begin
+        matched = 1'b1;
+      end else if (head.either) begin
+        // This lookup took the error outcome, so its completion comes from the partition
+        void'(expect_queue[queue].pop_front());
+        tag_state[h][slot] = TAG_ERROR;
+        tag_other[h][slot] = tag_status[h][slot];
+      end else begin
+        fail($sformatf("channel %0d request from host %0d: address %h opcode %h, expected %h opcode %h (host tag %h)",
+                       m, h, channel_req_addr[m], channel_req_opcode[m], head.addr_a, head.opcode, head.tag));
+        void'(expect_queue[queue].pop_front());
+        return;
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("channel %0d request from host %0d address %h that no host request predicts", m, h, channel_req_addr[m]));
+      return;
+    end
+
+    void'(expect_queue[queue].pop_front());
+    tag_state[h][slot] = TAG_DEVICE;
+    if (!tag_counted[h][slot]) begin
+      tag_block[h][slot]   = channel_req_addr[m][40:28];
+      tag_counted[h][slot] = 1'b1;
+      block_inflight[int'(channel_req_addr[m][40:28])]++;
+    end
+    if (table_used[h][channel_req_tag[m]])
+      fail($sformatf("channel %0d: host %0d table tag %0d sent again while in flight", m, h, channel_req_tag[m]));
+    table_used[h][channel_req_tag[m]] = 1'b1;
+    table_tag[h][channel_req_tag[m]]  = head.tag;
+  endfunction
+
+  function automatic void channel_completion(input int m);
+    int h;
+    int slot;
+
+    h = int'(channel_cpl_host[m]);
+    if (!table_used[h][channel_cpl_tag[m]]) begin
+      fail($sformatf("bench: channel %0d completion for host %0d tag %0d not in flight", m, h, channel_cpl_tag[m]));
+      return;
+    end
+    table_used[h][channel_cpl_tag[m]] = 1'b0;
+    slot = int'(table_tag[h][channel_cpl_tag[m]] % TAG_SLOTS);
+    if (tag_state[h][slot] != TAG_DEVICE) begin
+      fail($sformatf("channel %0d completion for host %0d tag %h in state %s", m, h, tag_value[h][slot], tag_state[h][slot].name()));
+      return;
+    end
+    tag_state[h][slot]  = TAG_DONE;
+    tag_status[h][slot] = channel_cpl_status[m];
+    block_inflight[int'(tag_block[h][slot])]--;
+    tag_counted[h][slot] = 1'b0;
+  endfunction
+
+  function automatic void host_completion(input int h);
+    int      slot;
+    int      queue;
+    logic    good;
+
+    slot = int'(host_cpl_tag[h] % TAG_SLOTS);
+    if (tag_state[h][slot] == TAG_FREE || tag_value[h][slot] != host_cpl_tag[h]) begin
+      fail($sformatf("host %0d completion with tag %h that is not outstanding", h, host_cpl_tag[h]));
+      return;
+    end
+    case (tag_state[h][slot])
+      TAG_ERROR:
+        good = host_cpl_status[h] == tag_status[h][slot] || host_cpl_status[h] == tag_other[h][slot];
+      TAG_DONE:
+        good = host_cpl_status[h] == tag_status[h][slot];
+      TAG_EITHER: begin
+        good = host_cpl_status[h] == tag_status[h][slot];
+        for (int m = 0; m < NUM_CHANNELS; m++) begin
+          queue = h * NUM_CHANNELS + m;
+          for (int i = 0; i < expect_queue[queue].size(); i++) begin
+            if (expect_queue[queue][i].tag == host_cpl_tag[h]) begin
+              expect_queue[queue].delete(i);
+              break;
+            end
+          end
+        end
+      end
+      default: begin
+        fail($sformatf("host %0d completion for tag %h before its channel completion (state %s)",
+                       h, host_cpl_tag[h], tag_state[h][slot].name()));
+        good = 1'b1;
+      end
+    endcase
+    if (!good)
+      fail($sformatf("host %0d tag %h completed with status %0d, expected %0d", h, host_cpl_tag[h],
+                     host_cpl_status[h], tag_status[h][slot]));
+    tag_state[h][slot] = TAG_FREE;
+    outstanding[h]--;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Edge monitor
+  // ---------------------------------------------------------------------------
+
+  logic checks_on;
+  int   core_low_cycles;
+  int   core_high_cycles;
+  int   axi_low_cycles;
+  int   axi_high_cycles;
+  logic mbist_armed    [NUM_HOSTS];
+  int   ready_low_run  [NUM_HOSTS];
+  logic cpl_waiting    [NUM_HOSTS];
+  logic [HOST_TAG_W-1:0] cpl_waiting_tag    [NUM_HOSTS];
+  logic [STATUS_W-1:0]   cpl_waiting_status [NUM_HOSTS];
+  logic req_waiting    [NUM_CHANNELS];
+  logic [DEV_ADDR_W-1:0] req_waiting_addr [NUM_CHANNELS];
+  logic [OT_INDEX_W-1:0] req_waiting_tag  [NUM_CHANNELS];
+
+  initial begin
+    checks_on        = 1'b0;
+    core_low_cycles  = 0;
+    core_high_cycles = 0;
+    axi_low_cycles   = 0;
+    axi_high_cycles  = 0;
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      mbist_armed[h]   = 1'b0;
+      ready_low_run[h] = 0;
+      cpl_waiting[h]   = 1'b0;
+    end
+    for (int m = 0; m < NUM_CHANNELS; m++)
+      req_waiting[m] = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    core_low_cycles  = core_rst_n ? 0 : core_low_cycles + 1;
+    core_high_cycles = core_rst_n ? core_high_cycles + 1 : 0;
+    axi_low_cycles   = axi_rst_n ? 0 : axi_low_cycles + 1;
+    axi_high_cycles  = axi_rst_n ? axi_high_cycles + 1 : 0;
+
+    if (checks_on) begin
+
+      // Completions first, so a tag freed here can't be taken as reused
+      for (int h = 0; h < NUM_HOSTS; h++)
+        if (host_cpl_valid[h] && host_cpl_ready[h])
+          host_completion(h);
+      for (int m = 0; m < NUM_CHANNELS; m++)
+        if (channel_cpl_valid[m] && channel_cpl_ready[m])
+          channel_completion(m);
+      for (int m = 0; m < NUM_CHANNELS; m++)
+        if (channel_req_valid[m] && channel_req_ready[m])
+          channel_request(m);
+      for (int h = 0; h < NUM_HOSTS; h++)
+        if (host_req_valid[h] && host_req_ready[h])
+          host_request(h);
+
+      // Valid held until taken
+      for (int h = 0; h < NUM_HOSTS; h++) begin
+        if (cpl_waiting[h] && core_rst_n &&
+            (!host_cpl_valid[h] || host_cpl_tag[h] != cpl_waiting_tag[h] || host_cpl_status[h] != cpl_waiting_status[h]))
+          fail($sformatf("host %0d completion changed or dropped before it was taken", h));
+        cpl_waiting[h]        = host_cpl_valid[h] && !host_cpl_ready[h];
+        cpl_waiting_tag[h]    = host_cpl_tag[h];
+        cpl_waiting_status[h] = host_cpl_status[h];
+      end
+      for (int m = 0; m < NUM_CHANNELS; m++) begin
+        if (req_waiting[m] && core_rst_n &&
+            (!channel_req_valid[m] || channel_req_addr[m] != req_waiting_addr[m] || channel_req_tag[m] != req_waiting_tag[m]))
+          fail($sformatf("channel %0d request changed or dropped before it was taken", m));
+        req_waiting[m]      = channel_req_valid[m] && !channel_req_ready[m];
+        req_waiting_addr[m] = channel_req_addr[m];
+        req_waiting_tag[m]  = channel_req_tag[m];
+      end
+
+      // Nothing taken while the logic behind a port is in reset. The reset
+      // stage acts three edges after the pin, and a valid register one later.
+      if (core_low_cycles >= RESET_ACTS || (core_high_cycles > 0 && core_high_cycles < 3)) begin
+        for (int h = 0; h < NUM_HOSTS; h++)
+          if (host_req_ready[h])
+            fail($sformatf("host %0d request ready %0d cycles into core reset", h, core_low_cycles));
+        for (int m = 0; m < NUM_CHANNELS; m++)
+          if (channel_cpl_ready[m])
+            fail($sformatf("channel %0d completion ready %0d cycles into core reset", m, core_low_cycles));
+      end
+      if (core_low_cycles > RESET_ACTS || (core_high_cycles > 0 && core_high_cycles < 3)) begin
+        for (int h = 0; h < NUM_HOSTS; h++)
+          if (host_cpl_valid[h])
+            fail($sformatf("host %0d completion valid %0d cycles into core reset", h, core_low_cycles));
+        for (int m = 0; m < NUM_CHANNELS; m++)
+          if (channel_req_valid[m])
+            fail($sformatf("channel %0d request valid %0d cycles into core reset", m, core_low_cycles));
+        if (s_axi_awready || s_axi_wready || s_axi_arready)
+          fail($sformatf("AXI4-Lite ready (aw %0d w %0d ar %0d) %0d cycles into core reset",
+                         s_axi_awready, s_axi_wready, s_axi_arready, core_low_cycles));
+      end
+      if (core_high_cycles > 0 && core_high_cycles < MAP_CLEAR)
+        for (int h = 0; h < NUM_HOSTS; h++)
+          if (host_req_ready[h])
+            fail($sformatf("host %0d ready %0d cycles after core reset, before the map clear can end", h, core_high_cycles));
+      if (axi_low_cycles > RESET_ACTS || (axi_high_cycles > 0 && axi_high_cycles < 3))
+        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+          fail($sformatf("AXI4-Lite port active (aw %0d w %0d ar %0d b %0d r %0d) %0d cycles into its reset",
+                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, axi_low_cycles));
+
+      // Accesses cut off by a core reset are forgotten once the reset has acted
+      if (core_low_cycles == RESET_ACTS) begin
+        clear_transfers();
+        clear_shadow();
+      end
+
+      // Map of a partition cleared by memory BIST
+      for (int h = 0; h < NUM_HOSTS; h++) begin
+        ready_low_run[h] = host_req_ready[h] ? 0 : ready_low_run[h] + 1;
+        if (mbist_armed[h] && ready_low_run[h] >= 50) begin
+          clear_map(h);
+          mbist_armed[h] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Forwarded AXI clock
+  // ---------------------------------------------------------------------------
+
+  int axi_rise_total;
+  int axi_rise_seen;
+  int axi_gap;
+  int axi_last_gap;
+  logic axi_rose;
+
+  initial begin
+    axi_rise_total = 0;
+    axi_rise_seen  = 0;
+    axi_gap        = 0;
+    axi_last_gap   = 0;
+    axi_rose       = 1'b0;
+  end
+
+  always @(posedge axi_clk)
+    axi_rise_total++;
+
+  // In functional mode the gate passes every second core_clk pulse
+  always @(negedge core_clk) begin
+    axi_rose = axi_rise_total != axi_rise_seen;
+    axi_rise_seen = axi_rise_total;
+    axi_gap++;
+    if (axi_rose) begin
+      axi_last_gap = axi_gap;
+      axi_gap = 0;
+    end
+    if (checks_on && !test_mode && core_high_cycles > 8 && axi_rose && axi_last_gap != 2 && axi_last_gap < 100)
+      fail($sformatf("axi_clk pulse %0d core cycles after the previous one in functional mode", axi_last_gap));
+    if (checks_on && !test_mode && core_high_cycles > 8 && axi_gap > 2)
+      fail("axi_clk stopped in functional mode");
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite responses
+  // ---------------------------------------------------------------------------
+
+  logic       write_wanted;
+  logic       write_answered;
+  logic [1:0] write_resp;
+  logic       read_wanted;
+  logic       read_answered;
+  logic [1:0] read_resp;
+  logic [31:0] read_data;
+  int         read_address_count;
+
+  initial begin
+    write_wanted       = 1'b0;
+    write_answered     = 1'b0;
+    write_resp         = '0;
+    read_wanted        = 1'b0;
+    read_answered      = 1'b0;
+    read_resp          = '0;
+    read_data          = '0;
+    read_address_count = 0;
+  end
+
+  always @(posedge axi_clk) begin
+    if (checks_on && axi_rst_n) begin
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (!write_wanted)
+          fail("AXI4-Lite write response with no write outstanding");
+        write_answered = 1'b1;
+        write_wanted   = 1'b0;
+        write_resp     = s_axi_bresp;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (!read_wanted)
+          fail("AXI4-Lite read response with no read outstanding");
+        read_answered = 1'b1;
+        read_wanted   = 1'b0;
+        read_resp     = s_axi_rresp;
+        read_data     = s_axi_rdata;
+      end
+      if (s_axi_arvalid && s_axi_arready)
+        read_address_count++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+  // ---------------------------------------------------------------------------
+
+  logic address_fired;
+  logic data_fired;
+  logic read_fired;
+  logic axi_aborted;
+
+  initial begin
+    address_fired = 1'b0;
+    data_fired    = 1'b0;
+    read_fired    = 1'b0;
+    axi_aborted   = 1'b0;
+  end
+
+  always @(posedge axi_clk) begin
+    if (s_axi_awvalid && s_axi_awready)
+      address_fired = 1'b1;
+    if (s_axi_wvalid && s_axi_wready)
+      data_fired = 1'b1;
+    if (s_axi_arvalid && s_axi_arready)
+      read_fired = 1'b1;
+  end
+
+  // A transfer is given up once the slave has been in reset long enough for
+  // its reset to act, and any later response to it is then an error
+  function automatic logic axi_lost();
+    return axi_low_cycles >= RESET_ACTS;
+  endfunction
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] resp);
+    int waited;
+
+    @(negedge core_clk);
+    axi_aborted    = 1'b0;
+    address_fired  = 1'b0;
+    data_fired     = 1'b0;
+    write_answered = 1'b0;
+    write_wanted   = 1'b1;
+    s_axi_awaddr   = address;
+    s_axi_wdata    = data;
+    s_axi_awvalid  = 1'b1;
+    s_axi_wvalid   = 1'b1;
+    waited = 0;
+    while (s_axi_awvalid || s_axi_wvalid || !write_answered) begin
+      @(negedge core_clk);
+      if (address_fired)
+        s_axi_awvalid = 1'b0;
+      if (data_fired)
+        s_axi_wvalid = 1'b0;
+      waited++;
+      if (axi_lost() || waited > 5000) begin
+        if (!axi_lost())
+          fail($sformatf("AXI4-Lite write to %h never completed", address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        write_wanted  = 1'b0;
+        axi_aborted   = 1'b1;
+        resp = 2'b01;
+        return;
+      end
+    end
+    resp = write_resp;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    int waited;
+
+    @(negedge core_clk);
+    axi_aborted   = 1'b0;
+    read_fired    = 1'b0;
+    read_answered = 1'b0;
+    read_wanted   = 1'b1;
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    while (s_axi_arvalid || !read_answered) begin
+      @(negedge core_clk);
+      if (read_fired)
+        s_axi_arvalid = 1'b0;
+      waited++;
+      if (axi_lost() || waited > 5000) begin
+        if (!axi_lost())
+          fail($sformatf("AXI4-Lite read of %h never completed", address));
+        s_axi_arvalid = 1'b0;
+        read_wanted   = 1'b0;
+        axi_aborted   = 1'b1;
+        resp = 2'b01;
+        data = '0;
+        return;
+      end
+    end
+    resp = read_resp;
+    data = read_data;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(address, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("write of %h to register %h answered %b", data, address, resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("read of register %h answered %b", address, resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != value)
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, value, mask));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // JTAG driver
+  // ---------------------------------------------------------------------------
+
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    logic unused;
+    repeat (6)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_dr(input logic [31:0] data_in, input int length, output logic [31:0] data_out);
+    logic unused;
+    logic bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Windows and map events
+  // ---------------------------------------------------------------------------
+
+  task automatic write_window(input int h, input int w, input logic [23:0] base, input logic [11:0] size,
+                              input logic [10:0] first, input logic enable);
+    logic [11:0] address;
+    if (host_enable[h] || host_req_valid[h] || outstanding[h] != 0)
+      fail($sformatf("bench: windows of host %0d written while it has traffic", h));
+    address = 12'h100 + 12'(32 * h + 8 * w);
+    reg_write(address, {8'd0, base});
+    reg_write(address + 12'd4, {enable, 4'd0, first, 4'd0, size});
+    win_base[h][w]   = base;
+    win_size[h][w]   = size;
+    win_first[h][w]  = first;
+    win_enable[h][w] = enable;
+  endtask
+
+  task automatic program_windows(input int h);
+    write_window(h, 0, base_block_of(h), 12'd32, first_index_of(h), 1'b1);
+    write_window(h, 1, base_block_of(h) + 24'd32, 12'd4, 11'(1024 + 8 * h), 1'b1);
+    write_window(h, 2, base_block_of(h) + 24'd36, 12'd4, 11'd0, 1'b0);
+    write_window(h, 3, base_block_of(h) + 24'd16, 12'd8, 11'(512 + 8 * h), 1'b1);
+  endtask
+
+  // The entry is taken as changing from the start of the EVENT_HI write,
+  // because the sequencer can write the map before the response arrives
+  task automatic push_event(input logic release_entry, input int h, input logic [10:0] index,
+                            input logic [12:0] block, input logic writable, output logic accepted);
+    logic [1:0] resp;
+    logic [7:0] tag;
+
+    tag = next_event_tag;
+    if (map_moving[h][index])
+      fail($sformatf("bench: two events in flight for entry %0d of host %0d", index, h));
+    reg_write(REG_EVENT_LO, {6'd0, writable, release_entry, 5'd0, 3'(h), 5'd0, index});
+    map_moving[h][index] = 1'b1;
+    map_next[h][index]   = release_entry ? entry_value('0, 1'b0, 1'b0, inject_armed)
+                                         : entry_value(block, 1'b1, writable, inject_armed);
+    axi_write(REG_EVENT_HI, {8'd0, tag, 3'd0, block}, resp);
+    accepted = resp == RESP_OKAY;
+    if (resp != RESP_OKAY && resp != RESP_SLVERR)
+      fail($sformatf("event push answered %b", resp));
+    if (!accepted) begin
+      map_moving[h][index] = 1'b0;
+      return;
+    end
+    event_valid[tag]   = 1'b1;
+    event_release[tag] = release_entry;
+    event_host[tag]    = 3'(h);
+    event_index[tag]   = index;
+    event_block[tag]   = block;
+    inject_armed   = 1'b0;
+    events_pending++;
+    next_event_tag = tag + 8'd1;
+  endtask
+
+  task automatic add_slot(input int h, input int slot);
+    logic accepted;
+    push_event(1'b0, h, slot_index(h, slot), device_block_of(h, slot), slot_writable(slot), accepted);
+    if (!accepted)
+      fail($sformatf("add event for host %0d slot %0d refused", h, slot));
+  endtask
+
+  task automatic release_slot(input int h, input int slot);
+    logic accepted;
+    push_event(1'b1, h, slot_index(h, slot), device_block_of(h, slot), 1'b0, accepted);
+    if (!accepted)
+      fail($sformatf("release event for host %0d slot %0d refused", h, slot));
+  endtask
+
+  // Release acknowledgments must not overtake accesses to their block
+  task automatic take_ack(output logic got);
+    logic [31:0] data;
+    logic [7:0]  tag;
+
+    reg_read(REG_ACK, data);
+    got = data[31];
+    if (!got)
+      return;
+    tag = data[23:16];
+    if (!event_valid[tag]) begin
+      fail($sformatf("acknowledgment %h for event tag %0d that is not pending", data, tag));
+      return;
+    end
+    if (data[30] != event_release[tag] || data[12:0] != event_block[tag])
+      fail($sformatf("acknowledgment %h does not match event tag %0d (release %0d, block %0d)",
+                     data, tag, event_release[tag], event_block[tag]));
+    if (event_release[tag] && block_inflight[int'(event_block[tag])] != 0)
+      fail($sformatf("release of block %0d acknowledged with %0d accesses in flight",
+                     event_block[tag], block_inflight[int'(event_block[tag])]));
+    map_entry[event_host[tag]][event_index[tag]]  = map_next[event_host[tag]][event_index[tag]];
+    map_moving[event_host[tag]][event_index[tag]] = 1'b0;
+    event_valid[tag] = 1'b0;
+    events_pending--;
+  endtask
+
+  task automatic wait_acks(input int limit);
+    logic   got;
+    longint start;
+    start = cycle;
+    while (events_pending != 0) begin
+      take_ack(got);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%0d events still unacknowledged after %0d cycles", events_pending, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic add_slots(input int h, input logic [63:0] slots);
+    int pushed;
+    pushed = 0;
+    for (int slot = 0; slot < 64; slot++) begin
+      if (slots[slot]) begin
+        add_slot(h, slot);
+        pushed++;
+        if (pushed % 8 == 0)
+          wait_acks(2000);
+      end
+    end
+    wait_acks(2000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequencing helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_map_ready();
+    logic [31:0] data;
+    longint      start;
+    start = cycle;
+    data  = '0;
+    while (data[7:0] != 8'hFF) begin
+      reg_read(REG_STATUS, data);
+      if (cycle - start > 3000) begin
+        fail($sformatf("map_ready is %h long after reset", data[7:0]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    axi_rst_n  = 1'b0;
+    trst_n     = 1'b0;
+    wait_cycles(RESET_ACTS);
+    clear_transfers();
+    clear_shadow();
+    checks_on = 1'b1;
+    wait_cycles(16);
+    trst_n     = 1'b1;
+    axi_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+    wait_map_ready();
+  endtask
+
+  task automatic configure(input logic [NUM_HOSTS-1:0] hosts, input logic [63:0] slots);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      if (hosts[h])
+        program_windows(h);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      if (hosts[h])
+        add_slots(h, slots);
+  endtask
+
+  task automatic traffic(input int h, input logic [63:0] slots, input logic [7:0] write_percent);
+    host_slot_mask[h]     = slots;
+    host_write_mask[h]    = slots & 64'h5555_5555_5555_5555;
+    host_write_percent[h] = write_percent;
+    host_enable[h]        = 1'b1;
+  endtask
+
+  function automatic logic hosts_idle();
+    for (int h = 0; h < NUM_HOSTS; h++)
+      if (host_req_valid[h])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int channels_pending();
+    int total;
+    total = 0;
+    for (int m = 0; m < NUM_CHANNELS; m++)
+      total += int'(channel_pending[m]);
+    return total;
+  endfunction
+
+  // Stop every host and wait until every accepted request has completed
+  task automatic quiesce(input int limit);
+    longint start;
+    for (int h = 0; h < NUM_HOSTS; h++)
+      host_enable[h] = 1'b0;
+    start = cycle;
+    while (!hosts_idle() || total_outstanding() != 0 || channels_pending() != 0) begin
+      @(negedge core_clk);
+      if (cycle - start > longint'(limit)) begin
+        for (int h = 0; h < NUM_HOSTS; h++)
+          if (outstanding[h] != 0 || host_req_valid[h])
+            fail($sformatf("host %0d: %0d requests never completed, request valid %0d",
+                           h, outstanding[h], host_req_valid[h]));
+        if (channels_pending() != 0)
+          fail($sformatf("%0d accesses still at the channels", channels_pending()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic longint host_requests_total();
+    longint total;
+    total = 0;
+    for (int h = 0; h < NUM_HOSTS; h++)
+      total += host_request_count[h];
+    return total;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------------
+
+  localparam logic [63:0] SLOTS_LOW     = 64'h0000_0000_0000_00FF;
+  localparam logic [63:0] SLOTS_TRAFFIC = 64'h0000_0001_0000_00FF;
+
+  task automatic run_workload();
+    longint start;
+    longint requests;
+    longint rate;
+
+    start_up();
+    configure('1, SLOTS_TRAFFIC);
+    channel_latency       = 16'd30;
+    channel_error_percent = 8'd2;
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_pattern[h] = 2'd1;
+      traffic(h, SLOTS_TRAFFIC, 8'd30);
+    end
+    wait_cycles(300);
+
+    // Measured window of line streams, with an add and a release in mid-traffic
+    start    = cycle;
+    requests = channel_request_count;
+    $display("FIGURE traffic_start_ns %0.1f", $realtime);
+    wait_cycles(300);
+    add_slot(2, 12);
+    wait_acks(1000);
+    host_slot_mask[2][12] = 1'b1;
+    wait_cycles(400);
+    host_slot_mask[5][7] = 1'b0;
+    release_slot(5, 7);
+    wait_acks(2000);
+    while (cycle < start + 2000)
+      @(negedge core_clk);
+    rate = (channel_request_count - requests) * 1000 / (cycle - start);
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    $display("FIGURE channel_requests_per_kcycle %0d", rate);
+
+    // Random addresses, reported but not held to the target
+    for (int h = 0; h < NUM_HOSTS; h++)
+      host_pattern[h] = 2'd0;
+    wait_cycles(200);
+    start    = cycle;
+    requests = channel_request_count;
+    wait_cycles(1000);
+    rate = (channel_request_count - requests) * 1000 / (cycle - start);
+    $display("FIGURE random_channel_requests_per_kcycle %0d", rate);
+
+    quiesce(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: latency
+  // ---------------------------------------------------------------------------
+
+  task automatic run_latency();
+    longint worst;
+    longint latency;
+    longint seen;
+
+    start_up();
+    configure(8'h01, 64'h1);
+    channel_latency = 16'd10;
+    host_pattern[0] = 2'd1;
+    worst = 0;
+    for (int i = 0; i < 8; i++) begin
+      seen = channel_request_count;
+      host_issue_limit[0] = host_issued[0] + 1;
+      traffic(0, 64'h1, 8'd0);
+      while (channel_request_count == seen && cycle < 100000)
+        @(negedge core_clk);
+      latency = 0;
+      for (int m = 0; m < NUM_CHANNELS; m++)
+        if (channel_request_edge[m] - host_request_edge[0] > latency && channel_request_edge[m] > host_request_edge[0])
+          latency = channel_request_edge[m] - host_request_edge[0];
+      $display("request %0d: host handshake at edge %0d, channel handshake %0d cycles later", i, host_request_edge[0], latency);
+      if (latency > worst)
+        worst = latency;
+      quiesce(500);
+    end
+    host_issue_limit[0] = '0;
+    $display("FIGURE host_to_channel_latency_cycles %0d", worst);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: single host
+  // ---------------------------------------------------------------------------
+
+  task automatic measure_single(input logic [1:0] pattern, output longint rate);
+    longint start;
+    longint requests;
+    host_pattern[0] = pattern;
+    traffic(0, 64'h1, 8'd0);
+    wait_cycles(300);
+    start    = cycle;
+    requests = host_request_count[0];
+    wait_cycles(1000);
+    rate = (host_request_count[0] - requests) * 1000 / (cycle - start);
+    quiesce(1000);
+  endtask
+
+  task automatic run_single_host();
+    longint sequential;
+    longint stride;
+    longint longer;
+
+    start_up();
+    configure(8'h01, 64'hF);
+    channel_latency = 16'(OT_DEPTH - 6);
+    measure_single(2'd1, sequential);
+    measure_single(2'd2, stride);
+    $display("sequential lines %0d, 1 KB stride %0d requests per 1000 cycles at device latency %0d",
+             sequential, stride, OT_DEPTH - 6);
+    $display("FIGURE single_host_requests_per_kcycle %0d", sequential < stride ? sequential : stride);
+
+    // One cycle more round trip than the table covers
+    channel_latency = 16'(OT_DEPTH - 5);
+    measure_single(2'd1, longer);
+    $display("FIGURE single_host_longer_round_trip_requests_per_kcycle %0d", longer);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: errors
+  // ---------------------------------------------------------------------------
+
+  int status_seen [NUM_HOSTS][4];
+
+  always @(posedge core_clk)
+    for (int h = 0; h < NUM_HOSTS; h++)
+      if (checks_on && host_cpl_valid[h] && host_cpl_ready[h])
+        status_seen[h][host_cpl_status[h]]++;
+
+  task automatic run_errors();
+    logic        accepted;
+    logic [1:0]  resp;
+    logic [31:0] data;
+    int          pushed;
+    longint      start;
+    longint      requests;
+    longint      rate;
+
+    start_up();
+    configure('1, SLOTS_LOW);
+
+    // Parity error planted through ERR_INJECT, then a good entry in the same word
+    reg_write(REG_ERR_INJECT, 32'h1);
+    reg_expect(REG_ERR_INJECT, 32'h1, 32'h1);
+    inject_armed = 1'b1;
+    add_slot(0, 9);
+    wait_acks(1000);
+    reg_expect(REG_ERR_INJECT, 32'h1, 32'h0);
+    add_slot(0, 10);
+
+    // Window 3 overlaps window 0, which must win
+    add_slot(0, 16);
+    push_event(1'b0, 0, 11'd512, 13'h1F00, 1'b1, accepted);
+    wait_acks(1000);
+    reg_expect(12'h104, 32'hFFFF_FFFF, {1'b1, 4'd0, first_index_of(0), 4'd0, 12'd32});
+    reg_expect(12'h100 + 12'h20 * 3 + 12'h8 * 3, 32'hFFFF_FFFF, {8'd0, base_block_of(3) + 24'd16});
+
+    // Every outcome mixed on one host, checked request by request
+    for (int i = 0; i < 4; i++)
+      status_seen[0][i] = 0;
+    traffic(0, 64'h0000_0070_0001_060F, 8'd50);
+    host_write_mask[0] = host_slot_mask[0];
+    traffic(1, SLOTS_LOW, 8'd30);
+    wait_cycles(800);
+    quiesce(2000);
+    for (int i = 0; i < 4; i++) begin
+      $display("host 0 completions with status %0d: %0d", i, status_seen[0][i]);
+      if (status_seen[0][i] == 0)
+        fail($sformatf("no completion with status %0d in the mixed run", i));
+    end
+
+    // Unmapped register
+    axi_read(REG_UNUSED, data, resp);
+    if (resp != RESP_DECERR || data != '0)
+      fail($sformatf("read of an unused address answered %b with %h", resp, data));
+    axi_write(REG_UNUSED, 32'hFFFF_FFFF, resp);
+    if (resp != RESP_DECERR)
+      fail($sformatf("write to an unused address answered %b", resp));
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+
+    // Event queue full: the acknowledgment FIFO fills first and stops the sequencer
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    pushed = 0;
+    accepted = 1'b1;
+    while (accepted && pushed < 40) begin
+      push_event(1'b0, 7, 11'(1500 + pushed), 13'(4000 + pushed), 1'b1, accepted);
+      if (accepted)
+        pushed++;
+    end
+    $display("event queue refused push %0d", pushed + 1);
+    if (pushed < 32 || pushed > 33)
+      fail($sformatf("event queue took %0d events with the acknowledgment FIFO full, expected 32 or 33", pushed));
+    reg_expect(REG_QUEUE_STATUS, 32'h0000_1F1F, 32'h0000_1010);
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+    wait_cycles(4);
+    if (!fm_irq)
+      fail("fm_irq low with EVENT_OVERFLOW pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    wait_cycles(4);
+    if (fm_irq)
+      fail("fm_irq still high after EVENT_OVERFLOW was cleared");
+    wait_acks(4000);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // One error per 100 requests at full rate from one host
+    channel_latency = 16'd40;
+    host_pattern[0]      = 2'd1;
+    host_error_period[0] = 16'd100;
+    host_error_slot[0]   = 6'd36;
+    traffic(0, 64'h1, 8'd0);
+    wait_cycles(300);
+    start    = cycle;
+    requests = host_request_count[0];
+    wait_cycles(1000);
+    rate = (host_request_count[0] - requests) * 1000 / (cycle - start);
+    $display("FIGURE error_mix_requests_per_kcycle %0d", rate);
+    if (rate < 990)
+      fail($sformatf("one error per 100 requests gives %0d requests per 1000 cycles, below 990", rate));
+    quiesce(2000);
+    host_error_period[0] = '0;
+    host_pattern[0]      = 2'd0;
+
+    // One host holds its completions while the others keep the channels busy
+    channel_latency = 16'd20;
+    for (int h = 0; h < NUM_HOSTS; h++)
+      traffic(h, SLOTS_LOW, 8'd30);
+    wait_cycles(200);
+    host_cpl_hold[3] = 1'b1;
+    start    = cycle;
+    requests = channel_request_count;
+    wait_cycles(200);
+    rate = (channel_request_count - requests) * 1000 / (cycle - start);
+    host_cpl_hold[3] = 1'b0;
+    $display("FIGURE held_completions_channel_requests_per_kcycle %0d", rate);
+    if (rate < 3600)
+      fail($sformatf("with host 3 holding host_cpl_ready low the channels took %0d requests per 1000 cycles", rate));
+    quiesce(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: resets
+  // ---------------------------------------------------------------------------
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic        got;
+    logic [31:0] idcode;
+    logic        unused;
+
+    start_up();
+    configure('1, SLOTS_LOW);
+    channel_ready_percent = 8'd90;
+    channel_error_percent = 8'd2;
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_issue_percent[h] = 8'd70;
+      traffic(h, SLOTS_LOW, 8'd30);
+    end
+    wait_cycles(300);
+
+    // Core reset alone, just after an AXI read was accepted
+    fork
+      axi_read(REG_QUEUE_STATUS, data, resp);
+      begin
+        while (!read_fired)
+          @(negedge core_clk);
+        core_rst_n = 1'b0;
+      end
+    join
+    $display("read accepted before core reset answered %b with %h", resp, data);
+    if (resp != RESP_OKAY && resp != RESP_SLVERR)
+      fail($sformatf("read accepted before core reset answered %b", resp));
+    if (resp == RESP_SLVERR && data != '0)
+      fail($sformatf("read ended by core reset returned %h, not 0", data));
+    wait_cycles(12);
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      axi_read(REG_ID, data, resp);
+    join
+    if (resp != RESP_OKAY || data != ID_VALUE)
+      fail($sformatf("read in the first cycle after core reset answered %b with %h", resp, data));
+    wait_map_ready();
+    quiesce(2000);
+    configure('1, SLOTS_LOW);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      traffic(h, SLOTS_LOW, 8'd30);
+    wait_cycles(300);
+
+    // AXI reset alone, with events queued and a read in flight
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    for (int slot = 10; slot < 14; slot++)
+      add_slot(6, slot);
+    fork
+      axi_read(REG_QUEUE_STATUS, data, resp);
+      begin
+        while (!read_fired)
+          @(negedge core_clk);
+        axi_rst_n = 1'b0;
+      end
+    join
+    wait_cycles(10);
+    fork
+      begin
+        @(negedge core_clk);
+        axi_rst_n = 1'b1;
+      end
+      take_ack(got);
+    join
+    wait_acks(2000);
+    reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0);
+    traffic(6, SLOTS_LOW | 64'h3C00, 8'd30);
+    wait_cycles(300);
+
+    // TAP reset alone, in the middle of a DR scan
+    tap_reset();
+    tap_ir(IR_BYPASS);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    repeat (3)
+      tap_step(1'b0, 1'b1, unused);
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (2)
+      @(negedge tck);
+    trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, unused);
+    tap_dr('0, 32, idcode);
+    if (idcode != IDCODE_VALUE)
+      fail($sformatf("IDCODE after TAP reset reads %h", idcode));
+    wait_cycles(100);
+    quiesce(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: map updates and release drain
+  // ---------------------------------------------------------------------------
+
+  // Push a release, wait for its acknowledgment interrupt and check that no
+  // access to its block was still in flight when it was raised
+  task automatic release_watched(input int h, input logic [10:0] index, input logic [12:0] block, input int limit);
+    logic   accepted;
+    longint start;
+
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    push_event(1'b1, h, index, block, 1'b0, accepted);
+    if (!accepted)
+      fail($sformatf("release event for block %0d refused", block));
+    start = cycle;
+    if (block_inflight[int'(block)] == 0)
+      fail($sformatf("bench: release of block %0d found no access in flight", block));
+    while (!fm_irq) begin
+      @(negedge core_clk);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("no acknowledgment for the release of block %0d", block));
+        return;
+      end
+    end
+    if (block_inflight[int'(block)] != 0)
+      fail($sformatf("release of block %0d acknowledged with %0d accesses in flight", block, block_inflight[int'(block)]));
+    $display("release of block %0d acknowledged %0d cycles after the push", block, cycle - start);
+    wait_acks(1000);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+  endtask
+
+  task automatic run_map_update();
+    logic        accepted;
+    logic [12:0] shared_block;
+
+    start_up();
+    configure('1, SLOTS_LOW);
+    channel_latency = 16'd10;
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+
+    // Lookups of one SRAM word while another entry of it is rewritten
+    traffic(0, 64'hF, 8'd30);
+    for (int i = 0; i < 6; i++) begin
+      release_slot(0, 2);
+      wait_acks(1000);
+      wait_cycles(20);
+      add_slot(0, 2);
+      wait_acks(1000);
+      wait_cycles(20);
+    end
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    quiesce(2000);
+
+    // Release with accesses in flight
+    channel_slow_enable = 1'b1;
+    channel_slow_block  = device_block_of(1, 4);
+    traffic(1, 64'h1F, 8'd30);
+    wait_cycles(100);
+    host_slot_mask[1][4] = 1'b0;
+    wait_cycles(2);
+    release_watched(1, slot_index(1, 4), device_block_of(1, 4), 1000);
+    host_slot_mask[1][4] = 1'b1;
+    wait_cycles(100);
+    quiesce(2000);
+
+    // Two hosts on one device block
+    shared_block = device_block_of(3, 5);
+    push_event(1'b0, 2, slot_index(2, 20), shared_block, 1'b1, accepted);
+    wait_acks(1000);
+    channel_slow_block = shared_block;
+    traffic(2, 64'h10_0000, 8'd50);
+    traffic(3, 64'h20, 8'd50);
+    wait_cycles(200);
+    host_enable[2] = 1'b0;
+    host_enable[3] = 1'b0;
+    wait_cycles(2);
+    release_watched(2, slot_index(2, 20), shared_block, 1000);
+    quiesce(2000);
+    channel_slow_enable = 1'b0;
+
+    // Completions from four channels at once to one partition
+    channel_ready_percent = 8'd0;
+    host_pattern[4] = 2'd1;
+    traffic(4, 64'h1, 8'd0);
+    wait_cycles(40);
+    channel_ready_percent = 8'd100;
+    wait_cycles(300);
+    quiesce(2000);
+    host_pattern[4] = 2'd0;
+
+    // A host that takes no completions must not hold up events
+    channel_latency = 16'd30;
+    traffic(6, 64'h7, 8'd30);
+    traffic(7, 64'hFF, 8'd30);
+    wait_cycles(50);
+    host_cpl_hold[6] = 1'b1;
+    host_slot_mask[6][2] = 1'b0;
+    wait_cycles(20);
+    release_slot(6, 2);
+    add_slot(7, 12);
+    add_slot(7, 13);
+    wait_acks(1500);
+    host_cpl_hold[6] = 1'b0;
+    quiesce(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: memory BIST through the TAP
+  // ---------------------------------------------------------------------------
+
+  localparam logic [7:0] BIST_PARTITIONS = 8'hA5;
+
+  task automatic run_mbist();
+    logic [31:0] value;
+    longint      start;
+
+    start_up();
+    configure('1, 64'hF);
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_issue_percent[h] = 8'd50;
+      traffic(h, 64'hF, 8'd30);
+    end
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    // Identification and bypass
+    tap_reset();
+    tap_dr('0, 32, value);
+    if (value != IDCODE_VALUE)
+      fail($sformatf("IDCODE after TAP reset reads %h", value));
+    tap_ir(IR_IDCODE);
+    tap_dr('0, 32, value);
+    if (value != IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %h", value));
+    tap_ir(IR_BYPASS);
+    tap_dr(32'hB2, 8, value);
+    if (value[7:0] != 8'h64)
+      fail($sformatf("BYPASS returns %h for %h", value[7:0], 8'hB2));
+    tap_ir(4'b0101);
+    tap_dr(32'h4D, 8, value);
+    if (value[7:0] != 8'h9A)
+      fail($sformatf("unused instruction returns %h for %h, not the bypass bit", value[7:0], 8'h4D));
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr('0, 16, value);
+    if (value[15:0] != '0)
+      fail($sformatf("MBIST_STATUS reads %h before any BIST", value[15:0]));
+
+    // Start in mid-traffic
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr({24'd0, BIST_PARTITIONS}, 8, value);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      mbist_armed[h] = BIST_PARTITIONS[h];
+    tap_ir(IR_MBIST_STATUS);
+    start = cycle;
+    value = '0;
+    while (value[7:0] != BIST_PARTITIONS && cycle - start < 12000)
+      tap_dr('0, 16, value);
+    $display("MBIST_STATUS %h about %0d cycles after the start", value[15:0], cycle - start);
+    if (value[7:0] != BIST_PARTITIONS)
+      fail($sformatf("memory BIST done bits read %h", value[7:0]));
+    if (value[15:8] != 8'h00)
+      fail($sformatf("memory BIST fail bits read %h", value[15:8]));
+    for (int h = 0; h < NUM_HOSTS; h++)
+      if (mbist_armed[h])
+        fail($sformatf("host %0d port never closed for memory BIST", h));
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, {8'h00, BIST_PARTITIONS, BIST_PARTITIONS, 8'hFF});
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4);
+
+    // Requests now miss the cleared map until entries are added again
+    wait_cycles(300);
+    add_slots(0, 64'hF);
+    wait_cycles(300);
+    quiesce(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs: shift and capture
+  // ---------------------------------------------------------------------------
+
+  task automatic enter_test_mode();
+    checks_on = 1'b0;
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_enable[h]        = 1'b0;
+      host_ready_percent[h] = 8'd0;
+    end
+    channel_ready_percent = 8'd0;
+    wait_cycles(4);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    for (int h = 0; h < NUM_HOSTS; h++)
+      host_ready_percent[h] = 8'd100;
+    channel_ready_percent = 8'd100;
+    start_up();
+    configure(8'h01, 64'h3);
+    traffic(0, 64'h3, 8'd30);
+    wait_cycles(200);
+    quiesce(1000);
+  endtask
+
+  task automatic check_shift_pulses(input int count);
+    int rises;
+    int wrong;
+    rises = 0;
+    wrong = 0;
+    repeat (count) begin
+      @(negedge core_clk);
+      scan_in = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      if (axi_rose) begin
+        if (rises > 0 && axi_last_gap != 5)
+          wrong++;
+        rises++;
+      end
+    end
+    if (wrong != 0 || rises < count / 5 - 1)
+      fail($sformatf("shift: %0d axi_clk pulses in %0d cycles, %0d not five cycles apart", rises, count, wrong));
+  endtask
+
+  task automatic run_shift();
+    start_up();
+    enter_test_mode();
+    wait_cycles(20);
+    check_shift_pulses(3000);
+    leave_test_mode();
+  endtask
+
+  task automatic run_capture();
+    longint fall;
+    longint rise;
+    longint pulses[$];
+    longint after[$];
+
+    start_up();
+    enter_test_mode();
+    wait_cycles(20);
+    check_shift_pulses(100);
+    for (int round = 0; round < 2; round++) begin
+      pulses.delete();
+      after.delete();
+      @(negedge core_clk);
+      scan_en = 1'b0;
+      fall = cycle + 1;
+      repeat (40) begin
+        @(negedge core_clk);
+        if (axi_rose && cycle > fall + 3)
+          pulses.push_back(cycle);
+      end
+      scan_en = 1'b1;
+      rise = cycle + 1;
+      repeat (40) begin
+        @(negedge core_clk);
+        if (axi_rose)
+          after.push_back(cycle);
+      end
+      if (pulses.size() != 2 || pulses[1] != pulses[0] + 1 || pulses[0] < fall + 8 || pulses[0] > fall + 14)
+        fail($sformatf("capture %0d: %0d axi_clk pulses after scan_en fell, first %0d cycles after it",
+                       round, pulses.size(), pulses.size() != 0 ? pulses[0] - fall : -1));
+      if (after.size() < 3 || after[0] < rise + 9 || after[0] > rise + 20 || after[1] != after[0] + 5 || after[2] != after[1] + 5)
+        fail($sformatf("capture %0d: shift pulses after scan_en rose start %0d cycles later, %0d pulses",
+                       round, after.size() != 0 ? after[0] - rise : -1, after.size()));
+      else
+        $display("capture %0d: pulses %0d and %0d cycles after scan_en fell, shift resumed after %0d",
+                 round, pulses[0] - fall, pulses[1] - fall, after[0] - rise);
+    end
+    leave_test_mode();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    wait_cycles(1);
+    $display("run %s", test_name);
+    case (test_name)
+      "workload":    run_workload();
+      "latency":     run_latency();
+      "single_host": run_single_host();
+      "errors":      run_errors();
+      "resets":      run_resets();
+      "map_update":  run_map_update();
+      "mbist":       run_mbist();
+      "shift":       run_shift();
+      "capture":     run_capture();
+      default:       fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
