@@ -115,14 +115,16 @@ module dcu_axi_slave
   logic        ar_handshake;
   logic        r_handshake;
 
+  // Every output is gated with the reset stage. The registers themselves
+  // reset one axi_clk edge later, too late for the reset output timing.
   assign s_axi_awready = awready_q && reset_n;
   assign s_axi_wready  = wready_q && reset_n;
   assign s_axi_arready = arready_q && reset_n;
-  assign s_axi_bvalid  = bvalid_q;
-  assign s_axi_bresp   = bresp_q;
-  assign s_axi_rvalid  = rvalid_q;
-  assign s_axi_rresp   = rresp_q;
-  assign s_axi_rdata   = rdata_q;
+  assign s_axi_bvalid  = bvalid_q && reset_n;
+  assign s_axi_bresp   = reset_n ? bresp_q : '0;
+  assign s_axi_rvalid  = rvalid_q && reset_n;
+  assign s_axi_rresp   = reset_n ? rresp_q : '0;
+  assign s_axi_rdata   = reset_n ? rdata_q : '0;
 
   assign aw_handshake = s_axi_awvalid && s_axi_awready;
   assign w_handshake  = s_axi_wvalid && s_axi_wready;
@@ -222,10 +224,15 @@ module dcu_axi_slave
   // Core logic samples these registers once, at the core edge between two
   // axi_clk edges, and its response registers change only at such edges
   logic response_match;
+  logic response_usable;
   logic core_done;
 
-  assign response_match = response_valid && (response_id == request_id);
-  assign core_done      = request_pending && (response_match || core_in_reset);
+  assign response_match  = response_valid && (response_id == request_id);
+  assign core_done       = request_pending && (response_match || core_in_reset);
+
+  // A response that arrives once the core reset has begun is discarded,
+  // because the reset clears whatever the request changed
+  assign response_usable = response_match && !core_in_reset;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -279,6 +286,7 @@ module dcu_axi_slave
   logic [2:0]             irq_clear;
   logic [NUM_HOSTS-1:0]   bist_done_seen;
   logic                   local_error;
+  logic                   irq_line;
 
   assign local_error = core_in_reset;
 
@@ -295,10 +303,10 @@ module dcu_axi_slave
       event_host     <= '0;
       event_kind     <= 1'b0;
       event_writable <= 1'b0;
-      fm_irq         <= 1'b0;
+      irq_line       <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
-      fm_irq     <= |(irq_status & irq_enable);
+      irq_line   <= |(irq_status & irq_enable);
       if (local_write && !local_error && index == REG_IRQ_ENABLE) begin
         irq_enable <= w_data[2:0];
       end
@@ -310,6 +318,8 @@ module dcu_axi_slave
       end
     end
   end
+
+  assign fm_irq = irq_line && reset_n;
 
   // Loaded in reset too, so a partition that finished before the reset
   // raises no new interrupt
@@ -373,7 +383,7 @@ module dcu_axi_slave
 
   logic [1:0] core_resp;
 
-  assign core_resp      = (response_match && !response_error) ? RESP_OKAY : RESP_SLVERR;
+  assign core_resp      = (response_usable && !response_error) ? RESP_OKAY : RESP_SLVERR;
   assign complete_write = local_write || (core_done && serving_write);
   assign complete_read  = local_read || (core_done && !serving_write);
 
@@ -403,7 +413,7 @@ module dcu_axi_slave
     if (local_read) begin
       rdata_q <= (local_error || !local_known) ? '0 : local_rdata;
     end else if (complete_read) begin
-      rdata_q <= response_match ? response_data : '0;
+      rdata_q <= response_usable ? response_data : '0;
     end
   end
 
@@ -423,7 +433,7 @@ module dcu_axi_slave
       ack_commit   <= 1'b0;
     end else begin
       if (complete_read) begin
-        ack_returned <= !local_read && request_ack && response_match && response_data[31];
+        ack_returned <= !local_read && request_ack && response_usable && response_data[31];
       end
       ack_commit <= r_handshake && ack_returned;
     end

@@ -7,6 +7,7 @@ module dcu_cfg_bus
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       core_rst_n_sync,
   input  logic                       axi_midpoint,
 
   input  logic                       request_event,
@@ -131,9 +132,7 @@ module dcu_cfg_bus
       response_valid <= 1'b0;
       response_id    <= 1'b0;
       response_error <= 1'b0;
-      core_in_reset  <= 1'b1;
     end else if (axi_midpoint) begin
-      core_in_reset <= 1'b0;
       if (!request_pending) begin
         response_valid <= 1'b0;
       end else if (window_read_wait || (start && !(request_window && !request_write))) begin
@@ -153,5 +152,24 @@ module dcu_cfg_bus
       response_data <= '0;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Core reset flag
+  // ---------------------------------------------------------------------------
+
+  // The flag rises straight from the synchronizer output, one stage ahead of
+  // rst_n, so the slave drops its readies in time. The register keeps it high
+  // after the release until the first midpoint at which this logic runs.
+  logic core_reset_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_rst_n_sync) begin
+      core_reset_hold <= 1'b1;
+    end else if (axi_midpoint) begin
+      core_reset_hold <= 1'b0;
+    end
+  end
+
+  assign core_in_reset = !core_rst_n_sync || core_reset_hold;
 
 endmodule

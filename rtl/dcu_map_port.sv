@@ -67,10 +67,18 @@ module dcu_map_port
   assign map_wr_done   = done_q;
 
   always_comb begin
+    state_next = UPDATE_IDLE;
     case (state_q)
-      UPDATE_IDLE:  state_next = update_accept ? UPDATE_READ : UPDATE_IDLE;
-      UPDATE_READ:  state_next = UPDATE_WRITE;
-      default:      state_next = UPDATE_IDLE;
+      UPDATE_IDLE: begin
+        if (update_accept)
+          state_next = UPDATE_READ;
+      end
+      UPDATE_READ: begin
+        state_next = UPDATE_WRITE;
+      end
+      default: begin
+        state_next = UPDATE_IDLE;
+      end
     endcase
   end
 

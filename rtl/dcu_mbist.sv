@@ -95,8 +95,10 @@ module dcu_mbist
     state_next = state_q;
     case (state_q)
       MAP_CLEAR: begin
-        if (address_q == LAST_ADDRESS)
-          state_next = (pending_q | mbist_start) ? MAP_DRAIN : MAP_READY;
+        if (address_q == LAST_ADDRESS && (pending_q || mbist_start))
+          state_next = MAP_DRAIN;
+        else if (address_q == LAST_ADDRESS)
+          state_next = MAP_READY;
       end
       MAP_READY: begin
         if (mbist_start)

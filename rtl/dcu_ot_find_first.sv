@@ -8,6 +8,7 @@ module dcu_ot_find_first #(
 ) (
   input  logic [WIDTH-1:0]   request,
   output logic [WIDTH-1:0]   onehot,
+  output logic [WIDTH-1:0]   past_first,
   output logic [INDEX_W-1:0] index,
   output logic               found
 );
@@ -17,12 +18,13 @@ module dcu_ot_find_first #(
   // Log-depth prefix OR: bit i is set when any request bit under i is set
   always_comb begin
     below = request << 1;
-    for (int step = 1; step < WIDTH; step = step * 2)
-      below = below | (below << step);
+    for (int stage = 0; stage < INDEX_W; stage++)
+      below = below | (below << (1 << stage));
   end
 
-  assign onehot = request & ~below;
-  assign found  = |request;
+  assign onehot     = request & ~below;
+  assign past_first = below;
+  assign found      = |request;
 
   // ---------------------------------------------------------------------------
   // Encode

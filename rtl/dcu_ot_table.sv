@@ -50,6 +50,7 @@ module dcu_ot_table
   logic [OT_DEPTH-1:0]   free_onehot;
   logic [OT_DEPTH-1:0]   release_onehot;
   logic [OT_DEPTH-1:0]   alloc_onehot;
+  logic [OT_DEPTH-1:0]   candidate_onehot;
   logic                  release_lower;
   logic [OT_DEPTH-1:0]   others;
   logic [OT_DEPTH-1:0]   up_to_release;
@@ -67,7 +68,11 @@ module dcu_ot_table
   assign release_lower  = release_valid & (~free_found_q | (release_index < free_index_q));
   assign alloc_index    = release_lower ? release_index : free_index_q;
   assign free           = free_found_q | release_valid;
-  assign alloc_onehot   = alloc ? OT_DEPTH'(1) << alloc_index : '0;
+
+  // The candidate entry is free after this edge whether or not it is taken,
+  // so its fields are loaded without waiting for the issue decision
+  assign candidate_onehot = free ? OT_DEPTH'(1) << alloc_index : '0;
+  assign alloc_onehot     = alloc ? candidate_onehot : '0;
 
   // Next lowest free entry once the registered candidate is taken. The search
   // runs on registers alone, and the release, which depends on the host
@@ -80,10 +85,11 @@ module dcu_ot_table
   end
 
   dcu_ot_find_first #(.WIDTH(OT_DEPTH)) u_second (
-    .request (others),
-    .onehot  (),
-    .index   (other_index),
-    .found   (other_found)
+    .request    (others),
+    .onehot     (),
+    .past_first (),
+    .index      (other_index),
+    .found      (other_found)
   );
 
   assign release_first = ~|(others & up_to_release);
@@ -138,7 +144,7 @@ module dcu_ot_table
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < OT_DEPTH; i++) begin
-      if (alloc_onehot[i]) begin
+      if (candidate_onehot[i]) begin
         entry_tag[i]    <= alloc_tag;
         entry_block[i]  <= alloc_block;
         entry_status[i] <= alloc_status;

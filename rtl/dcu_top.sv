@@ -329,6 +329,7 @@ module dcu_top
   dcu_cfg_bus u_cfg_bus (
     .clk                 (group_clk[0]),
     .rst_n               (top_rst_n),
+    .core_rst_n_sync     (core_rst_n_sync),
     .axi_midpoint        (axi_midpoint),
     .request_event       (request_event),
     .request_ack         (request_ack),
