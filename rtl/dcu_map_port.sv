@@ -30,6 +30,8 @@ module dcu_map_port
   output logic                   map_wr_done,
   output logic                   update_accept,
   output logic                   update_idle,
+  output logic                   update_write,
+  output logic [MAP_INDEX_W-1:0] update_index,
 
   output logic [1:0]             sram_enable,
   output logic [1:0]             sram_write,
@@ -64,6 +66,8 @@ module dcu_map_port
   assign map_wr_ready  = ready_q & rst_n;
   assign update_accept = map_wr_valid & map_wr_ready;
   assign update_idle   = state_q == UPDATE_IDLE;
+  assign update_write  = state_q == UPDATE_WRITE;
+  assign update_index  = index_q;
   assign map_wr_done   = done_q;
 
   always_comb begin

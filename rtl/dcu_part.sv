@@ -154,8 +154,9 @@ module dcu_part
   logic [OFFSET_W-1:0]    check_offset;
   logic                   issue;
   logic                   issue_error;
-  logic                   lookup_drain_match;
   logic                   lookup_empty;
+  logic                   update_write;
+  logic [MAP_INDEX_W-1:0] update_index;
 
   dcu_part_lookup u_lookup (
     .clk           (clk),
@@ -175,6 +176,8 @@ module dcu_part
     .read_address  (read_address),
     .sram0_data    (sram0_read_data),
     .sram1_data    (sram1_read_data),
+    .update_write  (update_write),
+    .update_index  (update_index),
     .test_capture  (test_capture),
     .test_word0    (test_word0),
     .test_word1    (test_word1),
@@ -185,8 +188,6 @@ module dcu_part
     .check_block   (check_block),
     .check_offset  (check_offset),
     .issue         (issue),
-    .drain_block   (drain_block),
-    .drain_match   (lookup_drain_match),
     .empty         (lookup_empty)
   );
 
@@ -292,13 +293,15 @@ module dcu_part
   // Drain query
   // ---------------------------------------------------------------------------
 
+  // Lookups that read a released entry before its write are completed DECODE
+  // by the lookup pipeline, so only device-pending table entries can be busy
   logic drain_busy_q;
 
   always_ff @(posedge clk) begin
     if (!part_rst_n)
       drain_busy_q <= 1'b0;
     else
-      drain_busy_q <= drain_valid & (lookup_drain_match | table_drain_match);
+      drain_busy_q <= drain_valid & table_drain_match;
   end
 
   assign drain_busy = drain_busy_q;
@@ -343,6 +346,8 @@ module dcu_part
     .map_wr_done       (map_wr_done),
     .update_accept     (update_accept),
     .update_idle       (update_idle),
+    .update_write      (update_write),
+    .update_index      (update_index),
     .sram_enable       (sram_enable),
     .sram_write        (sram_write),
     .sram_address      (sram_address),

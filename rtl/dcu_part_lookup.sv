@@ -30,6 +30,8 @@ module dcu_part_lookup
   output logic [WORD_ADDR_W-1:0]              read_address,
   input  logic [WORD_W-1:0]                   sram0_data,
   input  logic [WORD_W-1:0]                   sram1_data,
+  input  logic                                update_write,
+  input  logic [MAP_INDEX_W-1:0]              update_index,
 
   input  logic                                test_capture,
   output logic [WORD_W-1:0]                   test_word0,
@@ -43,8 +45,6 @@ module dcu_part_lookup
   output logic [OFFSET_W-1:0]                 check_offset,
   input  logic                                issue,
 
-  input  logic [BLOCK_W-1:0]                  drain_block,
-  output logic                                drain_match,
   output logic                                empty
 );
 
@@ -102,17 +102,16 @@ module dcu_part_lookup
   // P2 read issue
   // ---------------------------------------------------------------------------
 
-  logic                  p2_valid;
-  logic                  p2_hit;
-  logic                  p2_sram;
-  logic [SELECT_W-1:0]   p2_select;
-  logic [HOST_TAG_W-1:0] p2_tag;
-  logic [OPCODE_W-1:0]   p2_opcode;
-  logic [OFFSET_W-1:0]   p2_offset;
-  logic [1:0]            p3_valid;
-  logic                  pop;
-  logic [1:0]            occupancy;
-  logic                  room;
+  logic                   p2_valid;
+  logic                   p2_hit;
+  logic [MAP_INDEX_W-1:0] p2_index;
+  logic [HOST_TAG_W-1:0]  p2_tag;
+  logic [OPCODE_W-1:0]    p2_opcode;
+  logic [OFFSET_W-1:0]    p2_offset;
+  logic [1:0]             p3_valid;
+  logic                   pop;
+  logic [1:0]             occupancy;
+  logic                   room;
 
   // P3 has two slots and P2 reads on registered state, so a read issues only
   // if the slot stays free once the read in flight and this one have landed
@@ -133,8 +132,7 @@ module dcu_part_lookup
   always_ff @(posedge clk) begin
     if (p1_advance) begin
       p2_hit    <= p1_hit;
-      p2_sram   <= p1_index[MAP_INDEX_W-1];
-      p2_select <= p1_index[SELECT_W-1:0];
+      p2_index  <= p1_index;
       p2_tag    <= p1_tag;
       p2_opcode <= p1_opcode;
       p2_offset <= p1_offset;
@@ -145,15 +143,16 @@ module dcu_part_lookup
   // P3 word buffer
   // ---------------------------------------------------------------------------
 
-  logic                  p3_write_ptr;
-  logic                  p3_read_ptr;
-  logic [1:0]            p3_hit;
-  logic [SELECT_W-1:0]   p3_select [2];
-  logic [HOST_TAG_W-1:0] p3_tag    [2];
-  logic [OPCODE_W-1:0]   p3_opcode [2];
-  logic [OFFSET_W-1:0]   p3_offset [2];
-  logic [WORD_W-1:0]     p3_word   [2];
-  logic                  p4_valid;
+  logic                   p3_write_ptr;
+  logic                   p3_read_ptr;
+  logic [1:0]             p3_hit;
+  logic [MAP_INDEX_W-1:0] p3_index  [2];
+  logic [HOST_TAG_W-1:0]  p3_tag    [2];
+  logic [OPCODE_W-1:0]    p3_opcode [2];
+  logic [OFFSET_W-1:0]    p3_offset [2];
+  logic [WORD_W-1:0]      p3_word   [2];
+  logic [SELECT_W-1:0]    p3_select;
+  logic                   p4_valid;
 
   assign pop = p3_valid[p3_read_ptr] & (~p4_valid | issue);
 
@@ -177,7 +176,7 @@ module dcu_part_lookup
   always_ff @(posedge clk) begin
     if (p2_valid) begin
       p3_hit[p3_write_ptr]    <= p2_hit;
-      p3_select[p3_write_ptr] <= p2_select;
+      p3_index[p3_write_ptr]  <= p2_index;
       p3_tag[p3_write_ptr]    <= p2_tag;
       p3_opcode[p3_write_ptr] <= p2_opcode;
       p3_offset[p3_write_ptr] <= p2_offset;
@@ -192,7 +191,7 @@ module dcu_part_lookup
     logic source;
 
     assign load   = test_capture | (p2_valid & p2_hit & (p3_write_ptr == 1'(slot)));
-    assign source = test_capture ? 1'(slot) : p2_sram;
+    assign source = test_capture ? 1'(slot) : p2_index[MAP_INDEX_W-1];
 
     always_ff @(posedge clk) begin
       if (load)
@@ -207,14 +206,19 @@ module dcu_part_lookup
   // P4 entry check
   // ---------------------------------------------------------------------------
 
-  logic [WORD_W-1:0]  head_word;
-  logic [ENTRY_W-1:0] entry;
-  logic               parity_error;
-  logic [STATUS_W-1:0] status;
-  logic               p4_hit;
+  logic [WORD_W-1:0]      head_word;
+  logic [ENTRY_W-1:0]     entry;
+  logic                   parity_error;
+  logic [STATUS_W-1:0]    status;
+  logic                   p4_hit;
+  logic [MAP_INDEX_W-1:0] p4_index;
+  logic [1:0]             p3_stale;
+  logic [1:0]             p3_stale_hit;
+  logic                   p4_stale_hit;
 
   assign head_word    = p3_word[p3_read_ptr];
-  assign entry        = head_word[ENTRY_W * p3_select[p3_read_ptr] +: ENTRY_W];
+  assign p3_select    = p3_index[p3_read_ptr][SELECT_W-1:0];
+  assign entry        = head_word[ENTRY_W * p3_select +: ENTRY_W];
   assign parity_error = ^entry;
 
   always_comb begin
@@ -242,7 +246,7 @@ module dcu_part_lookup
   always_ff @(posedge clk) begin
     if (pop) begin
       p4_hit       <= p3_hit[p3_read_ptr];
-      check_status <= status;
+      p4_index     <= p3_index[p3_read_ptr];
       check_tag    <= p3_tag[p3_read_ptr];
       check_opcode <= p3_opcode[p3_read_ptr];
       check_block  <= entry[BLOCK_W-1:0];
@@ -250,24 +254,44 @@ module dcu_part_lookup
     end
   end
 
+  // The status register takes the stale mark, so the issue decision still
+  // starts from a flop
+  always_ff @(posedge clk) begin
+    if (pop)
+      check_status <= (p3_stale[p3_read_ptr] | p3_stale_hit[p3_read_ptr]) ? STATUS_DECODE : status;
+    else if (p4_stale_hit)
+      check_status <= STATUS_DECODE;
+  end
+
   assign check_valid = p4_valid;
 
   // ---------------------------------------------------------------------------
-  // Drain compare
+  // Stale lookups
   // ---------------------------------------------------------------------------
 
-  logic [1:0] word_match;
-  logic       check_match;
-
-  for (genvar slot = 0; slot < 2; slot++) begin : g_drain
-    logic [ENTRY_W-1:0] slot_entry;
-
-    assign slot_entry       = p3_word[slot][ENTRY_W * p3_select[slot] +: ENTRY_W];
-    assign word_match[slot] = p3_valid[slot] & p3_hit[slot] & slot_entry[VALID_BIT] & (slot_entry[BLOCK_W-1:0] == drain_block);
+  // A lookup that has read the word but not yet allocated its table entry when
+  // a map update writes its entry is completed DECODE, so the drain query only
+  // has to look at the table. No read is in flight at the write edge, because
+  // the update holds both slots.
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++)
+      p3_stale_hit[slot] = update_write & p3_valid[slot] & p3_hit[slot] & (p3_index[slot] == update_index);
   end
 
-  assign check_match = p4_valid & p4_hit & (check_block == drain_block);
-  assign drain_match = |word_match | check_match;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_stale <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (p2_valid && p3_write_ptr == 1'(slot))
+          p3_stale[slot] <= 1'b0;
+        else if (p3_stale_hit[slot])
+          p3_stale[slot] <= 1'b1;
+      end
+    end
+  end
+
+  assign p4_stale_hit = update_write & p4_valid & p4_hit & (p4_index == update_index);
 
   assign empty = ~p1_valid & ~p2_valid & ~|p3_valid & ~p4_valid;
 
@@ -277,5 +301,8 @@ module dcu_part_lookup
 
   word_buffer_room : assert property (@(posedge clk) disable iff (!rst_n)
     ~p2_valid | ~&p3_valid | pop);
+
+  no_read_at_update_write : assert property (@(posedge clk) disable iff (!rst_n)
+    ~(update_write & p2_valid));
 
 endmodule
