@@ -12,7 +12,8 @@ Adzen-DCU Design Review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Only faults shown by a failing case were kept.
 Rows R1 to R10 come from the first review of the plan, and rows S1 to S6 from a
-second review of the revised plan. Every fix below is part of the
+second review of the revised plan. Row S7 comes from the Release protocol
+models. Every fix below is part of the
 specification. Runs named in the last column are runs of the testbench
 ``dcu_top_tb``, and flow checks are named as such.
 
@@ -127,9 +128,8 @@ The findings are listed below.
        time, so events for all eight hosts stopped until a core reset.
      - high
      - ``map_wr_done`` pulses once the SRAM write has completed, whatever the
-       state of P5. The drain query covers the words in the P3 buffer and the
-       requests in P4 and P5, so the scoreboard holds only that release and
-       the sequencer moves on.
+       state of P5, so the sequencer moves on. The drain query is as given in
+       S7.
      - map_updates run with one host holding ``cpl_ready`` low while events
        for the other hosts are acknowledged, and the Release protocol models
    * - S2
@@ -188,3 +188,17 @@ The findings are listed below.
        signal to the ready gates and reset logic.
      - resets run with reset edges at several phases, and sign-off timing of
        the synchronizer outputs
+   * - S7
+     - Hosts 1, 2 and 3 stop taking completions, each with lookups waiting in
+       P3 and P4 behind a full table. The drain query saw those lookups, so
+       releases of the blocks they read stayed pending and filled all 8
+       pending release slots. The sequencer then started no event, and events
+       for every host stopped.
+     - high
+     - At the edge at which a map update writes the SRAM, every lookup in P3
+       or P4 with the same 11-bit entry index is marked stale. A stale lookup
+       takes a table entry already done with STATUS_DECODE and sends no
+       crossbar request. ``drain_busy`` compares only table entries with
+       ``device_pending`` set, so a release waits only for device completions.
+     - Release protocol models with every host allowed to stop, and the
+       map_updates run with seven hosts holding ``cpl_ready`` low

@@ -167,14 +167,15 @@ returned to the host unchanged, so the channel uses 0 for success.
 Code    Name            Cause
 ======  ==============  ===========================================================
 0       STATUS_OK       access forwarded and completed by the device
-1       STATUS_DECODE   no window hit, or the entry is not valid
+1       STATUS_DECODE   no window hit, the entry is not valid, or the lookup was
+                        marked stale by a map update of its entry (section 8.2)
 2       STATUS_PROTECT  write class to an entry that is not writable
 3       STATUS_PARITY   entry parity error
 ======  ==============  ===========================================================
 
 The checks are made in this order, and the first that fails gives the status:
-window miss (DECODE), parity error (PARITY), entry not valid (DECODE), write
-class to an entry without writable (PROTECT).
+window miss (DECODE), stale lookup (DECODE), parity error (PARITY), entry not
+valid (DECODE), write class to an entry without writable (PROTECT).
 
 4.2 Windows and entries
 -----------------------
@@ -411,20 +412,21 @@ is marked done at the next edge.
 A map update is accepted at edge u when ``map_wr_valid`` and ``map_wr_ready``
 are high. The SRAM word is read at edge u+1 and written at edge u+2, and no
 lookup reads the SRAMs at these two edges. ``map_wr_done`` is high for the one
-cycle after edge u+2, whether or not P5 is stalled. ``map_wr_ready`` is low
-from edge u until it rises together with ``map_wr_done``, so the next update
-can be accepted at edge u+3. ``map_wr_ready`` is also low while ``map_ready``
-is low.
+cycle after edge u+2, whether or not P5 is stalled. At edge u+2 every lookup
+of the same entry that has not allocated its table entry is marked stale
+(section 12). ``map_wr_ready`` is low from edge u until it rises together with
+``map_wr_done``, so the next update can be accepted at edge u+3.
+``map_wr_ready`` is also low while ``map_ready`` is low.
 
 8.3 Drain query
 ---------------
 
 A query is made by holding ``drain_valid`` high with ``drain_block`` for one
 cycle, sampled at edge q. ``drain_busy`` is registered at edge q and is read at
-edge q+1. It is high when the block equals the selected entry of a valid word
-in the P3 buffer whose valid bit is set, the block of a window hit in P4 or P5,
-or the block of a table entry waiting for its device completion. In a cycle
-after no query it is low. A query may be made every cycle.
+edge q+1. It is high when the block equals the device block of a table entry
+waiting for its device completion. Lookups in P3 and P4 are not compared,
+because a map update marks those of its entry stale. In a cycle after no query
+it is low. A query may be made every cycle.
 
 8.4 Window registers
 --------------------
@@ -545,17 +547,23 @@ Where requests meet on one address or resource, the outcome is as listed below.
 
    * - Case
      - Outcome
-   * - Lookup and map update of the same word
-     - A lookup that read the word before the update's read uses the old entry,
-       and one that reads after the write uses the new entry. No lookup reads
-       in between. Other entries of the word are kept. At the host port, a
+   * - Lookup and map update of the same entry
+     - A lookup that reads the map after edge u+2 uses the new entry. One that
+       read it before and is still in P3 or P4 after edge u+2 has not
+       allocated its table entry, and completes with STATUS_DECODE without a
+       channel request. One that allocated its table entry at or before edge
+       u+2 completes with the old translation and counts in the drain of a
+       release. At the host port, a
        request accepted after the add acknowledgment can be read uses the new
        entry, a request completed before the EVENT_HI write used the old one,
        and the order is free for requests in between.
+   * - Lookup and map update of another entry of the same word
+     - The lookup keeps its entry, whether it read the word before the update
+       or after it. No lookup reads at edges u+1 and u+2.
    * - Release and accesses in flight
-     - The release acknowledgment waits until every access that read the old
-       entry has received its channel completion (section 7.4). The sequencer
-       continues with the next event meanwhile.
+     - The release acknowledgment waits until every access to the block that
+       holds a table entry has received its channel completion (section 7.4).
+       The sequencer continues with the next event meanwhile.
    * - Two hosts on one device block
      - Both may map and access the block, and their requests are ordered at
        the channel by its round-robin arbiter (free). A release acknowledgment
@@ -565,8 +573,9 @@ Where requests meet on one address or resource, the outcome is as listed below.
    * - Host holding ``host<n>_cpl_ready`` low
      - Its partition stops accepting requests once its table is full. The
        other partitions, the channels and every event continue. A release of a
-       block that this partition has in P3 to P5 is acknowledged after the host
-       resumes.
+       block that its lookups in P3 and P4 hold is acknowledged without waiting
+       for the host, and those lookups complete with STATUS_DECODE when the
+       host resumes.
    * - Completions from four channels to one partition
      - Each channel writes its own four-entry FIFO for that partition, and the
        partition takes one per cycle in round robin. A channel whose FIFO is

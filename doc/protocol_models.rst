@@ -30,15 +30,18 @@ a release is handed to the scoreboard. The scoreboard queries each pending
 release against every partition and pushes the acknowledgment when no partition
 reports the block busy. A partition writes its map, reads entries for host
 lookups, holds lookups that wait for a table entry, allocates table entries,
-takes device completions and returns completions to its host. One host can stop
-taking completions at any point and never resume, which fills its table with
-done entries and holds its lookups before the table.
+takes device completions and returns completions to its host. A map write turns
+every waiting lookup of the written entry into an error lookup, as the stale
+marking does in the design, and ``drain_busy`` compares the block only with the
+table entries whose device access is open. Any host can stop taking completions
+at any point and never resume, which fills its table with done entries and
+holds its lookups before the table.
 
 The sizes of the message model are listed below.
 
-====================================  =====  ==========
+=====================================  =====  ==========
 Item                                   Model  Design
-====================================  =====  ==========
+=====================================  =====  ==========
 Partitions                                 2           8
 Map entries per partition                  2       2,048
 Device blocks                              3       8,192
@@ -47,8 +50,8 @@ Outstanding table entries                  2          64
 Event queue entries                        1          16
 Pending releases in the scoreboard         2           8
 Acknowledgment FIFO entries                1          16
-Hosts that stop                            1           1
-====================================  =====  ==========
+Hosts that stop                            2           8
+=====================================  =====  ==========
 
 Partitions, map entries, device blocks and table entries are scalarsets, so
 symmetric states are counted once. The acknowledgment FIFO has one entry so that
@@ -78,17 +81,19 @@ acknowledgment FIFO).
 ================  ============================================================
 Property          Statement
 ================  ============================================================
-Ownership         After a release is acknowledged, no lookup or table entry of
-                  any partition holds an access to the block, and every access
-                  belongs to the partition that holds the block.
+Ownership         After a release is acknowledged, no waiting lookup of a valid
+                  entry and no table entry with its device access open holds
+                  the block in any partition, and every access belongs to the
+                  partition that holds the block. Waiting lookups count here
+                  whether or not the drain compare sees them.
 Map               A valid map entry holds exactly the block of the last written
                   add to it, so a lookup after a release never reaches the
                   released block through that entry.
 Order             No acknowledgment is pushed before the map write of its event.
 Deadlock          No reachable state stops every rule (stuttering counts).
 Progress          From every state, a state is reachable in which the event
-                  queue and sequencer are empty, no add waits and every pending
-                  release is acknowledged unless the stopped host holds it.
+                  queue and sequencer are empty and every add and release is
+                  acknowledged, whichever hosts have stopped.
 ================  ============================================================
 
 3 Pipeline model
@@ -102,25 +107,32 @@ parameters: a new request at P1 (window hit on an entry, or a miss), a map
 update (add or release), a crossbar completion for a table entry, a credit
 return, ``host_cpl_ready`` and a drain query. The model holds the map word, the
 SRAM read port, P1, the read in flight (P2), the two-entry P3 buffer, the P4
-and P5 registers, the table, the credit counter, the host completion buffer and
-the map update registers. A read issues only under the read issue rule
+register, the table, the credit counter, the host completion buffer and the map
+update registers. A read issues only under the read issue rule
 (occupancy + read_in_flight - pop_this_cycle <= 1). P2 stalls in the read and
 write slots of a map update. P5 stalls on a full table, and an OK request also
 on a zero credit count. The table full test and the picker use registered state
 only.
 
+At the edge of a map update's write slot, every lookup in P3 and P4 with the
+index of the written entry is marked stale. The mark is applied to the state
+after that edge, so the entry that moves from P3 into P4 carries it and a
+request that moves from P4 into the table at that edge does not. A stale lookup
+then goes on as a read of an invalid entry. ``drain_busy`` compares only the
+table.
+
 The sizes of the pipeline model are listed below.
 
-================================  =====  ==========
+=================================  =====  ==========
 Item                               Model  Design
-================================  =====  ==========
+=================================  =====  ==========
 Map entries in the word                2           4
 Device blocks                          2       8,192
 P3 buffer entries                      2           2
 Outstanding table entries              2          64
 Channels and credits per channel    1, 1        4, 4
 Host completion buffer entries         2           2
-================================  =====  ==========
+=================================  =====  ==========
 
 3.2 Omissions
 -------------
@@ -132,6 +144,11 @@ is OK or error, without parity and writable. The picker takes the lowest done
 entry instead of round robin. Only one release at a time is observed. Progress
 is left to the message model.
 
+The P5 register is left out, because the drain compare no longer reads it and
+the table entry allocated with it holds the same block. A P3 entry or P4 keeps
+its index only with a valid entry, because marking a lookup that already fails
+changes neither its status class nor the drain.
+
 3.3 Checks
 ----------
 
@@ -141,8 +158,12 @@ The pipeline model checks the properties below.
 Property         Statement
 ===============  =============================================================
 Drain            A drain query issued from the cycle of ``map_wr_done`` on
-                 that finds no match leaves no lookup that read the released
-                 entry in P2, P3, P4 or the table with its device access open.
+                 that finds no match leaves no unmarked lookup that read the
+                 released entry in P2, P3 or P4, and none in the table with
+                 its device access open.
+Stale            Every lookup marked stale read the written entry, so the
+                 lookups of the other entries of the word keep their
+                 translation.
 Data             P3 captures only the word of its own read, and the merge of a
                  map update uses only the word of its own read slot.
 Loss             The number of accepted requests less the completions taken by
@@ -156,19 +177,41 @@ Overflow         No capture into a full P3 buffer and no allocation into a
 =========
 
 Both models were run by ``make model`` with 4 threads, each verifier compiled
-with gcc -O2 -mcx16 and stopped at 300 s. Their results are listed below.
+with gcc -O2 -mcx16 and stopped at 300 s. Their results before and after the
+stale rule (decision 10) are listed below. Every check passes in both models.
 
-==================  ==========  ============  ========  =================
-Model               States      Rules fired   Time (s)  Result
-==================  ==========  ============  ========  =================
-release_messages    1,583,989   11,888,522          78  no error found
-release_pipeline      804,554   65,423,616         178  no error found
-==================  ==========  ============  ========  =================
+==================  ======  ==========  ============  ========
+Model               Rule    States      Rules fired   Time (s)
+==================  ======  ==========  ============  ========
+release_messages    before  1,583,989   11,888,522          78
+release_messages    after   1,606,658   12,382,068          88
+release_pipeline    before    804,554   65,423,616         178
+release_pipeline    after     385,636   25,403,836          71
+==================  ======  ==========  ============  ========
 
-Each check was seen to fail on a changed model. The pipeline drain check fails
-within seconds when the P3 compare is removed, and the overflow check fails
-when the read issue rule allows a level of 2. A verifier stopped by the time
-limit also fails the target.
+The message model before the rule lets one host stop. With both hosts allowed
+to stop, it reports the deadlock of section 6.4 after 281,915 states in 4 s. The
+pipeline model has fewer states after the rule, because a stale lookup merges
+with a lookup of an invalid entry and P5 is no longer held.
+
+A message model with two waiting lookups per partition was also run. It was
+stopped by the limit after about 7.4 million states, so the shipped model
+keeps one.
+
+Each check was seen to fail on a changed model, as listed below. A verifier
+stopped by the time limit also fails the target.
+
+==================  ======================================  ==========  =============
+Model               Change                                  States      Failing check
+==================  ======================================  ==========  =============
+release_messages    no stale marking                            10,999  ownership
+release_pipeline    no stale marking                             1,601  drain
+release_pipeline    P4 not marked                                8,107  drain
+release_pipeline    stale compare on the word address only         732  stale
+release_pipeline    read issue rule allows a level of 2         69,876  overflow
+==================  ======================================  ==========  =============
+
+Every changed model fails within 3 s.
 
 5 Decisions
 ===========
@@ -176,24 +219,25 @@ limit also fails the target.
 The following rules had to be settled to build the models and belong in the
 specification.
 
-1. An access is in flight, for the release acknowledgment, from the map read of
-   its lookup until its device completion reaches the table
-   (``device_pending`` clears). A done entry that waits for its host is not in
-   flight.
+1. An access is in flight, for the release acknowledgment, from the allocation
+   of its table entry until its device completion reaches the table
+   (``device_pending`` clears). A lookup that read the entry and is still in P3
+   or P4 after the write edge is marked stale instead (decision 10). A done
+   entry that waits for its host is not in flight.
 2. A request that cannot be allocated waits in the P4 register. The P5 register
    is the crossbar request register, loaded at the same edge as the table
    entry.
 3. A map update's read slot is the cycle after ``map_wr_valid`` is accepted,
    and the write slot the cycle after that. ``map_wr_done`` is high in the next
    cycle. A read issued in the cycle before the read slot is captured in P3 at
-   the end of the read slot, so from the cycle of ``map_wr_done`` on, every
-   lookup that read the old word is in P3, P4, P5 or the table.
+   the end of the read slot, so at the write edge every lookup that read the
+   old word is in P3, P4 or the table.
 4. A window miss passes the read issue rule and the update slot stall like a
    hit, although it does not enable the SRAM, so requests stay in order and the
    P3 count stays exact.
-5. The P3 compare is qualified by the window hit bit of the buffer entry and
-   the valid bit of its selected entry. The P4 and P5 compares are qualified by
-   status OK, because an error request never reaches a channel.
+5. The stale compare of a P3 entry and of P4 is qualified by the window hit
+   bit, because a window miss has no defined index. A P3 entry and P4 carry the
+   full 11-bit index for this compare.
 6. An add holds one acknowledgment FIFO entry from the cycle in which the
    sequencer starts it. The scoreboard pushes a release acknowledgment only
    while the FIFO level plus that held entry is below 16.
@@ -206,10 +250,18 @@ specification.
 9. All eight partitions answer a drain query in the same cycle, and the
    scoreboard keeps the pending slot number with each query in flight, so an
    answer is applied to the release it was issued for.
-10. A partition whose host has stopped taking completions holds at most three
-    releases in the scoreboard (two P3 entries and P4). The pending list must
-    hold three for each of seven stopped partitions and one more, 22 entries,
-    for every other host's events to keep moving.
+10. At the edge at which a map update's write slot writes the SRAM, every
+    lookup in the P3 buffer or P4 with the same 11-bit entry index is marked
+    stale. A stale lookup allocates a table entry that is already done with
+    STATUS_DECODE and sends no crossbar request. ``drain_busy`` compares
+    ``drain_block`` only with the table entries whose ``device_pending`` is
+    set. A release then waits only for device completions, which arrive
+    whether or not the host takes its completions, so a stopped host holds no
+    pending release and 8 pending entries serve any number of stopped hosts.
+11. The stale mark is applied to the state after the write edge. The P3 entry
+    that moves into P4 at that edge must carry the mark into P4. A request that
+    moves from P4 into the table at that edge is not marked, and the drain
+    compare sees it from its table entry.
 
 6 Counterexamples
 =================
@@ -232,7 +284,8 @@ FIFO full, and the message model failed the overflow assertion. The fix is decis
 A window miss issues no read, so the word that P3 captures for it is unknown.
 When the P3 compare tested the selected entry without the hit bit, the
 pipeline model reported a read of an undefined value. In simulation this
-makes ``drain_busy`` unknown. The fix is decision 5. The case is
+makes ``drain_busy`` unknown. The P3 compare was later removed by decision 10,
+and the stale compare keeps the hit qualification (decision 5). The case is
 ``release_drain_window_miss``.
 
 6.3 Map update held by a stopped host
@@ -241,17 +294,30 @@ makes ``drain_busy`` unknown. The fix is decision 5. The case is
 With ``map_wr_done`` held until every lookup that read the old word has
 reached the table, a stopped host with a full table never lets its update
 finish. The sequencer then stops for every host, and the message model failed
-the progress check. The design reports ``map_wr_done`` after the write slot and
-holds only the release in the scoreboard, which passes. The case is
-``release_stopped_host``.
+the progress check. The design reports ``map_wr_done`` after the write slot,
+which passes. With decision 10 the release does not wait for the stopped host
+either. The case is ``release_stopped_host``.
 
 6.4 Pending list held by stopped hosts
 --------------------------------------
 
 When both hosts of the message model stopped, their waiting lookups held both
 pending releases. The sequencer waited for a free pending entry with an event
-queued, and the model reported a deadlock. At full size a
-stopped partition holds up to three releases, so three stopped partitions can
-fill the eight-entry list and stop the events of the other five hosts. The fix
-is decision 10, and the shipped model allows one stopped host. The case is
-``release_stopped_hosts_limit``, which fails on an eight-entry pending list.
+queued, and the model reported a deadlock. At full size a stopped partition
+can hold three releases through its two P3 entries and P4, so three stopped
+partitions fill the eight-entry list and stop the events of the other five
+hosts. A longer list only moves the limit.
+
+The fix is decision 10. The message model now lets every host stop and passes,
+and without the stale marking it fails the ownership check (section 4). The
+cases are listed below.
+
+=====================================  ==========================================
+Case                                   Outcome
+=====================================  ==========================================
+``release_stopped_hosts_limit``        passes by design with seven stopped hosts
+``release_stale_behind_stopped_host``  lookups of the released entry behind a
+                                       stopped host complete with STATUS_DECODE
+``release_stale_neighbour_entry``      a lookup of another entry of the same
+                                       word keeps its translation
+=====================================  ==========================================

@@ -93,6 +93,15 @@ SRAM output, and a write of the word in the following slot. Lookups issue no
 read in either slot. ``map_wr_done`` pulses once the write slot has passed,
 whether or not P5 is stalled at that time.
 
+At the edge at which the write slot writes the SRAM, every lookup that holds
+the same 11-bit entry index and has read the map but not yet allocated its
+table entry is marked stale. These are the window hits in the P3 buffer and in
+P4, so both carry the full index. The entry that moves from P3 into P4 at that
+edge must take the mark with it, and a request that P5 allocates at that edge
+is not marked. A stale lookup allocates a table entry that is already done with
+STATUS_DECODE and sends no crossbar request. A lookup of another entry of the
+same word keeps its translation.
+
 2.3 Outstanding table
 ---------------------
 
@@ -115,9 +124,10 @@ status           2      error status, or the device status when completed
 
 P5 allocates the lowest free entry. An OK request sets ``device_pending`` and
 is sent with its index as the tag. An error request is written with ``done``
-set and its status. A completion from the crossbar is always accepted, one per
-cycle, and sets ``done`` with the device status, so ``xbar_cpl`` has no ready
-and a host that holds ``host_cpl_ready`` low stalls only its own partition.
+set and its status, and so is a stale lookup, with STATUS_DECODE. A completion
+from the crossbar is always accepted, one per cycle, and sets ``done`` with the
+device status, so ``xbar_cpl`` has no ready and a host that holds
+``host_cpl_ready`` low stalls only its own partition.
 A round-robin picker moves one done entry per cycle into the two-entry host
 completion buffer and frees the entry at that edge. An entry freed at an edge
 can be allocated at the same edge, because the rate below depends on it.
@@ -139,12 +149,13 @@ example 985 per 1,000 cycles at D = 59.
 ---------------
 
 The scoreboard puts one device block at a time on ``drain_block``. One cycle
-later each partition returns ``drain_busy`` high if the block equals the
-selected entry of any valid word in the P3 buffer (entry valid bit set), the
-block of a window hit in P4 or P5, or the block of any table entry with
-``device_pending`` set. A lookup that read a word before a map update's write
-is therefore in P3, P4, P5 or the table when any later query is made, and is
-seen by it.
+later each partition returns ``drain_busy`` high if the block equals the device
+block of any table entry with ``device_pending`` set. P3 and P4 are not
+compared. A lookup that read an entry before a map update's write either held
+its table entry at the write edge, and is seen by every later query until its
+device completion, or was marked stale at that edge and never reaches a
+channel. A release therefore waits only for device completions, and a host
+that stops taking completions holds no pending release.
 
 The ordering rules of the release protocol (when a release may be
 acknowledged, and what the map update, lookup and drain query may overtake)

@@ -38,8 +38,10 @@ type
     block : block_t;
   end;
 
+  -- Entry and block are held only when the lookup has read a valid entry
   lookup_t : record
     ok    : boolean;
+    entry : entry_t;
     block : block_t;
   end;
 
@@ -93,13 +95,10 @@ var
 -- Helpers
 -- -----------------------------------------------------------------------------
 
+-- drain_busy compares the table only, because the map write marks the
+-- waiting lookups of its entry stale
 function drain_busy(p : part_t; b : block_t) : boolean;
 begin
-  for i : lookup_i do
-    if i < part[p].lookup_count & part[p].lookup[i].ok & part[p].lookup[i].block = b then
-      return true;
-    endif;
-  endfor;
   for s : slot_t do
     if part[p].table[s].state = DEVICE & part[p].table[s].block = b then
       return true;
@@ -108,10 +107,31 @@ begin
   return false;
 end;
 
-function access_in_flight(b : block_t) : boolean;
+function any_drain_busy(b : block_t) : boolean;
 begin
   for p : part_t do
     if drain_busy(p, b) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Every access to a block, whether the drain compare sees it or not
+function holds_access(p : part_t; b : block_t) : boolean;
+begin
+  for i : lookup_i do
+    if i < part[p].lookup_count & part[p].lookup[i].ok & part[p].lookup[i].block = b then
+      return true;
+    endif;
+  endfor;
+  return drain_busy(p, b);
+end;
+
+function access_in_flight(b : block_t) : boolean;
+begin
+  for p : part_t do
+    if holds_access(p, b) then
       return true;
     endif;
   endfor;
@@ -341,6 +361,16 @@ ruleset p : part_t do
       undefine part[p].map[e].block;
     endif;
     owner[part[p].wr.block].written := true;
+
+    -- Stale lookups
+    for i : lookup_i do
+      if i < part[p].lookup_count & part[p].lookup[i].ok & part[p].lookup[i].entry = e then
+        part[p].lookup[i].ok := false;
+        undefine part[p].lookup[i].entry;
+        undefine part[p].lookup[i].block;
+      endif;
+    endfor;
+
     part[p].wr_valid := false;
     undefine part[p].wr;
     part[p].wr_done := true;
@@ -355,8 +385,10 @@ ruleset p : part_t do
       n := part[p].lookup_count;
       part[p].lookup[n].ok := part[p].map[e].valid;
       if part[p].map[e].valid then
+        part[p].lookup[n].entry := e;
         part[p].lookup[n].block := part[p].map[e].block;
       else
+        undefine part[p].lookup[n].entry;
         undefine part[p].lookup[n].block;
       endif;
       part[p].lookup_count := part[p].lookup_count + 1;
@@ -399,9 +431,9 @@ ruleset p : part_t do
     end;
   end;
 
-  -- One host stops taking completions and never resumes
+  -- Any number of hosts stop taking completions and never resume
   rule "host stops"
-    forall q : part_t do !part[q].stopped endforall
+    !part[p].stopped
   ==>
   begin
     part[p].stopped := true;
@@ -427,7 +459,7 @@ ruleset k : pending_i do
         add_waiting := 1;
       endif;
     endif;
-    if !access_in_flight(pending[k].block) & ack_count + add_waiting < ACK_DEPTH then
+    if !any_drain_busy(pending[k].block) & ack_count + add_waiting < ACK_DEPTH then
       push_ack(RELEASE, pending[k].block);
       pending[k].valid := false;
       undefine pending[k].block;
@@ -446,7 +478,7 @@ invariant "ownership: no access to a released block after its acknowledgment"
 
 invariant "ownership: every access belongs to the partition that holds the block"
   forall p : part_t do forall b : block_t do
-    drain_busy(p, b) -> (owner[b].state != FREE & owner[b].part = p)
+    holds_access(p, b) -> (owner[b].state != FREE & owner[b].part = p)
   endforall endforall;
 
 invariant "map holds exactly the written adds"
@@ -465,9 +497,10 @@ invariant "acknowledgments follow their write"
     (owner[b].state = ADDING | owner[b].state = RELEASING) -> (owner[b].acked -> owner[b].written)
   endforall;
 
--- A release that a stopped host's stalled lookups still hold may wait forever
+-- Stopped hosts hold no release, because a release waits only for device
+-- completions
 liveness "every event is written and acknowledged"
   event_count = 0 & !seq_busy
   & forall b : block_t do
-      owner[b].state != ADDING & (owner[b].state = RELEASING -> part[owner[b].part].stopped)
+      owner[b].state != ADDING & owner[b].state != RELEASING
     endforall;

@@ -38,9 +38,12 @@ type
     old   : boolean;
   end;
 
-  -- Only the selected entry of a buffered word is ever read after P3
+  -- Only the selected entry of a buffered word is ever read after P3. The
+  -- index is held only with a valid entry, because marking an error lookup
+  -- stale changes nothing.
   p3_entry_t : record
     hit   : boolean;
+    index : entry_t;
     entry : map_entry_t;
     old   : boolean;
   end;
@@ -48,13 +51,9 @@ type
   p4_t : record
     valid : boolean;
     ok    : boolean;
+    index : entry_t;
     block : block_t;
     old   : boolean;
-  end;
-
-  p5_t : record
-    valid : boolean;
-    block : block_t;
   end;
 
   table_entry_t : record
@@ -89,7 +88,6 @@ var
   p3           : array [p3_i] of p3_entry_t;
   p3_count     : 0..P3_DEPTH;
   p4           : p4_t;
-  p5           : p5_t;
   table        : array [table_i] of table_entry_t;
   credits      : 0..CREDIT_COUNT;
   output_count : 0..OUTPUT_DEPTH;
@@ -154,26 +152,9 @@ begin
   return entry.entry.valid & entry.entry.block = b;
 end;
 
--- drain_busy compare over P3, P4, P5 and the table
+-- drain_busy compare over the table only
 function drain_compare(b : block_t) : boolean;
 begin
-  for i : p3_i do
-    if i < p3_count then
-      if selected_block_is(p3[i], b) then
-        return true;
-      endif;
-    endif;
-  endfor;
-  if p4.valid & p4.ok then
-    if p4.block = b then
-      return true;
-    endif;
-  endif;
-  if p5.valid then
-    if p5.block = b then
-      return true;
-    endif;
-  endif;
   for t : table_i do
     if table[t].state = DEVICE then
       if table[t].block = b then
@@ -234,6 +215,31 @@ begin
   return count;
 end;
 
+-- A stale lookup completes as a read of an invalid entry (DECODE)
+procedure mark_stale(index : entry_t; replaced : map_entry_t);
+begin
+  for i : p3_i do
+    if i < p3_count then
+      if p3[i].hit & p3[i].entry.valid then
+        if p3[i].index = index then
+          assert replaced.valid & p3[i].entry.block = replaced.block "a lookup of another entry is marked stale";
+          p3[i].entry.valid := false;
+          undefine p3[i].entry.block;
+          undefine p3[i].index;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if p4.valid & p4.ok then
+    if p4.index = index then
+      assert replaced.valid & p4.block = replaced.block "a lookup of another entry is marked stale";
+      p4.ok := false;
+      undefine p4.index;
+      undefine p4.block;
+    endif;
+  endif;
+end;
+
 procedure clear_stage(var stage : stage_t);
 begin
   stage.valid := false;
@@ -261,10 +267,9 @@ begin
   p3_count := 0;
   p4.valid := false;
   undefine p4.ok;
+  undefine p4.index;
   undefine p4.block;
   p4.old := false;
-  p5.valid := false;
-  undefine p5.block;
   for t : table_i do
     table[t].state := EMPTY;
     undefine table[t].block;
@@ -313,8 +318,9 @@ ruleset request : request_t; request_index : entry_t;
   var next_p3    : array [p3_i] of p3_entry_t;
   var next_count : 0..P3_DEPTH;
   var head       : p3_entry_t;
+  var replaced   : map_entry_t;
   var released   : block_t;
-  var mark       : boolean;
+  var new_watch  : boolean;
   begin
     issue   := read_issue();
     advance := p4_advance();
@@ -360,8 +366,6 @@ ruleset request : request_t; request_index : entry_t;
     endif;
 
     -- P5 allocation
-    p5.valid := false;
-    undefine p5.block;
     if advance then
       assert free_slot < TABLE_DEPTH "allocation with no free table entry";
       if p4.ok then
@@ -369,8 +373,6 @@ ruleset request : request_t; request_index : entry_t;
         table[free_slot].block := p4.block;
         table[free_slot].old   := p4.old;
         credits := credits - 1;
-        p5.valid := true;
-        p5.block := p4.block;
       else
         table[free_slot].state := DONE;
         table[free_slot].old   := false;
@@ -391,9 +393,11 @@ ruleset request : request_t; request_index : entry_t;
         p4.ok := head.entry.valid;
       endif;
       if p4.ok then
+        p4.index := head.index;
         p4.block := head.entry.block;
         p4.old   := head.old;
       else
+        undefine p4.index;
         undefine p4.block;
         p4.old := false;
       endif;
@@ -407,6 +411,7 @@ ruleset request : request_t; request_index : entry_t;
     elsif advance then
       p4.valid := false;
       undefine p4.ok;
+      undefine p4.index;
       undefine p4.block;
       p4.old := false;
     endif;
@@ -416,9 +421,13 @@ ruleset request : request_t; request_index : entry_t;
       assert next_count < P3_DEPTH "P3 buffer overflow";
       next_p3[next_count].hit := p2.hit;
       next_p3[next_count].old := p2.old;
+      undefine next_p3[next_count].index;
       if p2.hit then
         assert read_port.source = RD_LOOKUP "P3 captures a word that its own read did not return";
         next_p3[next_count].entry := read_port.word[p2.index];
+        if read_port.word[p2.index].valid then
+          next_p3[next_count].index := p2.index;
+        endif;
       else
         undefine next_p3[next_count].entry;
       endif;
@@ -428,7 +437,7 @@ ruleset request : request_t; request_index : entry_t;
     p3_count := next_count;
 
     -- Map update slots, with the read data of this cycle
-    mark := false;
+    new_watch := false;
     switch update.phase
     case UPD_IDLE:
       if update_kind != NO_UPDATE then
@@ -443,9 +452,10 @@ ruleset request : request_t; request_index : entry_t;
       update.phase := UPD_WRITE;
     case UPD_WRITE:
       assert read_port.source = RD_UPDATE "merge without the update's own read data";
+      replaced := memory[update.index];
       if update.kind = RELEASE & watch.state = W_IDLE then
-        mark     := true;
-        released := memory[update.index].block;
+        new_watch := true;
+        released  := replaced.block;
       endif;
       memory := read_port.word;
       if update.kind = ADD then
@@ -455,6 +465,7 @@ ruleset request : request_t; request_index : entry_t;
         memory[update.index].valid := false;
         undefine memory[update.index].block;
       endif;
+      mark_stale(update.index, replaced);
       update.phase := UPD_DONE;
     case UPD_DONE:
       update.phase := UPD_IDLE;
@@ -500,7 +511,7 @@ ruleset request : request_t; request_index : entry_t;
     endif;
 
     -- Lookups that read the released entry before its write
-    if mark then
+    if new_watch then
       watch.state := W_WRITTEN;
       watch.block := released;
       if p2.valid & p2.hit then
