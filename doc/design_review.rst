@@ -130,7 +130,7 @@ The findings are listed below.
      - ``map_wr_done`` pulses once the SRAM write has completed, whatever the
        state of P5, so the sequencer moves on. The drain query is as given in
        S7.
-     - map_updates run with one host holding ``cpl_ready`` low while events
+     - map_update run with one host holding ``cpl_ready`` low while events
        for the other hosts are acknowledged, and the Release protocol models
    * - S2
      - On a board ``tck`` is idle and ``trst_n`` low. With synchronous reset
@@ -201,4 +201,4 @@ The findings are listed below.
        crossbar request. ``drain_busy`` compares only table entries with
        ``device_pending`` set, so a release waits only for device completions.
      - Release protocol models with every host allowed to stop, and the
-       map_updates run with seven hosts holding ``cpl_ready`` low
+       map_update run with seven hosts holding ``cpl_ready`` low

@@ -479,9 +479,12 @@ every second cycle. Edge numbers below count core_clk edges, and a clock is
 said to be clocked at an edge when its gated pulse rises with that edge.
 
 The shift frame is fixed by the entry into test mode. Let T be the first edge
-at which ``test_mode`` is sampled high. In shift, group g is clocked at edges
-T+1+g+5j (j = 0, 1, 2 and so on) and the axi gate with group 0, so no group is
-clocked at edges T+5j. The tester strobes every ``scan_out`` bit at edge T+5+5j
+at which ``test_mode`` is sampled high. The gate enables are registered, so
+edge T still clocks every group gate and the axi gate as in func (with
+``scan_en`` already high it shifts every chain once). In shift, group g is then
+clocked at edges T+1+g+5j (j = 0, 1, 2 and so on) and the axi gate with group
+0, so no group is clocked at edges T+5+5j. ``scan_en`` must be high for at least
+two edges before T. The tester strobes every ``scan_out`` bit at edge T+5+5j
 and drives the next ``scan_in`` bits after edge T+4+5j, so that groups 0 to 3
 take them at edges T+6+5j to T+9+5j.
 
@@ -519,7 +522,7 @@ Reset              Ports while it is asserted, and after its release
 ``core_rst_n``     ``host<n>_req_ready``, ``host<n>_cpl_valid``, ``ch<m>_req_valid`` and
                    ``ch<m>_cpl_ready`` low. AWREADY, WREADY and ARREADY low, and a transfer
                    already accepted gets SLVERR (read data 0). The AXI port accepts again
-                   within 4 core_clk cycles of the release, and the host ports open when
+                   within 8 core_clk cycles of the release, and the host ports open when
                    the map clear ends.
 ``axi_rst_n``      all AXI4-Lite outputs and ``fm_irq`` low. A response to a transfer
                    accepted before the reset is never given. The host and channel ports

@@ -559,7 +559,7 @@ single_host   ``single_host_requests_per_kcycle`` at R = ``OT_DEPTH``, with
 errors        error statuses, error completions at full rate, maps after reset
 resets        each reset alone in mid-traffic, an access in the first cycle
               after each reset ends
-map_updates   add and release events against traffic on the same words and
+map_update    add and release events against traffic on the same words and
               blocks, and a host holding ``host_cpl_ready`` low
 mbist         BIST through the TAP in mid-traffic, and a planted SRAM fault
 shift         shift through every chain at the four shift clocks

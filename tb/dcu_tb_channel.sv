@@ -10,6 +10,7 @@ module dcu_tb_channel (
   input  logic [15:0] slow_latency,
   input  logic        slow_enable,
   input  logic [12:0] slow_block,
+  input  logic [12:0] slow_span,
   input  logic [7:0]  error_percent,
 
   input  logic        req_valid,
@@ -80,7 +81,7 @@ module dcu_tb_channel (
         access.tag    = req_tag;
         access.host   = req_host;
         access.status = $urandom_range(1, 100) <= error_percent ? 2'($urandom_range(1, 3)) : 2'd0;
-        if (slow_enable && req_addr[40:28] == slow_block) begin
+        if (slow_enable && 13'(req_addr[40:28] - slow_block) < slow_span) begin
           access.due = cycle + longint'(slow_latency);
           slow_queue.push_back(access);
         end else begin

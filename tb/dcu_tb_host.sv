@@ -60,13 +60,16 @@ module dcu_tb_host (
     request_fired    = 1'b0;
   end
 
+  // Uniform over the slots of the mask
   function automatic logic [5:0] pick_slot(input logic [63:0] mask);
-    logic [5:0] slot;
-    slot = 6'($urandom_range(0, 63));
-    for (int step = 0; step < 64; step++) begin
-      if (mask[slot])
-        return slot;
-      slot = slot + 6'd1;
+    int choice;
+    choice = $urandom_range(0, $countones(mask) - 1);
+    for (int slot = 0; slot < 64; slot++) begin
+      if (mask[slot]) begin
+        if (choice == 0)
+          return 6'(slot);
+        choice--;
+      end
     end
     return 6'd0;
   endfunction

@@ -33,8 +33,10 @@ module dcu_top_tb;
   localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
 
-  localparam int RESET_ACTS = 4;
-  localparam int MAP_CLEAR  = 256;
+  // Outputs hold their reset values from the sixth edge after the one that
+  // first samples the pin low, which is the seventh edge with the pin low
+  localparam int RESET_EDGES = 7;
+  localparam int MAP_CLEAR   = 256;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and test pins
@@ -78,10 +80,17 @@ module dcu_top_tb;
   end
 
   // TCK runs at 50 MHz with edges set apart from core_clk edges
+  logic tck_run;
+
   initial begin
-    tck = 1'b0;
+    tck     = 1'b0;
+    tck_run = 1'b1;
     #0.25;
-    forever #10 tck = ~tck;
+    forever begin
+      #10;
+      if (tck_run || tck)
+        tck = ~tck;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -368,6 +377,7 @@ module dcu_top_tb;
   logic [15:0] channel_slow_latency;
   logic        channel_slow_enable;
   logic [12:0] channel_slow_block;
+  logic [12:0] channel_slow_span;
   logic [7:0]  channel_error_percent;
   logic [31:0] channel_accepted [NUM_CHANNELS];
   logic [15:0] channel_pending  [NUM_CHANNELS];
@@ -378,6 +388,7 @@ module dcu_top_tb;
     channel_slow_latency  = 16'd150;
     channel_slow_enable   = 1'b0;
     channel_slow_block    = '0;
+    channel_slow_span     = 13'd1;
     channel_error_percent = 8'd0;
   end
 
@@ -390,6 +401,7 @@ module dcu_top_tb;
       .slow_latency  (channel_slow_latency),
       .slow_enable   (channel_slow_enable),
       .slow_block    (channel_slow_block),
+      .slow_span     (channel_slow_span),
       .error_percent (channel_error_percent),
       .req_valid     (channel_req_valid[m]),
       .req_ready     (channel_req_ready[m]),
@@ -479,6 +491,10 @@ module dcu_top_tb;
   logic [11:0] win_size   [NUM_HOSTS][4];
   logic [10:0] win_first  [NUM_HOSTS][4];
   logic        win_enable [NUM_HOSTS][4];
+  logic [11:0] win_next_size   [NUM_HOSTS][4];
+  logic [10:0] win_next_first  [NUM_HOSTS][4];
+  logic        win_next_enable [NUM_HOSTS][4];
+  logic        win_moving      [NUM_HOSTS];
 
   logic [15:0] map_entry  [NUM_HOSTS][2048];
   logic [15:0] map_next   [NUM_HOSTS][2048];
@@ -501,6 +517,7 @@ module dcu_top_tb;
         win_first[h][w]  = '0;
         win_enable[h][w] = 1'b0;
       end
+      win_moving[h] = 1'b0;
       clear_map(h);
     end
     for (int t = 0; t < 256; t++)
@@ -524,15 +541,20 @@ module dcu_top_tb;
   endfunction
 
   function automatic logic window_index(input int h, input logic [23:0] block,
-                                        output logic [10:0] index);
-    logic hit;
+                                        output logic [10:0] index, input logic next_windows = 1'b0);
+    logic        hit;
+    logic        enable;
+    logic [11:0] size;
+    logic [10:0] first;
     hit = 1'b0;
     index = '0;
     for (int w = 3; w >= 0; w--) begin
-      if (win_enable[h][w] && block >= win_base[h][w] &&
-          25'(block) < 25'(win_base[h][w]) + 25'(win_size[h][w])) begin
+      enable = next_windows && win_moving[h] ? win_next_enable[h][w] : win_enable[h][w];
+      size   = next_windows && win_moving[h] ? win_next_size[h][w]   : win_size[h][w];
+      first  = next_windows && win_moving[h] ? win_next_first[h][w]  : win_first[h][w];
+      if (enable && block >= win_base[h][w] && 25'(block) < 25'(win_base[h][w]) + 25'(size)) begin
         hit = 1'b1;
-        index = win_first[h][w] + 11'(block - win_base[h][w]);
+        index = first + 11'(block - win_base[h][w]);
       end
     end
     return hit;
@@ -563,11 +585,11 @@ module dcu_top_tb;
     logic [15:0] entry;
 
     result = '0;
-    if (!window_index(h, addr[51:28], index)) begin
+    if (!window_index(h, addr[51:28], index, next_map)) begin
       result.status = STATUS_DECODE;
       return result;
     end
-    result.moving = map_moving[h][index];
+    result.moving = map_moving[h][index] || win_moving[h];
     entry = next_map && map_moving[h][index] ? map_next[h][index] : map_entry[h][index];
     if (^entry)
       result.status = STATUS_PARITY;
@@ -611,12 +633,14 @@ module dcu_top_tb;
   logic [STATUS_W-1:0]   tag_status  [NUM_HOSTS][TAG_SLOTS];
   logic [STATUS_W-1:0]   tag_other   [NUM_HOSTS][TAG_SLOTS];
   logic [12:0]           tag_block   [NUM_HOSTS][TAG_SLOTS];
-  logic                  tag_counted [NUM_HOSTS][TAG_SLOTS];
+  logic [HPA_W-1:0]      tag_addr    [NUM_HOSTS][TAG_SLOTS];
+  logic [OPCODE_W-1:0]   tag_opcode  [NUM_HOSTS][TAG_SLOTS];
   expect_t               expect_queue [NUM_HOSTS * NUM_CHANNELS][$];
   logic                  table_used  [NUM_HOSTS][OT_DEPTH];
   logic [HOST_TAG_W-1:0] table_tag   [NUM_HOSTS][OT_DEPTH];
   int                    outstanding [NUM_HOSTS];
   int                    block_inflight [8192];
+  logic                  block_released [NUM_HOSTS][8192];
 
   longint host_request_count   [NUM_HOSTS];
   longint host_error_count     [NUM_HOSTS];
@@ -626,10 +650,10 @@ module dcu_top_tb;
 
   function automatic void clear_transfers();
     for (int h = 0; h < NUM_HOSTS; h++) begin
-      for (int t = 0; t < TAG_SLOTS; t++) begin
-        tag_state[h][t]   = TAG_FREE;
-        tag_counted[h][t] = 1'b0;
-      end
+      for (int t = 0; t < TAG_SLOTS; t++)
+        tag_state[h][t] = TAG_FREE;
+      for (int b = 0; b < 8192; b++)
+        block_released[h][b] = 1'b0;
       for (int m = 0; m < NUM_CHANNELS; m++)
         expect_queue[h * NUM_CHANNELS + m].delete();
       for (int t = 0; t < OT_DEPTH; t++)
@@ -682,8 +706,9 @@ module dcu_top_tb;
     end
     now   = predict(h, host_req_addr[h], write, 1'b0);
     later = predict(h, host_req_addr[h], write, 1'b1);
-    tag_value[h][slot]   = host_req_tag[h];
-    tag_counted[h][slot] = 1'b0;
+    tag_value[h][slot]  = host_req_tag[h];
+    tag_addr[h][slot]   = host_req_addr[h];
+    tag_opcode[h][slot] = host_req_opcode[h];
     outstanding[h]++;
     host_request_count[h]++;
     host_request_edge[h] = cycle;
@@ -696,21 +721,59 @@ module dcu_top_tb;
       return;
     end
 
+
     entry.tag    = host_req_tag[h];
     entry.opcode = host_req_opcode[h];
     entry.addr_a = now.ok ? now.addr : later.addr;
     entry.addr_b = later.ok ? later.addr : now.addr;
     entry.either = now.ok != later.ok;
     expect_queue[h * NUM_CHANNELS + int'(host_req_addr[h][9:8])].push_back(entry);
-    if (entry.either) begin
-      tag_state[h][slot]  = TAG_EITHER;
-      tag_status[h][slot] = now.ok ? later.status : now.status;
-    end else begin
-      tag_state[h][slot] = TAG_PIPE;
-      if (now.addr[40:28] == later.addr[40:28]) begin
-        tag_block[h][slot]   = now.addr[40:28];
-        tag_counted[h][slot] = 1'b1;
-        block_inflight[int'(now.addr[40:28])]++;
+    tag_state[h][slot]  = entry.either ? TAG_EITHER : TAG_PIPE;
+    tag_status[h][slot] = now.ok ? later.status : now.status;
+    tag_other[h][slot]  = tag_status[h][slot];
+  endfunction
+
+  // A map or window write being issued: requests of host h that have not
+  // reached a channel or completed may still take the new outcome
+  function automatic void widen_outstanding(input int h);
+    outcome_t later;
+    int       queue;
+    int       found;
+    expect_t  entry;
+
+    for (int slot = 0; slot < TAG_SLOTS; slot++) begin
+      if (tag_state[h][slot] != TAG_ERROR && tag_state[h][slot] != TAG_PIPE && tag_state[h][slot] != TAG_EITHER)
+        continue;
+      later = predict(h, tag_addr[h][slot], tag_opcode[h][slot][3], 1'b1);
+      queue = h * NUM_CHANNELS + int'(tag_addr[h][slot][9:8]);
+      found = -1;
+      for (int i = 0; i < expect_queue[queue].size(); i++)
+        if (expect_queue[queue][i].tag == tag_value[h][slot])
+          found = i;
+      if (!later.ok) begin
+        if (tag_state[h][slot] == TAG_ERROR)
+          tag_other[h][slot] = later.status;
+        else if (tag_state[h][slot] == TAG_PIPE) begin
+          tag_state[h][slot]  = TAG_EITHER;
+          tag_status[h][slot] = later.status;
+          tag_other[h][slot]  = later.status;
+          if (found >= 0)
+            expect_queue[queue][found].either = 1'b1;
+        end else if (later.status != tag_status[h][slot])
+          tag_other[h][slot] = later.status;
+      end else if (found >= 0) begin
+        if (expect_queue[queue][found].addr_a == expect_queue[queue][found].addr_b)
+          expect_queue[queue][found].addr_b = later.addr;
+        else if (later.addr != expect_queue[queue][found].addr_a && later.addr != expect_queue[queue][found].addr_b)
+          fail($sformatf("bench: host %0d tag %h has three outcomes", h, tag_value[h][slot]));
+      end else begin
+        entry.tag    = tag_value[h][slot];
+        entry.opcode = tag_opcode[h][slot];
+        entry.addr_a = later.addr;
+        entry.addr_b = later.addr;
+        entry.either = 1'b1;
+        expect_queue[queue].push_back(entry);
+        tag_state[h][slot] = TAG_EITHER;
       end
     end
   endfunction
@@ -739,7 +802,6 @@ module dcu_top_tb;
         // This lookup took the error outcome, so its completion comes from the partition
         void'(expect_queue[queue].pop_front());
         tag_state[h][slot] = TAG_ERROR;
-        tag_other[h][slot] = tag_status[h][slot];
       end else begin
         fail($sformatf("channel %0d request from host %0d: address %h opcode %h, expected %h opcode %h (host tag %h)",
                        m, h, channel_req_addr[m], channel_req_opcode[m], head.addr_a, head.opcode, head.tag));
@@ -754,11 +816,11 @@ module dcu_top_tb;
 
     void'(expect_queue[queue].pop_front());
     tag_state[h][slot] = TAG_DEVICE;
-    if (!tag_counted[h][slot]) begin
-      tag_block[h][slot]   = channel_req_addr[m][40:28];
-      tag_counted[h][slot] = 1'b1;
-      block_inflight[int'(channel_req_addr[m][40:28])]++;
-    end
+    tag_block[h][slot] = channel_req_addr[m][40:28];
+    block_inflight[int'(channel_req_addr[m][40:28])]++;
+    if (block_released[h][int'(channel_req_addr[m][40:28])])
+      fail($sformatf("channel %0d request from host %0d to block %0d after its release was acknowledged",
+                     m, h, channel_req_addr[m][40:28]));
     if (table_used[h][channel_req_tag[m]])
       fail($sformatf("channel %0d: host %0d table tag %0d sent again while in flight", m, h, channel_req_tag[m]));
     table_used[h][channel_req_tag[m]] = 1'b1;
@@ -783,7 +845,6 @@ module dcu_top_tb;
     tag_state[h][slot]  = TAG_DONE;
     tag_status[h][slot] = channel_cpl_status[m];
     block_inflight[int'(tag_block[h][slot])]--;
-    tag_counted[h][slot] = 1'b0;
   endfunction
 
   function automatic void host_completion(input int h);
@@ -802,7 +863,7 @@ module dcu_top_tb;
       TAG_DONE:
         good = host_cpl_status[h] == tag_status[h][slot];
       TAG_EITHER: begin
-        good = host_cpl_status[h] == tag_status[h][slot];
+        good = host_cpl_status[h] == tag_status[h][slot] || host_cpl_status[h] == tag_other[h][slot];
         for (int m = 0; m < NUM_CHANNELS; m++) begin
           queue = h * NUM_CHANNELS + m;
           for (int i = 0; i < expect_queue[queue].size(); i++) begin
@@ -899,38 +960,35 @@ module dcu_top_tb;
         req_waiting_tag[m]  = channel_req_tag[m];
       end
 
-      // Nothing taken while the logic behind a port is in reset. The reset
-      // stage acts three edges after the pin, and a valid register one later.
-      if (core_low_cycles >= RESET_ACTS || (core_high_cycles > 0 && core_high_cycles < 3)) begin
+      // Port states during a core reset
+      if (core_low_cycles >= RESET_EDGES) begin
         for (int h = 0; h < NUM_HOSTS; h++)
-          if (host_req_ready[h])
-            fail($sformatf("host %0d request ready %0d cycles into core reset", h, core_low_cycles));
+          if (host_req_ready[h] || host_cpl_valid[h])
+            fail($sformatf("host %0d ready %0d, completion valid %0d at edge %0d of core reset",
+                           h, host_req_ready[h], host_cpl_valid[h], core_low_cycles));
         for (int m = 0; m < NUM_CHANNELS; m++)
-          if (channel_cpl_ready[m])
-            fail($sformatf("channel %0d completion ready %0d cycles into core reset", m, core_low_cycles));
-      end
-      if (core_low_cycles > RESET_ACTS || (core_high_cycles > 0 && core_high_cycles < 3)) begin
-        for (int h = 0; h < NUM_HOSTS; h++)
-          if (host_cpl_valid[h])
-            fail($sformatf("host %0d completion valid %0d cycles into core reset", h, core_low_cycles));
-        for (int m = 0; m < NUM_CHANNELS; m++)
-          if (channel_req_valid[m])
-            fail($sformatf("channel %0d request valid %0d cycles into core reset", m, core_low_cycles));
+          if (channel_req_valid[m] || channel_cpl_ready[m])
+            fail($sformatf("channel %0d request valid %0d, completion ready %0d at edge %0d of core reset",
+                           m, channel_req_valid[m], channel_cpl_ready[m], core_low_cycles));
         if (s_axi_awready || s_axi_wready || s_axi_arready)
-          fail($sformatf("AXI4-Lite ready (aw %0d w %0d ar %0d) %0d cycles into core reset",
+          fail($sformatf("AXI4-Lite ready (aw %0d w %0d ar %0d) at edge %0d of core reset",
                          s_axi_awready, s_axi_wready, s_axi_arready, core_low_cycles));
       end
       if (core_high_cycles > 0 && core_high_cycles < MAP_CLEAR)
         for (int h = 0; h < NUM_HOSTS; h++)
           if (host_req_ready[h])
             fail($sformatf("host %0d ready %0d cycles after core reset, before the map clear can end", h, core_high_cycles));
-      if (axi_low_cycles > RESET_ACTS || (axi_high_cycles > 0 && axi_high_cycles < 3))
-        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-          fail($sformatf("AXI4-Lite port active (aw %0d w %0d ar %0d b %0d r %0d) %0d cycles into its reset",
-                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, axi_low_cycles));
 
-      // Accesses cut off by a core reset are forgotten once the reset has acted
-      if (core_low_cycles == RESET_ACTS) begin
+      // Port states during an AXI reset
+      if (axi_low_cycles >= RESET_EDGES &&
+          (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid ||
+           s_axi_bresp != '0 || s_axi_rresp != '0 || s_axi_rdata != '0 || fm_irq))
+        fail($sformatf("AXI4-Lite outputs (aw %0d w %0d ar %0d b %0d/%b r %0d/%b/%h irq %0d) at edge %0d of AXI reset",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp,
+                       s_axi_rvalid, s_axi_rresp, s_axi_rdata, fm_irq, axi_low_cycles));
+
+      // Accesses cut off by a core reset are forgotten once the ports are defined
+      if (core_low_cycles == RESET_EDGES) begin
         clear_transfers();
         clear_shadow();
       end
@@ -994,6 +1052,8 @@ module dcu_top_tb;
   logic [1:0] read_resp;
   logic [31:0] read_data;
   int         read_address_count;
+  logic       read_held;
+  logic [33:0] read_held_value;
 
   initial begin
     write_wanted       = 1'b0;
@@ -1004,6 +1064,8 @@ module dcu_top_tb;
     read_resp          = '0;
     read_data          = '0;
     read_address_count = 0;
+    read_held          = 1'b0;
+    read_held_value    = '0;
   end
 
   always @(posedge axi_clk) begin
@@ -1025,23 +1087,29 @@ module dcu_top_tb;
       end
       if (s_axi_arvalid && s_axi_arready)
         read_address_count++;
+      if (read_held && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != read_held_value))
+        fail("AXI4-Lite read response changed or dropped before its handshake");
     end
+    read_held       = checks_on && axi_rst_n && s_axi_rvalid && !s_axi_rready;
+    read_held_value = {s_axi_rresp, s_axi_rdata};
   end
 
   // ---------------------------------------------------------------------------
   // AXI4-Lite master
   // ---------------------------------------------------------------------------
 
-  logic address_fired;
-  logic data_fired;
-  logic read_fired;
-  logic axi_aborted;
+  logic   address_fired;
+  logic   data_fired;
+  logic   read_fired;
+  logic   axi_aborted;
+  longint read_accept_cycle;
 
   initial begin
-    address_fired = 1'b0;
-    data_fired    = 1'b0;
-    read_fired    = 1'b0;
-    axi_aborted   = 1'b0;
+    address_fired     = 1'b0;
+    data_fired        = 1'b0;
+    read_fired        = 1'b0;
+    axi_aborted       = 1'b0;
+    read_accept_cycle = 0;
   end
 
   always @(posedge axi_clk) begin
@@ -1053,10 +1121,10 @@ module dcu_top_tb;
       read_fired = 1'b1;
   end
 
-  // A transfer is given up once the slave has been in reset long enough for
-  // its reset to act, and any later response to it is then an error
+  // A transfer is given up once the AXI4-Lite outputs are defined in reset,
+  // and any later response to it is then an error
   function automatic logic axi_lost();
-    return axi_low_cycles >= RESET_ACTS;
+    return axi_low_cycles >= RESET_EDGES;
   endfunction
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] resp);
@@ -1107,6 +1175,8 @@ module dcu_top_tb;
     waited = 0;
     while (s_axi_arvalid || !read_answered) begin
       @(negedge core_clk);
+      if (read_fired && s_axi_arvalid)
+        read_accept_cycle = cycle;
       if (read_fired)
         s_axi_arvalid = 1'b0;
       waited++;
@@ -1166,15 +1236,18 @@ module dcu_top_tb;
   endtask
 
   task automatic tap_ir(input logic [3:0] code);
-    logic unused;
+    logic       unused;
+    logic [3:0] captured;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     for (int i = 0; i < 4; i++)
-      tap_step(i == 3, code[i], unused);
+      tap_step(i == 3, code[i], captured[i]);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %b, not 0001", captured));
   endtask
 
   task automatic tap_dr(input logic [31:0] data_in, input int length, output logic [31:0] data_out);
@@ -1210,6 +1283,29 @@ module dcu_top_tb;
     win_enable[h][w] = enable;
   endtask
 
+  // Window control written under traffic. Requests accepted from the start of
+  // the write to its response may use either value.
+  task automatic write_window_live(input int h, input int w, input logic [11:0] size,
+                                   input logic [10:0] first, input logic enable);
+    logic [11:0] address;
+    for (int v = 0; v < 4; v++) begin
+      win_next_size[h][v]   = win_size[h][v];
+      win_next_first[h][v]  = win_first[h][v];
+      win_next_enable[h][v] = win_enable[h][v];
+    end
+    win_next_size[h][w]   = size;
+    win_next_first[h][w]  = first;
+    win_next_enable[h][w] = enable;
+    win_moving[h] = 1'b1;
+    widen_outstanding(h);
+    address = 12'h104 + 12'(32 * h + 8 * w);
+    reg_write(address, {enable, 4'd0, first, 4'd0, size});
+    win_size[h][w]   = size;
+    win_first[h][w]  = first;
+    win_enable[h][w] = enable;
+    win_moving[h]    = 1'b0;
+  endtask
+
   task automatic program_windows(input int h);
     write_window(h, 0, base_block_of(h), 12'd32, first_index_of(h), 1'b1);
     write_window(h, 1, base_block_of(h) + 24'd32, 12'd4, 11'(1024 + 8 * h), 1'b1);
@@ -1231,6 +1327,9 @@ module dcu_top_tb;
     map_moving[h][index] = 1'b1;
     map_next[h][index]   = release_entry ? entry_value('0, 1'b0, 1'b0, inject_armed)
                                          : entry_value(block, 1'b1, writable, inject_armed);
+    if (!release_entry)
+      block_released[h][int'(block)] = 1'b0;
+    widen_outstanding(h);
     axi_write(REG_EVENT_HI, {8'd0, tag, 3'd0, block}, resp);
     accepted = resp == RESP_OKAY;
     if (resp != RESP_OKAY && resp != RESP_SLVERR)
@@ -1263,6 +1362,8 @@ module dcu_top_tb;
       fail($sformatf("release event for host %0d slot %0d refused", h, slot));
   endtask
 
+  logic [7:0] ack_log[$];
+
   // Release acknowledgments must not overtake accesses to their block
   task automatic take_ack(output logic got);
     logic [31:0] data;
@@ -1270,9 +1371,13 @@ module dcu_top_tb;
 
     reg_read(REG_ACK, data);
     got = data[31];
-    if (!got)
+    if (!got) begin
+      if (data != '0)
+        fail($sformatf("ACK read of an empty FIFO returned %h", data));
       return;
+    end
     tag = data[23:16];
+    ack_log.push_back(tag);
     if (!event_valid[tag]) begin
       fail($sformatf("acknowledgment %h for event tag %0d that is not pending", data, tag));
       return;
@@ -1283,6 +1388,8 @@ module dcu_top_tb;
     if (event_release[tag] && block_inflight[int'(event_block[tag])] != 0)
       fail($sformatf("release of block %0d acknowledged with %0d accesses in flight",
                      event_block[tag], block_inflight[int'(event_block[tag])]));
+    if (event_release[tag])
+      block_released[event_host[tag]][int'(event_block[tag])] = 1'b1;
     map_entry[event_host[tag]][event_index[tag]]  = map_next[event_host[tag]][event_index[tag]];
     map_moving[event_host[tag]][event_index[tag]] = 1'b0;
     event_valid[tag] = 1'b0;
@@ -1343,7 +1450,7 @@ module dcu_top_tb;
     core_rst_n = 1'b0;
     axi_rst_n  = 1'b0;
     trst_n     = 1'b0;
-    wait_cycles(RESET_ACTS);
+    wait_cycles(RESET_EDGES);
     clear_transfers();
     clear_shadow();
     checks_on = 1'b1;
@@ -1549,9 +1656,13 @@ module dcu_top_tb;
 
   task automatic run_errors();
     logic        accepted;
+    logic        got;
     logic [1:0]  resp;
     logic [31:0] data;
     int          pushed;
+    int          refused;
+    int          release_next;
+    logic [10:0] index;
     longint      start;
     longint      requests;
     longint      rate;
@@ -1568,6 +1679,15 @@ module dcu_top_tb;
     reg_expect(REG_ERR_INJECT, 32'h1, 32'h0);
     add_slot(0, 10);
 
+    // Release written with inverted parity
+    add_slot(0, 11);
+    wait_acks(1000);
+    reg_write(REG_ERR_INJECT, 32'h1);
+    inject_armed = 1'b1;
+    release_slot(0, 11);
+    wait_acks(1000);
+    reg_expect(REG_ERR_INJECT, 32'h1, 32'h0);
+
     // Window 3 overlaps window 0, which must win
     add_slot(0, 16);
     push_event(1'b0, 0, 11'd512, 13'h1F00, 1'b1, accepted);
@@ -1578,7 +1698,7 @@ module dcu_top_tb;
     // Every outcome mixed on one host, checked request by request
     for (int i = 0; i < 4; i++)
       status_seen[0][i] = 0;
-    traffic(0, 64'h0000_0070_0001_060F, 8'd50);
+    traffic(0, 64'h0000_0070_0001_0E0F, 8'd50);
     host_write_mask[0] = host_slot_mask[0];
     traffic(1, SLOTS_LOW, 8'd30);
     wait_cycles(800);
@@ -1601,6 +1721,7 @@ module dcu_top_tb;
     // Event queue full: the acknowledgment FIFO fills first and stops the sequencer
     reg_write(REG_IRQ_STATUS, 32'h7);
     reg_write(REG_IRQ_ENABLE, 32'h2);
+    ack_log.delete();
     pushed = 0;
     accepted = 1'b1;
     while (accepted && pushed < 40) begin
@@ -1620,8 +1741,57 @@ module dcu_top_tb;
     wait_cycles(4);
     if (fm_irq)
       fail("fm_irq still high after EVENT_OVERFLOW was cleared");
+
+    // Acknowledgments read one at a time while releases and adds keep arriving
+    refused = 0;
+    release_next = 0;
+    for (int i = 0; i < 24; i++) begin
+      take_ack(got);
+      if (!got)
+        fail("acknowledgment FIFO empty with events queued");
+      index = 11'(1500 + release_next);
+      if (i % 2 == 0 && !map_moving[7][index]) begin
+        push_event(1'b1, 7, index, 13'(4000 + release_next), 1'b0, accepted);
+        if (accepted)
+          release_next++;
+      end else begin
+        push_event(1'b0, 7, 11'(1600 + i), 13'(4100 + i), 1'b0, accepted);
+      end
+      if (accepted)
+        pushed++;
+      else
+        refused++;
+    end
+    $display("%0d events taken, %0d refused while the acknowledgment FIFO was full, %0d releases among them",
+             pushed, refused, release_next);
+    if (release_next < 4)
+      fail($sformatf("only %0d releases reached the full acknowledgment FIFO", release_next));
     wait_acks(4000);
+    if (ack_log.size() != pushed)
+      fail($sformatf("%0d acknowledgments read for %0d events", ack_log.size(), pushed));
+    take_ack(got);
+    if (got)
+      fail("acknowledgment read after every event was acknowledged");
+    reg_expect(REG_QUEUE_STATUS, 32'h0F01_1F1F, 32'h0000_0000);
     reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Case release_ack_fifo_race
+    ack_log.delete();
+    for (int i = 0; i < 15; i++)
+      push_event(1'b0, 7, 11'(1700 + i), 13'(4200 + i), 1'b0, accepted);
+    start = cycle;
+    data  = '0;
+    while (data[12:8] != 5'd15 && cycle - start < 1000)
+      reg_read(REG_QUEUE_STATUS, data);
+    push_event(1'b0, 7, 11'd1715, 13'd4215, 1'b0, accepted);
+    push_event(1'b1, 7, 11'd1600, 13'd4100, 1'b0, accepted);
+    wait_cycles(200);
+    reg_read(REG_QUEUE_STATUS, data);
+    if (data[12:8] != 5'd16)
+      fail($sformatf("QUEUE_STATUS %h with 17 acknowledgments due and none read, expected ack level 16", data));
+    wait_acks(2000);
+    if (ack_log.size() != 17)
+      fail($sformatf("%0d acknowledgments read for 17 events around a full FIFO", ack_log.size()));
 
     // One error per 100 requests at full rate from one host
     channel_latency = 16'd40;
@@ -1662,12 +1832,18 @@ module dcu_top_tb;
   // Run: resets
   // ---------------------------------------------------------------------------
 
+  localparam logic [11:0] REG_WIN_CTRL_3_0 = 12'h104 + 12'h20 * 3;
+  localparam logic [11:0] REG_WIN_BASE_5_2 = 12'h100 + 12'h20 * 5 + 12'h8 * 2;
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0]  resp;
+    logic [1:0]  write_response;
     logic        got;
     logic [31:0] idcode;
     logic        unused;
+    longint      release_edge;
+    longint      start;
 
     start_up();
     configure('1, SLOTS_LOW);
@@ -1679,59 +1855,101 @@ module dcu_top_tb;
     end
     wait_cycles(300);
 
-    // Core reset alone, just after an AXI read was accepted
+    // Window register read without a reset, for reference
+    axi_read(REG_WIN_CTRL_3_0, data, resp);
+    $display("window register read answered %0d cycles after its address handshake", cycle - read_accept_cycle);
+    if (resp != RESP_OKAY || data != {1'b1, 4'd0, first_index_of(3), 4'd0, 12'd32})
+      fail($sformatf("window register read answered %b with %h", resp, data));
+
+    // Core reset alone, right after a window register read and write were accepted
     fork
-      axi_read(REG_QUEUE_STATUS, data, resp);
+      axi_read(REG_WIN_CTRL_3_0, data, resp);
+      axi_write(REG_WIN_BASE_5_2, 32'h00AB_CDEF, write_response);
       begin
-        while (!read_fired)
+        wait_cycles(2);
+        while (!(read_fired && address_fired && data_fired))
           @(negedge core_clk);
         core_rst_n = 1'b0;
       end
     join
-    $display("read accepted before core reset answered %b with %h", resp, data);
-    if (resp != RESP_OKAY && resp != RESP_SLVERR)
-      fail($sformatf("read accepted before core reset answered %b", resp));
-    if (resp == RESP_SLVERR && data != '0)
-      fail($sformatf("read ended by core reset returned %h, not 0", data));
+    $display("window register read and write cut by core reset answered %b with %h, and %b",
+             resp, data, write_response);
+    if (resp != RESP_SLVERR || data != '0)
+      fail($sformatf("window register read accepted before core reset answered %b with %h, expected SLVERR with 0",
+                     resp, data));
+    if (write_response != RESP_SLVERR)
+      fail($sformatf("window register write accepted before core reset answered %b, expected SLVERR", write_response));
     wait_cycles(12);
+
+    // First cycle after the core reset
     fork
       begin
         @(negedge core_clk);
         core_rst_n = 1'b1;
+        release_edge = cycle + 1;
       end
       axi_read(REG_ID, data, resp);
     join
     if (resp != RESP_OKAY || data != ID_VALUE)
       fail($sformatf("read in the first cycle after core reset answered %b with %h", resp, data));
+    if (read_accept_cycle > release_edge + 4)
+      fail($sformatf("read address taken %0d cycles after the core reset ended", read_accept_cycle - release_edge));
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0);
     wait_map_ready();
+    reg_expect(REG_WIN_CTRL_3_0, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_WIN_BASE_5_2, 32'hFFFF_FFFF, 32'h0);
     quiesce(2000);
     configure('1, SLOTS_LOW);
     for (int h = 0; h < NUM_HOSTS; h++)
       traffic(h, SLOTS_LOW, 8'd30);
     wait_cycles(300);
 
-    // AXI reset alone, with events queued and a read in flight
+    // AXI reset alone, cutting an ACK read that has not had its R handshake
+    reg_write(REG_IRQ_STATUS, 32'h7);
     reg_write(REG_IRQ_ENABLE, 32'h1);
+    ack_log.delete();
     for (int slot = 10; slot < 14; slot++)
       add_slot(6, slot);
+    start = cycle;
+    data  = '0;
+    while (data[12:8] != 5'd4 && cycle - start < 1000)
+      reg_read(REG_QUEUE_STATUS, data);
+    if (data[12:8] != 5'd4)
+      fail($sformatf("QUEUE_STATUS %h with four add events written", data));
+    wait_cycles(4);
+    if (!fm_irq)
+      fail("fm_irq low with ACK_READY pending and enabled");
+    s_axi_rready = 1'b0;
     fork
-      axi_read(REG_QUEUE_STATUS, data, resp);
+      axi_read(REG_ACK, data, resp);
       begin
-        while (!read_fired)
+        wait_cycles(2);
+        while (!s_axi_rvalid)
           @(negedge core_clk);
+        wait_cycles(3);
         axi_rst_n = 1'b0;
       end
     join
     wait_cycles(10);
+    s_axi_rready = 1'b1;
+
+    // First cycle after the AXI reset, a write, so that a late read response shows
     fork
       begin
         @(negedge core_clk);
         axi_rst_n = 1'b1;
       end
-      take_ack(got);
+      reg_write(REG_IRQ_ENABLE, 32'h2);
     join
+    reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_EVENT_LO, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_ERR_INJECT, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_QUEUE_STATUS, 32'h0000_1F00, 32'h0000_0400);
     wait_acks(2000);
-    reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0);
+    if (ack_log.size() != 4)
+      fail($sformatf("%0d acknowledgments read after the AXI reset, expected 4", ack_log.size()));
+    reg_write(REG_IRQ_ENABLE, 32'h0);
     traffic(6, SLOTS_LOW | 64'h3C00, 8'd30);
     wait_cycles(300);
 
@@ -1787,9 +2005,143 @@ module dcu_top_tb;
     reg_write(REG_IRQ_STATUS, 32'h1);
   endtask
 
+  // Hold a host's completions until its port has stayed closed for a while
+  task automatic stop_host(input int h);
+    int closed;
+    longint start;
+    host_cpl_hold[h] = 1'b1;
+    closed = 0;
+    start  = cycle;
+    while (closed < 30 && cycle - start < 2000) begin
+      @(negedge core_clk);
+      closed = host_req_ready[h] ? 0 : closed + 1;
+    end
+    if (closed < 30)
+      fail($sformatf("host %0d port still open with its completions held", h));
+  endtask
+
+  // Wait for one acknowledgment tag, reading every acknowledgment on the way
+  task automatic wait_ack_of(input logic [7:0] tag, input int limit, output logic seen);
+    logic   got;
+    longint start;
+    start = cycle;
+    seen  = 1'b0;
+    while (!seen && cycle - start < longint'(limit)) begin
+      take_ack(got);
+      foreach (ack_log[i])
+        if (ack_log[i] == tag)
+          seen = 1'b1;
+    end
+  endtask
+
+  // Host 3 stops with lookups of entry E (slot 1), of its neighbour E xor 1
+  // (slot 2) and window misses (slot 36) queued behind its full table. The
+  // release of E is acknowledged before the host resumes, so any later channel
+  // request carrying E's block fails the run.
+  task automatic run_stopped_host_cases();
+    logic [7:0] stale_tag;
+    logic [7:0] miss_tag;
+    logic [7:0] other_tag;
+    logic       seen;
+
+    channel_latency = 16'd20;
+    ack_log.delete();
+    traffic(3, 64'h0000_0010_0000_0006, 8'd30);
+    wait_cycles(40);
+    stop_host(3);
+
+    stale_tag = next_event_tag;
+    release_slot(3, 1);
+    miss_tag = next_event_tag;
+    release_slot(3, 0);
+    other_tag = next_event_tag;
+    add_slot(7, 20);
+    wait_ack_of(other_tag, 1000, seen);
+    if (!seen)
+      fail("add for host 7 not acknowledged while host 3 holds its completions");
+    wait_ack_of(miss_tag, 1000, seen);
+    if (!seen)
+      fail("release of a block that host 3 has no lookup of not acknowledged while host 3 is stopped");
+    wait_ack_of(stale_tag, 1000, seen);
+    if (!seen)
+      fail("release of a block with lookups queued behind stopped host 3 not acknowledged before the host resumed");
+    host_cpl_hold[3] = 1'b0;
+    wait_acks(2000);
+    quiesce(2000);
+    add_slots(3, 64'h3);
+  endtask
+
+  task automatic run_stopped_hosts_limit();
+    logic       accepted;
+    int         queued [$];
+    int         acked_held;
+    int         entry;
+    longint     start;
+
+    channel_latency = 16'd20;
+    for (int h = 1; h < NUM_HOSTS; h++)
+      add_slots(h, 64'h0000_0000_0000_3800);
+    for (int h = 1; h < NUM_HOSTS; h++)
+      traffic(h, 64'h0000_0000_0000_3800, 8'd30);
+    wait_cycles(40);
+    for (int h = 1; h < NUM_HOSTS; h++)
+      host_cpl_hold[h] = 1'b1;
+    for (int h = 1; h < NUM_HOSTS; h++)
+      stop_host(h);
+
+    // Releases pushed again whenever the queue refuses them
+    ack_log.delete();
+    for (int h = 1; h < NUM_HOSTS; h++)
+      for (int slot = 11; slot < 14; slot++)
+        queued.push_back(h * 64 + slot);
+    queued.push_back(7);
+    start = cycle;
+    while (queued.size() != 0 && cycle - start < 3000) begin
+      entry = queued[0];
+      push_event(1'b1, entry / 64, slot_index(entry / 64, entry % 64), device_block_of(entry / 64, entry % 64),
+                 1'b0, accepted);
+      if (accepted)
+        void'(queued.pop_front());
+      else
+        wait_cycles(50);
+    end
+    wait_cycles(1000);
+    acked_held = 0;
+    while (1) begin
+      take_ack(accepted);
+      if (!accepted)
+        break;
+      acked_held++;
+    end
+    $display("%0d of 22 releases acknowledged while hosts 1 to 7 held their completions, %0d not yet written",
+             acked_held, queued.size());
+    if (acked_held != 22)
+      fail($sformatf("%0d of 22 releases acknowledged while hosts 1 to 7 held their completions", acked_held));
+
+    for (int h = 1; h < NUM_HOSTS; h++)
+      host_cpl_hold[h] = 1'b0;
+    while (queued.size() != 0 && cycle - start < 8000) begin
+      entry = queued[0];
+      push_event(1'b1, entry / 64, slot_index(entry / 64, entry % 64), device_block_of(entry / 64, entry % 64),
+                 1'b0, accepted);
+      if (accepted)
+        void'(queued.pop_front());
+      else
+        wait_cycles(50);
+    end
+    wait_acks(4000);
+    if (queued.size() != 0)
+      fail($sformatf("%0d releases never accepted by the event queue", queued.size()));
+    quiesce(3000);
+    for (int h = 1; h < NUM_HOSTS; h++)
+      host_slot_mask[h] = '0;
+  endtask
+
   task automatic run_map_update();
     logic        accepted;
     logic [12:0] shared_block;
+    logic [31:0] data;
+    logic [7:0]  add_tag;
 
     start_up();
     configure('1, SLOTS_LOW);
@@ -1807,6 +2159,52 @@ module dcu_top_tb;
       wait_cycles(20);
     end
     reg_write(REG_IRQ_STATUS, 32'h1);
+    quiesce(2000);
+
+    // Window control rewritten under lookups
+    add_slots(5, 64'h0000_000F_0000_0000);
+    for (int i = 0; i < 4; i++)
+      push_event(1'b0, 5, 11'(1200 + i), device_block_of(5, 40 + i), slot_writable(i), accepted);
+    wait_acks(1000);
+    traffic(5, 64'h0000_000F_0000_0000, 8'd30);
+    wait_cycles(60);
+    write_window_live(5, 1, 12'd4, 11'd1200, 1'b1);
+    wait_cycles(60);
+    write_window_live(5, 1, 12'd4, 11'd1200, 1'b0);
+    wait_cycles(60);
+    write_window_live(5, 1, 12'd4, 11'(1024 + 8 * 5), 1'b1);
+    wait_cycles(60);
+    quiesce(2000);
+
+    // Eight releases pending with accesses in flight, and an add that waits for one of them
+    channel_slow_enable  = 1'b1;
+    channel_slow_block   = device_block_of(1, 0);
+    channel_slow_span    = 13'd8;
+    channel_slow_latency = 16'd1200;
+    traffic(1, 64'hFF, 8'd30);
+    wait_cycles(120);
+    host_enable[1] = 1'b0;
+    wait_cycles(4);
+    for (int slot = 0; slot < 8; slot++)
+      if (block_inflight[int'(device_block_of(1, slot))] == 0)
+        fail($sformatf("bench: no access in flight to block %0d before its release", device_block_of(1, slot)));
+    ack_log.delete();
+    for (int slot = 0; slot < 8; slot++)
+      release_slot(1, slot);
+    add_tag = next_event_tag;
+    add_slot(2, 12);
+    wait_cycles(20);
+    reg_read(REG_QUEUE_STATUS, data);
+    $display("QUEUE_STATUS %h with eight releases pending", data);
+    if (data[27:24] != 4'd8 || data[4:0] != 5'd1 || data[16] || data[12:8] != 5'd0)
+      fail($sformatf("QUEUE_STATUS %h with eight releases pending and an add queued, expected 08000001", data));
+    wait_acks(3000);
+    if (ack_log.size() != 9 || ack_log[0] == add_tag)
+      fail($sformatf("%0d acknowledgments, the first for tag %0d, with the add (tag %0d) behind eight releases",
+                     ack_log.size(), ack_log.size() != 0 ? ack_log[0] : 0, add_tag));
+    channel_slow_span    = 13'd1;
+    channel_slow_latency = 16'd150;
+    add_slots(1, 64'hFF);
     quiesce(2000);
 
     // Release with accesses in flight
@@ -1846,6 +2244,28 @@ module dcu_top_tb;
     quiesce(2000);
     host_pattern[4] = 2'd0;
 
+    // Cases release_stale_behind_stopped_host, release_stale_neighbour_entry,
+    // release_old_lookups_drain, release_drain_window_miss, release_stopped_host
+    run_stopped_host_cases();
+
+    // Case release_stopped_hosts_limit
+    run_stopped_hosts_limit();
+
+    // Case release_no_loss
+    channel_ready_percent = 8'd40;
+    channel_latency       = 16'd60;
+    traffic(4, 64'hFF, 8'd30);
+    for (int i = 0; i < 6; i++) begin
+      release_slot(4, 6);
+      release_slot(4, 7);
+      wait_acks(1500);
+      add_slot(4, 6);
+      add_slot(4, 7);
+      wait_acks(1500);
+    end
+    channel_ready_percent = 8'd100;
+    quiesce(3000);
+
     // A host that takes no completions must not hold up events
     channel_latency = 16'd30;
     traffic(6, 64'h7, 8'd30);
@@ -1879,6 +2299,7 @@ module dcu_top_tb;
       traffic(h, 64'hF, 8'd30);
     end
     reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
 
     // Identification and bypass
     tap_reset();
@@ -1908,6 +2329,9 @@ module dcu_top_tb;
     for (int h = 0; h < NUM_HOSTS; h++)
       mbist_armed[h] = BIST_PARTITIONS[h];
     tap_ir(IR_MBIST_STATUS);
+    wait_cycles(4);
+    if (fm_irq)
+      fail("fm_irq high before any BIST has ended");
     start = cycle;
     value = '0;
     while (value[7:0] != BIST_PARTITIONS && cycle - start < 12000)
@@ -1921,7 +2345,61 @@ module dcu_top_tb;
       if (mbist_armed[h])
         fail($sformatf("host %0d port never closed for memory BIST", h));
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, {8'h00, BIST_PARTITIONS, BIST_PARTITIONS, 8'hFF});
-    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4);
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h4);
+    if (!fm_irq)
+      fail("fm_irq low with BIST_DONE pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    wait_cycles(4);
+    if (fm_irq)
+      fail("fm_irq still high after BIST_DONE was cleared");
+
+    // The control register holds its value until a TAP reset
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr({24'd0, BIST_PARTITIONS}, 8, value);
+    if (value[7:0] != BIST_PARTITIONS)
+      fail($sformatf("MBIST_CTRL captures %h after it was written %h", value[7:0], BIST_PARTITIONS));
+
+    // trst_n with tck stopped clears it and selects IDCODE
+    @(negedge tck);
+    tck_run = 1'b0;
+    #35;
+    trst_n = 1'b0;
+    #50;
+    trst_n = 1'b1;
+    #35;
+    tck_run = 1'b1;
+    tap_step(1'b0, 1'b0, value[0]);
+    tap_dr('0, 32, value);
+    if (value != IDCODE_VALUE)
+      fail($sformatf("data register after trst_n reads %h, not IDCODE", value));
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr('0, 8, value);
+    if (value[7:0] != 8'h00)
+      fail($sformatf("MBIST_CTRL captures %h after trst_n", value[7:0]));
+
+    // Test-Logic-Reset through TMS clears it too, and a written 1 starts BIST again
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(32'h02, 8, value);
+    mbist_armed[1] = 1'b1;
+    tap_reset();
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr('0, 8, value);
+    if (value[7:0] != 8'h00)
+      fail($sformatf("MBIST_CTRL captures %h after Test-Logic-Reset", value[7:0]));
+    tap_ir(IR_MBIST_STATUS);
+    start = cycle;
+    value = '0;
+    while (value[7:0] != (BIST_PARTITIONS | 8'h02) && cycle - start < 12000)
+      tap_dr('0, 16, value);
+    if (value[15:0] != {8'h00, BIST_PARTITIONS | 8'h02})
+      fail($sformatf("MBIST_STATUS %h after a second BIST in partition 1", value[15:0]));
+    if (mbist_armed[1])
+      fail("host 1 port never closed for its second BIST");
+    wait_cycles(4);
+    if (!fm_irq)
+      fail("fm_irq low after the second BIST ended");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
 
     // Requests now miss the cleared map until entries are added again
     wait_cycles(300);
@@ -1934,95 +2412,247 @@ module dcu_top_tb;
   // Runs: shift and capture
   // ---------------------------------------------------------------------------
 
-  task automatic enter_test_mode();
-    checks_on = 1'b0;
-    for (int h = 0; h < NUM_HOSTS; h++) begin
-      host_enable[h]        = 1'b0;
-      host_ready_percent[h] = 8'd0;
+  // Scanned clock edges as the ports show them, sampled a quarter period after
+  // each core_clk edge. A port register that changes proves its group was
+  // clocked at that edge, and the forwarded axi_clk shows the axi gate itself.
+  logic        edge_log_on;
+  longint      axi_pulse_log [$];
+  longint      channel_move_log [NUM_CHANNELS][$];
+  longint      host_move_log [NUM_HOSTS][$];
+  logic [54:0] channel_signature [NUM_CHANNELS];
+  logic [19:0] host_signature [NUM_HOSTS];
+
+  initial
+    edge_log_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    logic [54:0] channel_now;
+    logic [19:0] host_now;
+
+    #(period_ns / 4.0);
+    for (int m = 0; m < NUM_CHANNELS; m++) begin
+      channel_now = {channel_req_valid[m], channel_req_host[m], channel_req_tag[m],
+                     channel_req_addr[m], channel_req_opcode[m]};
+      if (edge_log_on && channel_now != channel_signature[m])
+        channel_move_log[m].push_back(cycle);
+      channel_signature[m] = channel_now;
     end
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_now = {host_req_ready[h], host_cpl_valid[h], host_cpl_tag[h], host_cpl_status[h]};
+      if (edge_log_on && host_now != host_signature[h])
+        host_move_log[h].push_back(cycle);
+      host_signature[h] = host_now;
+    end
+    if (edge_log_on && axi_clk)
+      axi_pulse_log.push_back(cycle);
+  end
+
+  function automatic void clear_edge_logs();
+    axi_pulse_log.delete();
+    for (int m = 0; m < NUM_CHANNELS; m++)
+      channel_move_log[m].delete();
+    for (int h = 0; h < NUM_HOSTS; h++)
+      host_move_log[h].delete();
+  endfunction
+
+  function automatic logic on_frame(input longint edge_number, input longint frame, input int group);
+    return (edge_number - frame - 1 - longint'(group)) % 5 == 0;
+  endfunction
+
+  function automatic logic same_edges(input longint seen[$], input longint expected[$]);
+    if (seen.size() != expected.size())
+      return 1'b0;
+    foreach (seen[i])
+      if (seen[i] != expected[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string edge_list(input longint edges[$], input longint origin);
+    string text;
+    text = "";
+    foreach (edges[i])
+      text = {text, $sformatf(" %0d", edges[i] - origin)};
+    return text;
+  endfunction
+
+  // scan_en is raised three edges ahead of test_mode, so the capture
+  // controller sees shift from the first test-mode edge and adds no capture
+  task automatic enter_test_mode(output longint frame);
+    checks_on = 1'b0;
+    for (int h = 0; h < NUM_HOSTS; h++)
+      host_ready_percent[h] = 8'd0;
     channel_ready_percent = 8'd0;
+    channel_latency       = 16'hFFFF;
     wait_cycles(4);
+    scan_en = 1'b1;
+    wait_cycles(3);
+    clear_edge_logs();
+    edge_log_on = 1'b1;
     test_mode = 1'b1;
-    scan_en   = 1'b1;
+    frame = cycle + 1;
   endtask
 
   task automatic leave_test_mode();
-    scan_en   = 1'b0;
-    test_mode = 1'b0;
-    for (int h = 0; h < NUM_HOSTS; h++)
+    edge_log_on = 1'b0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_enable[h]        = 1'b0;
       host_ready_percent[h] = 8'd100;
+    end
     channel_ready_percent = 8'd100;
+    channel_latency       = 16'd20;
     start_up();
+    quiesce(1000);
     configure(8'h01, 64'h3);
     traffic(0, 64'h3, 8'd30);
     wait_cycles(200);
     quiesce(1000);
   endtask
 
-  task automatic check_shift_pulses(input int count);
-    int rises;
-    int wrong;
-    rises = 0;
-    wrong = 0;
+  task automatic shift_cycles(input int count);
     repeat (count) begin
       @(negedge core_clk);
       scan_in = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
-      if (axi_rose) begin
-        if (rises > 0 && axi_last_gap != 5)
-          wrong++;
-        rises++;
-      end
     end
-    if (wrong != 0 || rises < count / 5 - 1)
-      fail($sformatf("shift: %0d axi_clk pulses in %0d cycles, %0d not five cycles apart", rises, count, wrong));
+  endtask
+
+  // Every axi_clk pulse and port change from first_edge to last_edge lies on
+  // the shift frame, and every frame edge of group 0 has its axi_clk pulse
+  task automatic check_shift_frame(input longint frame, input longint first_edge, input longint last_edge,
+                                   input string phase);
+    longint extra [$];
+    longint missing [$];
+    logic   seen;
+    foreach (axi_pulse_log[i])
+      if (axi_pulse_log[i] >= first_edge && axi_pulse_log[i] <= last_edge && !on_frame(axi_pulse_log[i], frame, 0))
+        extra.push_back(axi_pulse_log[i]);
+    for (longint k = first_edge; k <= last_edge; k++)
+      if (on_frame(k, frame, 0)) begin
+        seen = 1'b0;
+        foreach (axi_pulse_log[i])
+          if (axi_pulse_log[i] == k)
+            seen = 1'b1;
+        if (!seen)
+          missing.push_back(k);
+      end
+    if (extra.size() != 0)
+      fail($sformatf("%s: axi_clk pulses off the shift frame at T+%s", phase, edge_list(extra, frame)));
+    if (missing.size() != 0)
+      fail($sformatf("%s: no axi_clk pulse at frame edges T+%s", phase, edge_list(missing, frame)));
+    for (int m = 0; m < NUM_CHANNELS; m++)
+      foreach (channel_move_log[m][i])
+        if (channel_move_log[m][i] >= first_edge && channel_move_log[m][i] <= last_edge &&
+            !on_frame(channel_move_log[m][i], frame, m))
+          fail($sformatf("%s: channel %0d port changed at edge T+%0d, off the frame of group %0d",
+                         phase, m, channel_move_log[m][i] - frame, m));
+    for (int h = 0; h < NUM_HOSTS; h++)
+      foreach (host_move_log[h][i])
+        if (host_move_log[h][i] >= first_edge && host_move_log[h][i] <= last_edge &&
+            !on_frame(host_move_log[h][i], frame, h / 2))
+          fail($sformatf("%s: host %0d port changed at edge T+%0d, off the frame of group %0d",
+                         phase, h, host_move_log[h][i] - frame, h / 2));
+  endtask
+
+  task automatic fill_test_traffic();
+    start_up();
+    configure('1, SLOTS_LOW);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      traffic(h, SLOTS_LOW, 8'd0);
+    wait_cycles(100);
   endtask
 
   task automatic run_shift();
-    start_up();
-    enter_test_mode();
-    wait_cycles(20);
-    check_shift_pulses(3000);
+    longint frame;
+    longint open_edge;
+    int     moves;
+
+    fill_test_traffic();
+    enter_test_mode(frame);
+    shift_cycles(300);
+    channel_ready_percent = 8'd100;
+    open_edge = cycle + 2;
+    shift_cycles(300);
+    edge_log_on = 1'b0;
+    check_shift_frame(frame, frame, cycle, "shift");
+    for (int m = 0; m < NUM_CHANNELS; m++) begin
+      moves = 0;
+      foreach (channel_move_log[m][i])
+        if (channel_move_log[m][i] >= open_edge)
+          moves++;
+      $display("shift: channel %0d port moved at %0d edges of group %0d", m, moves, m);
+      if (moves < 20)
+        fail($sformatf("shift: channel %0d port moved at only %0d edges with ready high", m, moves));
+    end
     leave_test_mode();
   endtask
 
-  task automatic run_capture();
+  // One capture, with scan_en falling so that its first sampling edge has
+  // the given frame phase and staying low for low_cycles
+  task automatic capture_round(input longint frame, input int phase, input int low_cycles, input int round);
     longint fall;
-    longint rise;
-    longint pulses[$];
-    longint after[$];
+    longint fall_sync;
+    longint rise_sync;
+    longint last_edge;
+    longint expected [$];
+    longint moves [$];
 
-    start_up();
-    enter_test_mode();
-    wait_cycles(20);
-    check_shift_pulses(100);
-    for (int round = 0; round < 2; round++) begin
-      pulses.delete();
-      after.delete();
-      @(negedge core_clk);
-      scan_en = 1'b0;
-      fall = cycle + 1;
-      repeat (40) begin
-        @(negedge core_clk);
-        if (axi_rose && cycle > fall + 3)
-          pulses.push_back(cycle);
-      end
-      scan_en = 1'b1;
-      rise = cycle + 1;
-      repeat (40) begin
-        @(negedge core_clk);
-        if (axi_rose)
-          after.push_back(cycle);
-      end
-      if (pulses.size() != 2 || pulses[1] != pulses[0] + 1 || pulses[0] < fall + 8 || pulses[0] > fall + 14)
-        fail($sformatf("capture %0d: %0d axi_clk pulses after scan_en fell, first %0d cycles after it",
-                       round, pulses.size(), pulses.size() != 0 ? pulses[0] - fall : -1));
-      if (after.size() < 3 || after[0] < rise + 9 || after[0] > rise + 20 || after[1] != after[0] + 5 || after[2] != after[1] + 5)
-        fail($sformatf("capture %0d: shift pulses after scan_en rose start %0d cycles later, %0d pulses",
-                       round, after.size() != 0 ? after[0] - rise : -1, after.size()));
-      else
-        $display("capture %0d: pulses %0d and %0d cycles after scan_en fell, shift resumed after %0d",
-                 round, pulses[0] - fall, pulses[1] - fall, after[0] - rise);
+    while ((cycle + 2 - frame) % 5 != phase)
+      shift_cycles(1);
+    channel_ready_percent = 8'd100;
+    shift_cycles(1);
+    clear_edge_logs();
+    scan_en   = 1'b0;
+    fall      = cycle + 1;
+    fall_sync = fall + 1;
+    wait_cycles(low_cycles);
+    scan_en   = 1'b1;
+    channel_ready_percent = 8'd0;
+    rise_sync = cycle + 2;
+    shift_cycles(40);
+    last_edge = cycle;
+
+    // axi gate pulses
+    expected = {fall_sync + 11, fall_sync + 13};
+    for (longint k = rise_sync + 11; k <= last_edge; k++)
+      if (on_frame(k, frame, 0))
+        expected.push_back(k);
+    $display("capture %0d: axi_clk pulses at S+ %s", round, edge_list(axi_pulse_log, fall_sync));
+    if (!same_edges(axi_pulse_log, expected))
+      fail($sformatf("capture %0d: axi_clk pulses at S+%s, expected S+11 and S+13 and the shift frame from S+%0d",
+                     round, edge_list(axi_pulse_log, fall_sync), rise_sync + 11 - fall_sync));
+
+    // Group gate pulses
+    for (int m = 0; m < NUM_CHANNELS; m++) begin
+      moves.delete();
+      foreach (channel_move_log[m][i])
+        if (channel_move_log[m][i] <= rise_sync + 10)
+          moves.push_back(channel_move_log[m][i]);
+      $display("capture %0d: channel %0d port moved at S+ %s", round, m, edge_list(moves, fall_sync));
+      expected = {fall_sync + 11, fall_sync + 12};
+      if (!same_edges(moves, expected))
+        fail($sformatf("capture %0d: channel %0d port moved at S+%s, expected S+11 and S+12",
+                       round, m, edge_list(moves, fall_sync)));
     end
+    for (int h = 0; h < NUM_HOSTS; h++)
+      foreach (host_move_log[h][i])
+        if (host_move_log[h][i] <= rise_sync + 10 &&
+            host_move_log[h][i] != fall_sync + 11 && host_move_log[h][i] != fall_sync + 12)
+          fail($sformatf("capture %0d: host %0d port changed at S+%0d", round, h, host_move_log[h][i] - fall_sync));
+  endtask
+
+  task automatic run_capture();
+    longint frame;
+
+    fill_test_traffic();
+    enter_test_mode(frame);
+    shift_cycles(300);
+    check_shift_frame(frame, frame, cycle, "shift before capture");
+    capture_round(frame, 1, 60, 0);
+    shift_cycles(20);
+    capture_round(frame, 3, 16, 1);
+    edge_log_on = 1'b0;
     leave_test_mode();
   endtask
 
