@@ -1,0 +1,223 @@
+# ------------------------------------------------------------------------------
+# dcu_part.mk : host partition flow, RTL to placement and trial tree
+# ------------------------------------------------------------------------------
+
+PART_OUT      ?= $(BUILD)/dcu_part
+PART_THREADS  ?= 4
+PART_SETTINGS := flow/dcu_part
+PART_RTL      ?= rtl/dcu_pkg.sv $(sort $(wildcard rtl/dcu_part*.sv rtl/dcu_ot_*.sv rtl/dcu_map_*.sv rtl/dcu_mbist*.sv rtl/dcu_window_*.sv))
+PART_MODES    := func shift capture
+PART_CORNERS  := SS TT FF
+
+PART_HASH     := $(PART_OUT)/hash
+PART_LOG      := $(PART_OUT)/logs
+PART_REPORT   := $(PART_OUT)/reports
+
+part_env      = DESIGN=dcu_part DESIGN_SETTINGS=$(PART_SETTINGS) STAGE_OUT=$(PART_OUT) THREADS=$(PART_THREADS)
+part_openroad = openroad -exit -no_init -threads $(PART_THREADS)
+part_python   = openroad -python -exit
+part_hash     = $(addprefix $(PART_HASH)/,$(addsuffix .sha,$(1)))
+
+.PHONY: dcu_part dcu_part-synth dcu_part-floorplan dcu_part-pdn dcu_part-global_place dcu_part-place \
+        dcu_part-cts dcu_part-route dcu_part-reports dcu_part-cts-reports dcu_part-check dcu_part-check-test \
+        dcu_part-report-test dcu_part-ci dcu_part-early dcu_part-abstract dcu_part-congestion dcu_part-image \
+        dcu_part-clean dcu_part-force
+
+dcu_part: dcu_part-reports dcu_part-check
+
+# ==============================================================================
+# Content hashes
+# ==============================================================================
+
+# A hash file is rewritten only when its source's content changes, so stages
+# rerun on content and not on file dates
+$(PART_HASH)/%.sha: % dcu_part-force
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+dcu_part-force:
+
+.PRECIOUS: $(PART_HASH)/%.sha
+
+part_common := flow/scripts/load.tcl flow/scripts/liberty.tcl $(PART_SETTINGS)/design.tcl
+part_sdc    := $(PART_SETTINGS)/flow.sdc constraints/dcu_part_ports.sdc
+
+# ==============================================================================
+# 1. Synthesis
+# ==============================================================================
+
+$(PART_OUT)/synth.v: $(call part_hash,$(PART_RTL) flow/scripts/synth.tcl flow/scripts/liberty.tcl \
+                     flow/scripts/abc_speed.script $(PART_SETTINGS)/design.tcl $(PART_SETTINGS)/synth.tcl)
+	@mkdir -p $(PART_LOG) $(PART_REPORT)
+	$(part_env) BLACKBOX_LIBERTY="" RTL_FILES="$(PART_RTL)" \
+	    yosys -q -c flow/scripts/synth.tcl -l $(PART_LOG)/synth.log
+	@grep -E "^ +[0-9]+ .* cells$$" $(PART_REPORT)/synth_stat.txt
+
+dcu_part-synth: $(PART_OUT)/synth.v
+
+# ==============================================================================
+# 2. Floorplan
+# ==============================================================================
+
+$(PART_OUT)/floorplan.odb: $(call part_hash,$(PART_OUT)/synth.v $(part_common) \
+                           flow/scripts/floorplan.tcl flow/scripts/tapcell.tcl $(PART_SETTINGS)/floorplan.tcl \
+                           scripts/flow_settings.py scripts/place_macros.py scripts/place_pins.py)
+	$(part_env) $(part_openroad) -log $(PART_LOG)/floorplan.log flow/scripts/floorplan.tcl > /dev/null
+	$(part_python) scripts/place_macros.py $(PART_SETTINGS) $(PART_OUT)/floorplan_init.odb $(PART_OUT)/floorplan_macros.odb
+	$(part_python) scripts/place_pins.py $(PART_SETTINGS) $(PART_OUT)/floorplan_macros.odb $(PART_OUT)/floorplan_objects.odb
+	$(part_env) $(part_openroad) -log $(PART_LOG)/tapcell.log flow/scripts/tapcell.tcl > /dev/null
+
+dcu_part-floorplan: $(PART_OUT)/floorplan.odb
+
+# ==============================================================================
+# 3. Power grid
+# ==============================================================================
+
+$(PART_OUT)/pdn.odb: $(call part_hash,$(PART_OUT)/floorplan.odb $(part_common) flow/scripts/pdn.tcl \
+                     $(PART_SETTINGS)/floorplan.tcl $(PART_SETTINGS)/pdn.tcl)
+	$(part_env) $(part_openroad) -log $(PART_LOG)/pdn.log flow/scripts/pdn.tcl > /dev/null
+
+dcu_part-pdn: $(PART_OUT)/pdn.odb
+
+# ==============================================================================
+# 4. Placement
+# ==============================================================================
+
+$(PART_OUT)/global_place.odb: $(call part_hash,$(PART_OUT)/pdn.odb $(part_common) $(part_sdc) \
+                              flow/scripts/global_place.tcl $(PART_SETTINGS)/place.tcl)
+	$(part_env) $(part_openroad) -log $(PART_LOG)/global_place.log flow/scripts/global_place.tcl > /dev/null
+
+$(PART_OUT)/place.odb: $(call part_hash,$(PART_OUT)/global_place.odb $(part_common) $(part_sdc) \
+                       flow/scripts/place.tcl $(PART_SETTINGS)/place.tcl)
+	$(part_env) $(part_openroad) -log $(PART_LOG)/place.log flow/scripts/place.tcl > /dev/null
+
+dcu_part-global_place: $(PART_OUT)/global_place.odb
+dcu_part-place: $(PART_OUT)/place.odb
+
+# ==============================================================================
+# 5. Clock tree and route, trial stages
+# ==============================================================================
+
+# Repair after the tree holds the slow and fast corners in one session
+$(PART_OUT)/cts.odb: $(call part_hash,$(PART_OUT)/place.odb $(part_common) $(part_sdc) \
+                     flow/scripts/cts.tcl $(PART_SETTINGS)/place.tcl $(PART_SETTINGS)/cts.tcl)
+	$(part_env) CORNERS="SS FF" $(part_openroad) -log $(PART_LOG)/cts.log flow/scripts/cts.tcl > /dev/null
+
+dcu_part-cts: $(PART_OUT)/cts.odb
+
+$(PART_OUT)/route.odb: $(call part_hash,$(PART_OUT)/cts.odb $(part_common) $(part_sdc) \
+                       flow/scripts/route.tcl $(PART_SETTINGS)/place.tcl $(PART_SETTINGS)/cts.tcl)
+	$(part_env) $(part_openroad) -log $(PART_LOG)/route.log flow/scripts/route.tcl > /dev/null
+
+dcu_part-route: $(PART_OUT)/route.odb
+
+# ==============================================================================
+# Timing and constraint checks by mode
+# ==============================================================================
+
+# $(1) stage, $(2) mode, $(3) corner when not the slow one alone
+define part_mode_report
+$(PART_REPORT)/$(1)_$(2)$(if $(3),_$(3)).txt: $(call part_hash,$(PART_OUT)/$(1).odb $(part_common) \
+                                  flow/scripts/report.tcl $(PART_SETTINGS)/cts.tcl \
+                                  constraints/dcu_part_$(2).sdc constraints/dcu_part_ports.sdc)
+	$(part_env) STAGE=$(1) MODE=$(2) $(if $(3),CORNER=$(3)) $(part_openroad) -log $(PART_LOG)/$(1)_$(2)$(if $(3),_$(3)).log \
+	    flow/scripts/report.tcl | grep -E "^report:|^Warning|^SDC|^check_setup|^  "
+endef
+$(foreach stage,global_place place,$(foreach mode,$(PART_MODES),$(eval $(call part_mode_report,$(stage),$(mode),))))
+$(foreach mode,$(PART_MODES),$(foreach corner,SS FF,$(eval $(call part_mode_report,cts,$(mode),$(corner)))))
+
+dcu_part-reports: $(foreach mode,$(PART_MODES),$(PART_REPORT)/place_$(mode).txt)
+	@cat $^
+
+dcu_part-cts-reports: $(foreach mode,$(PART_MODES),$(foreach corner,_SS _FF,$(PART_REPORT)/cts_$(mode)$(corner).txt))
+	@cat $^
+
+# ==============================================================================
+# Floorplan and scan targets
+# ==============================================================================
+
+part_check = $(part_python) scripts/check_floorplan.py --settings $(PART_SETTINGS) \
+             --limits signoff/dcu_part.limits.toml
+
+$(PART_REPORT)/check_%.txt: $(call part_hash,scripts/check_floorplan.py scripts/flow_settings.py \
+                            signoff/dcu_part.limits.toml $(PART_SETTINGS)/design.tcl $(PART_SETTINGS)/floorplan.tcl \
+                            $(PART_SETTINGS)/pdn.tcl $(PART_SETTINGS)/place.tcl) $(PART_HASH)/$(PART_OUT)/%.odb.sha
+	$(part_check) --db $(PART_OUT)/$*.odb --report $@
+
+dcu_part-check: $(PART_REPORT)/check_place.txt
+
+# Each bad case must fail on its own item, and the unchanged grid must pass
+part_test := $(PART_OUT)/check_test
+part_cases := tests/cases/dcu_part_floorplan
+
+dcu_part-check-test: $(PART_OUT)/pdn.odb
+	@mkdir -p $(part_test)
+	$(part_check) --db $(PART_OUT)/pdn.odb --report $(part_test)/good.txt > /dev/null
+	$(part_python) $(part_cases)/macro_r0.py $(PART_OUT)/pdn.odb $(part_test)/macro_r0.odb
+	! $(part_check) --db $(part_test)/macro_r0.odb --report $(part_test)/unused.txt > $(part_test)/macro_r0.txt
+	grep -q "^FAIL  .* orientation  *R0" $(part_test)/macro_r0.txt
+	! $(part_check) --db $(PART_OUT)/pdn.odb --override $(part_cases)/route_m7.tcl \
+	    --report $(part_test)/unused.txt > $(part_test)/route_m7.txt
+	grep -q "^FAIL  signal layers .* M7, limit M6" $(part_test)/route_m7.txt
+	@echo "dcu_part-check-test: both bad cases failed, the grid passed"
+
+# A constraint that matches nothing and an unconstrained endpoint must each
+# stop the mode report
+part_sdc_cases := tests/cases/dcu_part_constraints
+
+dcu_part-report-test: $(PART_OUT)/global_place.odb
+	! $(part_env) STAGE=global_place MODE=unmatched SDC_FILE=$(part_sdc_cases)/unmatched.sdc \
+	    $(part_openroad) flow/scripts/report.tcl > $(PART_LOG)/report_unmatched.log 2>&1
+	grep -q "STA-0366.*no_such_port" $(PART_LOG)/report_unmatched.log
+	! $(part_env) STAGE=global_place MODE=unconstrained SDC_FILE=$(part_sdc_cases)/clock_only.sdc \
+	    $(part_openroad) flow/scripts/report.tcl > $(PART_LOG)/report_unconstrained.log 2>&1
+	grep -q "unconstrained endpoints" $(PART_LOG)/report_unconstrained.log
+	@echo "dcu_part-report-test: both bad constraint sets stopped the report"
+
+# ==============================================================================
+# CI: through global placement
+# ==============================================================================
+
+dcu_part-ci: $(foreach mode,$(PART_MODES),$(PART_REPORT)/global_place_$(mode).txt) \
+             $(PART_REPORT)/check_global_place.txt dcu_part-check-test dcu_part-report-test
+
+dcu_part-early: $(PART_OUT)/place.odb
+	signoff run signoff/dcu_part.toml --early $(PART_OUT)/place.odb --out $(PART_OUT)/early -j $(PART_THREADS)
+
+# ==============================================================================
+# Abstract for the top
+# ==============================================================================
+
+part_abstract := $(PART_OUT)/abstract
+
+$(part_abstract)/dcu_part.lef: $(call part_hash,$(PART_OUT)/place.odb flow/scripts/abstract.tcl $(part_common))
+	@mkdir -p $(part_abstract)
+	$(part_env) CORNER=SS VIEW=lef $(part_openroad) -log $(PART_LOG)/abstract_lef.log flow/scripts/abstract.tcl > /dev/null
+
+# One corner per session, or every view takes the slow clock-to-output
+$(part_abstract)/dcu_part_%.lib: $(call part_hash,$(PART_OUT)/place.odb flow/scripts/abstract.tcl $(part_common) \
+                                 constraints/dcu_part_func.sdc constraints/dcu_part_ports.sdc)
+	@mkdir -p $(part_abstract)
+	$(part_env) CORNER=$* VIEW=lib SDC_NO_DRIVER=1 $(part_openroad) -log $(PART_LOG)/abstract_$*.log \
+	    flow/scripts/abstract.tcl > /dev/null
+
+dcu_part-abstract: $(part_abstract)/dcu_part.lef $(foreach corner,$(PART_CORNERS),$(part_abstract)/dcu_part_$(corner).lib)
+
+# ==============================================================================
+# Congestion and layout pictures
+# ==============================================================================
+
+$(PART_REPORT)/congestion.rpt: $(call part_hash,$(PART_OUT)/place.odb flow/scripts/congestion.tcl $(part_common) \
+                               $(PART_SETTINGS)/place.tcl)
+	$(part_env) $(part_openroad) -log $(PART_LOG)/congestion.log flow/scripts/congestion.tcl > /dev/null
+	@grep -E "^Total|^M[1-6] " $@
+
+dcu_part-congestion: $(PART_REPORT)/congestion.rpt
+
+dcu_part-image: $(PART_OUT)/place.odb
+	$(part_env) QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(PART_OUT) \
+	    openroad -no_init -gui -no_settings flow/scripts/image.tcl > $(PART_LOG)/image.log 2>&1
+	@ls $(PART_OUT)/place.png $(PART_OUT)/congestion.png
+
+dcu_part-clean:
+	rm -rf $(PART_OUT)

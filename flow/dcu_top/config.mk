@@ -1,0 +1,69 @@
+# -----------------------------------------------------------------------------
+# config.mk : dcu_top flow settings by stage
+# -----------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+export TOP_PLATFORM    := $(FLOW_HOME)/platforms/asap7
+export TOP_SITE        := asap7sc7p5t
+export TOP_TAP_CELL    := TAPCELL_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+
+# The hardened abstract replaces the estimate as soon as it is built
+TOP_ABSTRACT_DIR       := $(BUILD)/dcu_part/abstract
+TOP_ESTIMATE_DIR       := $(BUILD)/flow_top/estimate
+TOP_PART_VIEWS         := $(if $(wildcard $(TOP_ABSTRACT_DIR)/dcu_part.lef),$(TOP_ABSTRACT_DIR),$(TOP_ESTIMATE_DIR))
+export TOP_PART_LEF    := $(TOP_PART_VIEWS)/dcu_part.lef
+export TOP_PART_SLOW   := $(TOP_PART_VIEWS)/dcu_part_SS.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Partition modules stay out, so dcu_part enters as its Liberty black box
+export TOP_DESIGN_JSON := designs/dcu_top.json
+TOP_PART_MODULES       := dcu_part dcu_part_% dcu_ot_% dcu_map_% dcu_mbist% dcu_window_%
+
+# ------------------------------------------------------------------------------
+# Floorplan (um)
+# ------------------------------------------------------------------------------
+
+export TOP_CHANNEL     := 12.0
+export TOP_SPINE       := 64.0
+export TOP_EDGE_STRIP  := 5.0
+export TOP_KEEPOUT     := 40.0
+export TOP_KEEPOUT_X   := 0.3333
+export TOP_MACRO_HALO  := 1.0
+export TOP_PIN_LAYER_H := M4
+export TOP_PIN_LAYER_V := M5
+
+# ------------------------------------------------------------------------------
+# Power grid (um)
+# ------------------------------------------------------------------------------
+
+export TOP_M7_WIDTH    := 0.544
+export TOP_M7_PITCH    := 10.8
+export TOP_MESH_WIDTH  := 1.6
+export TOP_MESH_PITCH  := 12.5
+export TOP_BUMP_PITCH  := 50.0
+export TOP_BUMP_PAD    := 20.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export TOP_PLACE_DENSITY := 0.55
+export TOP_SETUP_MARGIN  := 0.0
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export TOP_ROUTE_LAYERS  := M2-M7
+export TOP_CLOCK_LAYERS  := M4-M7
+export TOP_ROUTE_ADJUST  := 0.25

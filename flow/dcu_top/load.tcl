@@ -1,0 +1,36 @@
+# -----------------------------------------------------------------------------
+# load.tcl : dcu_top libraries, views and wire model
+# -----------------------------------------------------------------------------
+
+source $::env(TOP_FLOW)/design.tcl
+source flow/scripts/liberty.tcl
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+
+foreach lef [cell_lef] {
+  read_lef $lef
+}
+read_lef $::env(TOP_PART_LEF)
+
+# ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [concat [cell_liberty $slow_corner] $::env(TOP_PART_SLOW)] {
+  read_liberty $lib
+}
+
+# ------------------------------------------------------------------------------
+# Wire model
+# ------------------------------------------------------------------------------
+
+proc set_top_rc {} {
+  source $::platform_dir/setRC.tcl
+
+  # M8 and M9 carry no resistance in the kit, which stops the power grid analysis
+  set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
+  set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
+}

@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------------------
+# place.tcl : design repair, legalization and setup repair
+# ------------------------------------------------------------------------------
+
+set stage_settings {place}
+source [file dirname [info script]]/load.tcl
+
+set out_dir $::env(STAGE_OUT)
+
+read_db $out_dir/global_place.odb
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+
+set_dont_use $dont_use_list
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+# ==============================================================================
+# Electrical repair
+# ==============================================================================
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
+# ==============================================================================
+# Setup repair
+# ==============================================================================
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_pct
+detailed_placement
+optimize_mirroring
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# Repair cells join the supply nets here, or they float
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $out_dir/reports/place_$net.rpt
+}
+
+write_db $out_dir/place.odb

@@ -1,0 +1,15 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,note
+dcu_part_1,dcu_part,place,-129.9,-321.5,-10.3,not run,not run,1994,worst mode is capture at SS with ideal clocks and the default ABC script
+dcu_part_2,dcu_part,place,23.1,0.0,-13.5,0,not run,2042,ABC delay script with 400 ps spine ports and rst_n held in capture
+dcu_part_3,dcu_part,place,21.1,0.0,-11.7,0,not run,2040,core sized by the SRAM stack at 48.7% utilization
+dcu_part_4,dcu_part,cts,24.1,0.0,0.4,0,not run,2310,trial tree repaired at SS and FF with 201 ps of setup skew
+dcu_top_1,dcu_top,place,-57.5,-1046.3,not run,not run,not run,5065,func only on estimated partition views with 500 ps scan ports
+dcu_top_2,dcu_top,place,-213.9,not recorded,5.4,not recorded,not run,5298,worst is shift and capture with the resets live through the test bypass
+dcu_top_3,dcu_top,place,-80.8,-2838.7,4.9,0,not run,5295,resets held in test modes and capture fails only at the AXI4-Lite ports
+dcu_top_4,dcu_top,place,-89.9,-3448.5,4.9,0,not run,5345,first run on the partition abstract with floating edge rails
+dcu_top_5,dcu_top,place,-82.2,-3438.5,5.2,0,not run,5326,grid checked in one piece and 39 bumps with 368 slew misses on scan_en
+dcu_top_6,dcu_top,place,-86.0,-3257.8,5.1,0,not run,5323,scan_en buffered and 42 slew misses left on tied SE pins
+dcu_top_7,dcu_top,place,-76.2,-3254.9,5.3,0,not run,5328,one tie cell per tied pin and 2 slew misses under 10 ps
+dcu_top_8,dcu_top,place,-76.2,-3347.7,5.3,0,not run,5328,partition views rebuilt during the run so u_part3 cfg_addr misses by 63.5 ps
+dcu_top_9,dcu_top,place,-75.2,-3265.8,5.3,0,not run,5327,outline on the 0.432 um column grid with 11.88 um channels
+dcu_top_10,dcu_top,place,-75.2,-3265.8,5.3,0,not run,5328,no electrical misses and capture fails only at the AXI4-Lite ports

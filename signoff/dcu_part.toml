@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------------------
+# dcu_part.toml : host partition sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = "signoff/dcu_part.limits.toml"
+design  = "designs/dcu_part.json"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/dcu_part/synth.v"
+odb   = "build/dcu_part/final.odb"
+gds   = "build/dcu_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dcu_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dcu_part_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/dcu_part_capture.sdc"]
+
+# Host and spine ports alike, 400 ps outside the partition at either end
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops and chain stitching replace the plain flops after placement"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out"]
+reason = "scan outputs are tied low in the RTL until the chains are stitched"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in"]
+reason = "scan inputs reach the chains only after scan insertion"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no window register field holds write data bits 30 to 27"
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+# Traffic workload of the top's bench over the measured window
+[power]
+workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"
+macro_mw.fakeram_256x64 = 3.5
+
+[[fault]]
+patch = "tests/faults/fakeram_stuck_bit.patch"
+fails = "bench"
