@@ -14,11 +14,11 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 # axi_clk and its forwarded copy
 # ==============================================================================
 
-# In capture the AXI gate passes the same two consecutive core_clk pulses as
-# the group gates, so its clock is core_clk itself, defined as combinational
-# on the gate output to keep the enable register out of its latency
+# The capture controller pulses the AXI gate two core cycles apart, so the
+# AXI clock keeps its functional 2 ns period. It is defined as combinational
+# on the gate output to keep the enable register out of its latency.
 create_generated_clock -name axi_clk -combinational -source [get_ports core_clk] \
-  -divide_by 1 [get_pins [get_full_name $axi_gate]/GCLK]
+  -edges {1 2 5} [get_pins [get_full_name $axi_gate]/GCLK]
 
 # Forwarded on port axi_clk, which the AXI4-Lite ports are timed against
 create_generated_clock -name axi_clk_out -source [get_pins [get_full_name $axi_gate]/GCLK] \

@@ -51,3 +51,29 @@ Tree setup skew           201 ps       191 ps
 The worst placed path is still the drain query (+22.6 ps). After the tree
 the func margin falls to +6.2 ps at SS, because the unbalanced tree adds its
 skew to the port paths.
+
+After the tree the worst path runs from ``cfg_addr[2]`` into the window
+registers (+6.2 ps). Its input delay counts from the mean clock arrival
+(293.8 ps), and that register's clock arrives 31 ps earlier.
+
+3. Trial route
+==============
+
+With the lower SRAM on track the router reached every pin and cleared its
+markers in six iterations, in 43 minutes on 4 threads::
+
+    [INFO DRT-0195] Start 0th optimization iteration.    Number of violations = 3996.
+    [INFO DRT-0195] Start 3rd optimization iteration.    Number of violations = 1.
+    [INFO DRT-0195] Start 5th stubborn tiles iteration.  Number of violations = 0.
+
+The signal wiring totals 80,424 um, mostly on M2 (23,958 um) and M3
+(42,676 um), with 115 um on M6 and none above. The floorplan check passes
+on the routed database, 16,285 routed nets included.
+
+4. Not checked
+==============
+
+The routed database was not extracted or timed, and the KLayout DRC deck
+was not run, so the router's count of 0 is the only DRC figure. The tree
+stage is still a trial with 191 ps of skew against the 100 ps allowed.
+The abstract for the top comes from the placed database with ideal clocks.

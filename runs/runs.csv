@@ -13,3 +13,4 @@ dcu_top_7,dcu_top,place,-76.2,-3254.9,5.3,0,not run,5328,one tie cell per tied p
 dcu_top_8,dcu_top,place,-76.2,-3347.7,5.3,0,not run,5328,partition views rebuilt during the run so u_part3 cfg_addr misses by 63.5 ps
 dcu_top_9,dcu_top,place,-75.2,-3265.8,5.3,0,not run,5327,outline on the 0.432 um column grid with 11.88 um channels
 dcu_top_10,dcu_top,place,-75.2,-3265.8,5.3,0,not run,5328,no electrical misses and capture fails only at the AXI4-Lite ports
+dcu_part_5,dcu_part,route,6.2,0.0,10.9,0,0,2141,slack from the trial tree with SRAM pins on M4 tracks and a router-clean trial route

@@ -60,8 +60,9 @@ macro_mw.fakeram_256x64 = 3.5
 
 # Each bump is modelled as its 20 um pad on the M9 straps below it, with three
 # feed points on each strap of its net. The bumps are on a 50 um pitch with VDD
-# and VSS alternating, and none lies over the monitor keep-out. The list is the
-# bumps.toml report of the floorplan stage.
+# and VSS alternating, and none lies over the monitor keep-out. The list is
+# written by make dcu_top-bump-sources from the floorplan's bump report, and
+# make dcu_top stops while the two differ.
 sources.VDD = [
   ["M9",   8.250,  16.858], ["M9",   8.250,  23.525], ["M9",   8.250,  30.192],
   ["M9",  20.750,  16.858], ["M9",  20.750,  23.525], ["M9",  20.750,  30.192],

@@ -16,7 +16,7 @@ export TOP_TAP_CELL    := TAPCELL_ASAP7_75t_L
 
 # The hardened abstract replaces the estimate as soon as it is built
 TOP_ABSTRACT_DIR       := $(BUILD)/dcu_part/abstract
-TOP_ESTIMATE_DIR       := $(BUILD)/flow_top/estimate
+TOP_ESTIMATE_DIR       := $(TOP_RESULTS)/estimate
 TOP_PART_VIEWS         := $(if $(wildcard $(TOP_ABSTRACT_DIR)/dcu_part.lef),$(TOP_ABSTRACT_DIR),$(TOP_ESTIMATE_DIR))
 export TOP_PART_LEF    := $(TOP_PART_VIEWS)/dcu_part.lef
 export TOP_PART_SLOW   := $(TOP_PART_VIEWS)/dcu_part_SS.lib
