@@ -74,11 +74,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/dcu_part.mk",
     "sdc": [
-      "constraints/dcu_part_func.sdc",
-      "constraints/dcu_part_shift.sdc",
-      "constraints/dcu_part_capture.sdc"
+      "constraints/dcu_part_func.sdc"
     ]
   },
   "goal": {

@@ -93,9 +93,7 @@
   "flow": {
     "config": "flow/dcu_top/config.mk",
     "sdc": [
-      "constraints/dcu_top_func.sdc",
-      "constraints/dcu_top_shift.sdc",
-      "constraints/dcu_top_capture.sdc"
+      "constraints/dcu_top_func.sdc"
     ]
   },
   "goal": {

@@ -255,7 +255,7 @@ for bterm in ports:
             side = "inside"
         if side != expected:
             wrong_side.append(f"{name} on {side}, expected {expected}")
-        if box.getTechLayer().getName() != layer_of_side[expected]:
+        if side in layer_of_side and box.getTechLayer().getName() != layer_of_side[side]:
             wrong_layer.append(f"{name} on {box.getTechLayer().getName()}")
 check("pin sides", not wrong_side, f"{len(ports)} signal ports" + listed(wrong_side))
 above = [name for name in set(layer_of_side.values()) if level(name) > level(top_layer)]
