@@ -23,7 +23,7 @@ from its channel request handshake edge to its channel completion handshake
 edge.
 
 The widths below follow ``dcu_pkg``. ``OT_INDEX_W`` is ``$clog2(OT_DEPTH)``,
-6 bits for the planned ``OT_DEPTH`` of 64.
+7 bits for the ``OT_DEPTH`` of 96.
 
 2 Top ports
 ===========
@@ -252,7 +252,7 @@ The channel controller must keep to these rules:
 channel m will have a free entry after the edge. It falls only while one host
 receives completions faster than one per cycle, and it is low during a core
 reset. One host sustains one request per cycle while D <= ``OT_DEPTH`` - 6
-(58 cycles for 64 entries).
+(90 cycles for 96 entries).
 
 7 AXI4-Lite and registers
 =========================

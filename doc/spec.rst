@@ -105,9 +105,11 @@ same word keeps its translation.
 2.3 Outstanding table
 ---------------------
 
-The outstanding table has ``OT_DEPTH`` entries in flops. ``OT_DEPTH`` is 64
-pending the first synthesis, which sets it between 32 and 96 to bring the
-partition nearest 26,000 cells. The channel tag is the entry index,
+The outstanding table has ``OT_DEPTH`` entries in flops. ``OT_DEPTH`` is 96.
+The first synthesis, at 64 entries, gave 13,716 partition cells against the
+planned 26,000, so the table was set to the largest allowed depth. At 96 the
+partition synthesizes to 20,260 cells, still 22% under the plan, and no logic
+was added to reach the planned size (run records dcu_part_1 and dcu_part_6). The channel tag is the entry index,
 ``$clog2(OT_DEPTH)`` bits wide. The fields of an entry are listed below.
 
 ===============  =====  ======================================================
@@ -530,7 +532,7 @@ one host, D = ``OT_DEPTH`` - 6           990 per 1,000 cycles      1,000
 one host, one error in 100 requests      990 per 1,000 cycles      1,000
 one host, 1 KB stride on one channel     990 per 1,000 cycles      1,000
 crossbar queue depth and credits         credit loop, 4 cycles     4
-device latency covered                   D <= ``OT_DEPTH`` - 6     58 at 64
+device latency covered                   D <= ``OT_DEPTH`` - 6     90 at 96
 static IR drop, partition and top        0.5% and 1.9%
 scan chain length                        320 flops, within 5%      281 to 289
 =======================================  ========================  =================

@@ -23,7 +23,7 @@ package dcu_pkg;
   localparam int ENTRY_W     = 16;
 
   // Outstanding table
-  localparam int OT_DEPTH   = 64;
+  localparam int OT_DEPTH   = 96;
   localparam int OT_INDEX_W = $clog2(OT_DEPTH);
 
   // Crossbar

@@ -2,38 +2,40 @@
 // dcu_tb_channel.sv : memory channel controller model
 // -----------------------------------------------------------------------------
 
-module dcu_tb_channel (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [7:0]  ready_percent,
-  input  logic [15:0] latency,
-  input  logic [15:0] slow_latency,
-  input  logic        slow_enable,
-  input  logic [12:0] slow_block,
-  input  logic [12:0] slow_span,
-  input  logic [7:0]  error_percent,
+module dcu_tb_channel
+  import dcu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [7:0]            ready_percent,
+  input  logic [15:0]           latency,
+  input  logic [15:0]           slow_latency,
+  input  logic                  slow_enable,
+  input  logic [BLOCK_W-1:0]    slow_block,
+  input  logic [BLOCK_W-1:0]    slow_span,
+  input  logic [7:0]            error_percent,
 
-  input  logic        req_valid,
-  output logic        req_ready,
-  input  logic [40:0] req_addr,
-  input  logic [5:0]  req_tag,
-  input  logic [2:0]  req_host,
-  input  logic [3:0]  req_opcode,
-  output logic        cpl_valid,
-  input  logic        cpl_ready,
-  output logic [5:0]  cpl_tag,
-  output logic [2:0]  cpl_host,
-  output logic [1:0]  cpl_status,
+  input  logic                  req_valid,
+  output logic                  req_ready,
+  input  logic [DEV_ADDR_W-1:0] req_addr,
+  input  logic [OT_INDEX_W-1:0] req_tag,
+  input  logic [2:0]            req_host,
+  input  logic [OPCODE_W-1:0]   req_opcode,
+  output logic                  cpl_valid,
+  input  logic                  cpl_ready,
+  output logic [OT_INDEX_W-1:0] cpl_tag,
+  output logic [2:0]            cpl_host,
+  output logic [STATUS_W-1:0]   cpl_status,
 
-  output logic [31:0] accepted,
-  output logic [15:0] pending
+  output logic [31:0]           accepted,
+  output logic [15:0]           pending
 );
 
   typedef struct packed {
-    longint     due;
-    logic [5:0] tag;
-    logic [2:0] host;
-    logic [1:0] status;
+    longint                due;
+    logic [OT_INDEX_W-1:0] tag;
+    logic [2:0]            host;
+    logic [STATUS_W-1:0]   status;
   } access_t;
 
   access_t normal_queue[$];

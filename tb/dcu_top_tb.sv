@@ -1041,6 +1041,69 @@ module dcu_top_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Edge log
+  // ---------------------------------------------------------------------------
+
+  // Scanned clock edges as the ports show them, sampled a quarter period after
+  // each core_clk edge. A port register that changes proves its group was
+  // clocked at that edge, and the forwarded axi_clk shows the axi gate itself.
+  localparam int CHANNEL_SIGNATURE_W = 1 + 3 + OT_INDEX_W + DEV_ADDR_W + OPCODE_W;
+  localparam int HOST_SIGNATURE_W    = 2 + HOST_TAG_W + STATUS_W;
+
+  logic                           edge_log_on;
+  longint                         axi_last_edge;
+  longint                         axi_pulse_log [$];
+  longint                         channel_move_log [NUM_CHANNELS][$];
+  longint                         host_move_log [NUM_HOSTS][$];
+  logic [CHANNEL_SIGNATURE_W-1:0] channel_signature [NUM_CHANNELS];
+  logic [HOST_SIGNATURE_W-1:0]    host_signature [NUM_HOSTS];
+
+  initial begin
+    edge_log_on   = 1'b0;
+    axi_last_edge = 0;
+  end
+
+  always @(posedge core_clk) begin
+    logic [CHANNEL_SIGNATURE_W-1:0] channel_now;
+    logic [HOST_SIGNATURE_W-1:0]    host_now;
+
+    #(period_ns / 4.0);
+    for (int m = 0; m < NUM_CHANNELS; m++) begin
+      channel_now = {channel_req_valid[m], channel_req_host[m], channel_req_tag[m],
+                     channel_req_addr[m], channel_req_opcode[m]};
+      if (edge_log_on && channel_now != channel_signature[m])
+        channel_move_log[m].push_back(cycle);
+      channel_signature[m] = channel_now;
+    end
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_now = {host_req_ready[h], host_cpl_valid[h], host_cpl_tag[h], host_cpl_status[h]};
+      if (edge_log_on && host_now != host_signature[h])
+        host_move_log[h].push_back(cycle);
+      host_signature[h] = host_now;
+    end
+    if (axi_clk)
+      axi_last_edge = cycle;
+    if (edge_log_on && axi_clk)
+      axi_pulse_log.push_back(cycle);
+  end
+
+  function automatic void clear_edge_logs();
+    axi_pulse_log.delete();
+    for (int m = 0; m < NUM_CHANNELS; m++)
+      channel_move_log[m].delete();
+    for (int h = 0; h < NUM_HOSTS; h++)
+      host_move_log[h].delete();
+  endfunction
+
+  // The axi gate pulses on every second edge in func, so its phase at a later
+  // edge follows from the last pulse seen
+  function automatic logic axi_edge_at(input longint edge_number);
+    if (cycle - axi_last_edge > 1)
+      fail($sformatf("bench: axi_clk phase unknown, last pulse at edge %0d", axi_last_edge));
+    return (edge_number - axi_last_edge) % 2 == 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // AXI4-Lite responses
   // ---------------------------------------------------------------------------
 
@@ -1835,6 +1898,43 @@ module dcu_top_tb;
   localparam logic [11:0] REG_WIN_CTRL_3_0 = 12'h104 + 12'h20 * 3;
   localparam logic [11:0] REG_WIN_BASE_5_2 = 12'h100 + 12'h20 * 5 + 12'h8 * 2;
 
+  // core_rst_n is released at the falling edge before R, the first edge that
+  // samples it high, with R on the requested axi_clk phase. A read of ID is
+  // first sampled at R and must be taken by R+8.
+  task automatic release_core_reset(input logic axi_at_release);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic        seen;
+    longint      release_edge;
+
+    while (axi_edge_at(cycle + 2) != axi_at_release)
+      wait_cycles(1);
+    clear_edge_logs();
+    edge_log_on = 1'b1;
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        release_edge = cycle + 1;
+      end
+      axi_read(REG_ID, data, resp);
+    join
+    edge_log_on = 1'b0;
+    seen = 1'b0;
+    foreach (axi_pulse_log[i])
+      if (axi_pulse_log[i] == release_edge)
+        seen = 1'b1;
+    $display("core reset released with axi_clk pulse at R %0d: read address taken at R+%0d",
+             seen, read_accept_cycle - release_edge);
+    if (seen != axi_at_release)
+      fail($sformatf("bench: axi_clk pulse at R %0d, expected %0d", seen, axi_at_release));
+    if (resp != RESP_OKAY || data != ID_VALUE)
+      fail($sformatf("read in the first cycle after core reset answered %b with %h", resp, data));
+    if (read_accept_cycle > release_edge + 8)
+      fail($sformatf("read address taken at R+%0d after core reset, later than R+8",
+                     read_accept_cycle - release_edge));
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -1842,7 +1942,6 @@ module dcu_top_tb;
     logic        got;
     logic [31:0] idcode;
     logic        unused;
-    longint      release_edge;
     longint      start;
 
     start_up();
@@ -1881,20 +1980,13 @@ module dcu_top_tb;
       fail($sformatf("window register write accepted before core reset answered %b, expected SLVERR", write_response));
     wait_cycles(12);
 
-    // First cycle after the core reset
-    fork
-      begin
-        @(negedge core_clk);
-        core_rst_n = 1'b1;
-        release_edge = cycle + 1;
-      end
-      axi_read(REG_ID, data, resp);
-    join
-    if (resp != RESP_OKAY || data != ID_VALUE)
-      fail($sformatf("read in the first cycle after core reset answered %b with %h", resp, data));
-    if (read_accept_cycle > release_edge + 4)
-      fail($sformatf("read address taken %0d cycles after the core reset ended", read_accept_cycle - release_edge));
+    // First cycle after the core reset, on both axi_clk phases
+    release_core_reset(1'b1);
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+    wait_cycles(20);
+    core_rst_n = 1'b0;
+    wait_cycles(12);
+    release_core_reset(1'b0);
     wait_map_ready();
     reg_expect(REG_WIN_CTRL_3_0, 32'hFFFF_FFFF, 32'h0);
     reg_expect(REG_WIN_BASE_5_2, 32'hFFFF_FFFF, 32'h0);
@@ -2412,49 +2504,6 @@ module dcu_top_tb;
   // Runs: shift and capture
   // ---------------------------------------------------------------------------
 
-  // Scanned clock edges as the ports show them, sampled a quarter period after
-  // each core_clk edge. A port register that changes proves its group was
-  // clocked at that edge, and the forwarded axi_clk shows the axi gate itself.
-  logic        edge_log_on;
-  longint      axi_pulse_log [$];
-  longint      channel_move_log [NUM_CHANNELS][$];
-  longint      host_move_log [NUM_HOSTS][$];
-  logic [54:0] channel_signature [NUM_CHANNELS];
-  logic [19:0] host_signature [NUM_HOSTS];
-
-  initial
-    edge_log_on = 1'b0;
-
-  always @(posedge core_clk) begin
-    logic [54:0] channel_now;
-    logic [19:0] host_now;
-
-    #(period_ns / 4.0);
-    for (int m = 0; m < NUM_CHANNELS; m++) begin
-      channel_now = {channel_req_valid[m], channel_req_host[m], channel_req_tag[m],
-                     channel_req_addr[m], channel_req_opcode[m]};
-      if (edge_log_on && channel_now != channel_signature[m])
-        channel_move_log[m].push_back(cycle);
-      channel_signature[m] = channel_now;
-    end
-    for (int h = 0; h < NUM_HOSTS; h++) begin
-      host_now = {host_req_ready[h], host_cpl_valid[h], host_cpl_tag[h], host_cpl_status[h]};
-      if (edge_log_on && host_now != host_signature[h])
-        host_move_log[h].push_back(cycle);
-      host_signature[h] = host_now;
-    end
-    if (edge_log_on && axi_clk)
-      axi_pulse_log.push_back(cycle);
-  end
-
-  function automatic void clear_edge_logs();
-    axi_pulse_log.delete();
-    for (int m = 0; m < NUM_CHANNELS; m++)
-      channel_move_log[m].delete();
-    for (int h = 0; h < NUM_HOSTS; h++)
-      host_move_log[h].delete();
-  endfunction
-
   function automatic logic on_frame(input longint edge_number, input longint frame, input int group);
     return (edge_number - frame - 1 - longint'(group)) % 5 == 0;
   endfunction
@@ -2476,21 +2525,49 @@ module dcu_top_tb;
     return text;
   endfunction
 
-  // scan_en is raised three edges ahead of test_mode, so the capture
-  // controller sees shift from the first test-mode edge and adds no capture
-  task automatic enter_test_mode(output longint frame);
+  // scan_en is raised exactly two edges ahead of T, the least the entry
+  // allows. The channels stay ready up to T, so every output stage can show
+  // that its group gate was clocked at T.
+  task automatic enter_test_mode(input logic axi_at_entry, output longint frame);
     checks_on = 1'b0;
     for (int h = 0; h < NUM_HOSTS; h++)
       host_ready_percent[h] = 8'd0;
-    channel_ready_percent = 8'd0;
+    channel_ready_percent = 8'd100;
     channel_latency       = 16'hFFFF;
     wait_cycles(4);
+    while (axi_edge_at(cycle + 3) != axi_at_entry)
+      wait_cycles(1);
     scan_en = 1'b1;
-    wait_cycles(3);
+    wait_cycles(2);
     clear_edge_logs();
     edge_log_on = 1'b1;
     test_mode = 1'b1;
     frame = cycle + 1;
+    wait_cycles(1);
+    channel_ready_percent = 8'd0;
+  endtask
+
+  // Edge T runs as in func: every group gate is clocked, and the axi gate if
+  // T falls on its func phase
+  task automatic check_entry_edge(input longint frame, input logic axi_at_entry, input string phase);
+    logic seen;
+    seen = 1'b0;
+    foreach (axi_pulse_log[i])
+      if (axi_pulse_log[i] == frame)
+        seen = 1'b1;
+    $display("%s: test_mode first sampled at edge %0d, axi_clk pulse there %0d, expected %0d",
+             phase, frame, seen, axi_at_entry);
+    if (seen != axi_at_entry)
+      fail($sformatf("%s: axi_clk pulse at edge T %0d, expected %0d from its func phase", phase, seen, axi_at_entry));
+    for (int m = 0; m < NUM_CHANNELS; m++) begin
+      seen = 1'b0;
+      foreach (channel_move_log[m][i])
+        if (channel_move_log[m][i] == frame)
+          seen = 1'b1;
+      if (!seen)
+        fail($sformatf("%s: channel %0d port did not change at edge T, so group %0d was not clocked there",
+                       phase, m, m));
+    end
   endtask
 
   task automatic leave_test_mode();
@@ -2569,13 +2646,14 @@ module dcu_top_tb;
     int     moves;
 
     fill_test_traffic();
-    enter_test_mode(frame);
+    enter_test_mode(1'b1, frame);
     shift_cycles(300);
     channel_ready_percent = 8'd100;
     open_edge = cycle + 2;
     shift_cycles(300);
     edge_log_on = 1'b0;
-    check_shift_frame(frame, frame, cycle, "shift");
+    check_entry_edge(frame, 1'b1, "shift");
+    check_shift_frame(frame, frame + 1, cycle, "shift");
     for (int m = 0; m < NUM_CHANNELS; m++) begin
       moves = 0;
       foreach (channel_move_log[m][i])
@@ -2646,9 +2724,10 @@ module dcu_top_tb;
     longint frame;
 
     fill_test_traffic();
-    enter_test_mode(frame);
+    enter_test_mode(1'b0, frame);
     shift_cycles(300);
-    check_shift_frame(frame, frame, cycle, "shift before capture");
+    check_entry_edge(frame, 1'b0, "shift before capture");
+    check_shift_frame(frame, frame + 1, cycle, "shift before capture");
     capture_round(frame, 1, 60, 0);
     shift_cycles(20);
     capture_round(frame, 3, 16, 1);
