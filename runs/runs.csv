@@ -16,3 +16,4 @@ dcu_top_10,dcu_top,place,-75.2,-3265.8,5.3,0,not run,5328,no electrical misses a
 dcu_part_5,dcu_part,route,6.2,0.0,10.9,0,0,2141,slack from the trial tree with SRAM pins on M4 tracks and a router-clean trial route
 dcu_top_11,dcu_top,place,79.5,0.0,5.3,not run,not run,5328,run 10 placement retimed and capture meets with axi_clk at 2 ns
 dcu_part_6,dcu_part,place,18.4,0.0,-10.4,0,not run,2837,OT_DEPTH 96: 20260 cells and 4359 flops at 52.7% utilization
+dcu_top_12,dcu_top,place,61.4,0.0,5.2,0,not run,6844,96-entry partition abstract: die 401.4 x 257.9 um and 520 nets past the keep-out

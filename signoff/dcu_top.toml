@@ -64,86 +64,86 @@ macro_mw.fakeram_256x64 = 3.5
 # written by make dcu_top-bump-sources from the floorplan's bump report, and
 # make dcu_top stops while the two differ.
 sources.VDD = [
-  ["M9",   8.250,  16.858], ["M9",   8.250,  23.525], ["M9",   8.250,  30.192],
-  ["M9",  20.750,  16.858], ["M9",  20.750,  23.525], ["M9",  20.750,  30.192],
-  ["M9", 108.250,  16.858], ["M9", 108.250,  23.525], ["M9", 108.250,  30.192],
-  ["M9", 120.750,  16.858], ["M9", 120.750,  23.525], ["M9", 120.750,  30.192],
-  ["M9", 208.250,  16.858], ["M9", 208.250,  23.525], ["M9", 208.250,  30.192],
-  ["M9", 220.750,  16.858], ["M9", 220.750,  23.525], ["M9", 220.750,  30.192],
-  ["M9", 308.250,  16.858], ["M9", 308.250,  23.525], ["M9", 308.250,  30.192],
-  ["M9", 320.750,  16.858], ["M9", 320.750,  23.525], ["M9", 320.750,  30.192],
-  ["M9",  58.250,  66.858], ["M9",  58.250,  73.525], ["M9",  58.250,  80.192],
-  ["M9",  70.750,  66.858], ["M9",  70.750,  73.525], ["M9",  70.750,  80.192],
-  ["M9", 158.250,  66.858], ["M9", 158.250,  73.525], ["M9", 158.250,  80.192],
-  ["M9", 170.750,  66.858], ["M9", 170.750,  73.525], ["M9", 170.750,  80.192],
-  ["M9", 258.250,  66.858], ["M9", 258.250,  73.525], ["M9", 258.250,  80.192],
-  ["M9", 270.750,  66.858], ["M9", 270.750,  73.525], ["M9", 270.750,  80.192],
-  ["M9", 358.250,  66.858], ["M9", 358.250,  73.525], ["M9", 358.250,  80.192],
-  ["M9", 370.750,  66.858], ["M9", 370.750,  73.525], ["M9", 370.750,  80.192],
-  ["M9",   8.250, 116.858], ["M9",   8.250, 123.525], ["M9",   8.250, 130.192],
-  ["M9",  20.750, 116.858], ["M9",  20.750, 123.525], ["M9",  20.750, 130.192],
-  ["M9", 208.250, 116.858], ["M9", 208.250, 123.525], ["M9", 208.250, 130.192],
-  ["M9", 220.750, 116.858], ["M9", 220.750, 123.525], ["M9", 220.750, 130.192],
-  ["M9", 308.250, 116.858], ["M9", 308.250, 123.525], ["M9", 308.250, 130.192],
-  ["M9", 320.750, 116.858], ["M9", 320.750, 123.525], ["M9", 320.750, 130.192],
-  ["M9",  58.250, 166.858], ["M9",  58.250, 173.525], ["M9",  58.250, 180.192],
-  ["M9",  70.750, 166.858], ["M9",  70.750, 173.525], ["M9",  70.750, 180.192],
-  ["M9", 158.250, 166.858], ["M9", 158.250, 173.525], ["M9", 158.250, 180.192],
-  ["M9", 170.750, 166.858], ["M9", 170.750, 173.525], ["M9", 170.750, 180.192],
-  ["M9", 258.250, 166.858], ["M9", 258.250, 173.525], ["M9", 258.250, 180.192],
-  ["M9", 270.750, 166.858], ["M9", 270.750, 173.525], ["M9", 270.750, 180.192],
-  ["M9", 358.250, 166.858], ["M9", 358.250, 173.525], ["M9", 358.250, 180.192],
-  ["M9", 370.750, 166.858], ["M9", 370.750, 173.525], ["M9", 370.750, 180.192],
-  ["M9",   8.250, 216.858], ["M9",   8.250, 223.525], ["M9",   8.250, 230.192],
-  ["M9",  20.750, 216.858], ["M9",  20.750, 223.525], ["M9",  20.750, 230.192],
-  ["M9", 108.250, 216.858], ["M9", 108.250, 223.525], ["M9", 108.250, 230.192],
-  ["M9", 120.750, 216.858], ["M9", 120.750, 223.525], ["M9", 120.750, 230.192],
-  ["M9", 208.250, 216.858], ["M9", 208.250, 223.525], ["M9", 208.250, 230.192],
-  ["M9", 220.750, 216.858], ["M9", 220.750, 223.525], ["M9", 220.750, 230.192],
-  ["M9", 308.250, 216.858], ["M9", 308.250, 223.525], ["M9", 308.250, 230.192],
-  ["M9", 320.750, 216.858], ["M9", 320.750, 223.525], ["M9", 320.750, 230.192],
+  ["M9",  20.750,  22.258], ["M9",  20.750,  28.925], ["M9",  20.750,  35.592],
+  ["M9",  33.250,  22.258], ["M9",  33.250,  28.925], ["M9",  33.250,  35.592],
+  ["M9", 120.750,  22.258], ["M9", 120.750,  28.925], ["M9", 120.750,  35.592],
+  ["M9", 133.250,  22.258], ["M9", 133.250,  28.925], ["M9", 133.250,  35.592],
+  ["M9", 220.750,  22.258], ["M9", 220.750,  28.925], ["M9", 220.750,  35.592],
+  ["M9", 233.250,  22.258], ["M9", 233.250,  28.925], ["M9", 233.250,  35.592],
+  ["M9", 320.750,  22.258], ["M9", 320.750,  28.925], ["M9", 320.750,  35.592],
+  ["M9", 333.250,  22.258], ["M9", 333.250,  28.925], ["M9", 333.250,  35.592],
+  ["M9",  70.750,  72.258], ["M9",  70.750,  78.925], ["M9",  70.750,  85.592],
+  ["M9",  83.250,  72.258], ["M9",  83.250,  78.925], ["M9",  83.250,  85.592],
+  ["M9", 170.750,  72.258], ["M9", 170.750,  78.925], ["M9", 170.750,  85.592],
+  ["M9", 183.250,  72.258], ["M9", 183.250,  78.925], ["M9", 183.250,  85.592],
+  ["M9", 270.750,  72.258], ["M9", 270.750,  78.925], ["M9", 270.750,  85.592],
+  ["M9", 283.250,  72.258], ["M9", 283.250,  78.925], ["M9", 283.250,  85.592],
+  ["M9", 370.750,  72.258], ["M9", 370.750,  78.925], ["M9", 370.750,  85.592],
+  ["M9", 383.250,  72.258], ["M9", 383.250,  78.925], ["M9", 383.250,  85.592],
+  ["M9",  20.750, 122.258], ["M9",  20.750, 128.925], ["M9",  20.750, 135.592],
+  ["M9",  33.250, 122.258], ["M9",  33.250, 128.925], ["M9",  33.250, 135.592],
+  ["M9", 220.750, 122.258], ["M9", 220.750, 128.925], ["M9", 220.750, 135.592],
+  ["M9", 233.250, 122.258], ["M9", 233.250, 128.925], ["M9", 233.250, 135.592],
+  ["M9", 320.750, 122.258], ["M9", 320.750, 128.925], ["M9", 320.750, 135.592],
+  ["M9", 333.250, 122.258], ["M9", 333.250, 128.925], ["M9", 333.250, 135.592],
+  ["M9",  70.750, 172.258], ["M9",  70.750, 178.925], ["M9",  70.750, 185.592],
+  ["M9",  83.250, 172.258], ["M9",  83.250, 178.925], ["M9",  83.250, 185.592],
+  ["M9", 170.750, 172.258], ["M9", 170.750, 178.925], ["M9", 170.750, 185.592],
+  ["M9", 183.250, 172.258], ["M9", 183.250, 178.925], ["M9", 183.250, 185.592],
+  ["M9", 270.750, 172.258], ["M9", 270.750, 178.925], ["M9", 270.750, 185.592],
+  ["M9", 283.250, 172.258], ["M9", 283.250, 178.925], ["M9", 283.250, 185.592],
+  ["M9", 370.750, 172.258], ["M9", 370.750, 178.925], ["M9", 370.750, 185.592],
+  ["M9", 383.250, 172.258], ["M9", 383.250, 178.925], ["M9", 383.250, 185.592],
+  ["M9",  20.750, 222.258], ["M9",  20.750, 228.925], ["M9",  20.750, 235.592],
+  ["M9",  33.250, 222.258], ["M9",  33.250, 228.925], ["M9",  33.250, 235.592],
+  ["M9", 120.750, 222.258], ["M9", 120.750, 228.925], ["M9", 120.750, 235.592],
+  ["M9", 133.250, 222.258], ["M9", 133.250, 228.925], ["M9", 133.250, 235.592],
+  ["M9", 220.750, 222.258], ["M9", 220.750, 228.925], ["M9", 220.750, 235.592],
+  ["M9", 233.250, 222.258], ["M9", 233.250, 228.925], ["M9", 233.250, 235.592],
+  ["M9", 320.750, 222.258], ["M9", 320.750, 228.925], ["M9", 320.750, 235.592],
+  ["M9", 333.250, 222.258], ["M9", 333.250, 228.925], ["M9", 333.250, 235.592],
 ]
 sources.VSS = [
-  ["M9",  64.500,  16.858], ["M9",  64.500,  23.525], ["M9",  64.500,  30.192],
-  ["M9",  77.000,  16.858], ["M9",  77.000,  23.525], ["M9",  77.000,  30.192],
-  ["M9", 164.500,  16.858], ["M9", 164.500,  23.525], ["M9", 164.500,  30.192],
-  ["M9", 177.000,  16.858], ["M9", 177.000,  23.525], ["M9", 177.000,  30.192],
-  ["M9", 264.500,  16.858], ["M9", 264.500,  23.525], ["M9", 264.500,  30.192],
-  ["M9", 277.000,  16.858], ["M9", 277.000,  23.525], ["M9", 277.000,  30.192],
-  ["M9", 364.500,  16.858], ["M9", 364.500,  23.525], ["M9", 364.500,  30.192],
-  ["M9", 377.000,  16.858], ["M9", 377.000,  23.525], ["M9", 377.000,  30.192],
-  ["M9",  14.500,  66.858], ["M9",  14.500,  73.525], ["M9",  14.500,  80.192],
-  ["M9",  27.000,  66.858], ["M9",  27.000,  73.525], ["M9",  27.000,  80.192],
-  ["M9", 114.500,  66.858], ["M9", 114.500,  73.525], ["M9", 114.500,  80.192],
-  ["M9", 127.000,  66.858], ["M9", 127.000,  73.525], ["M9", 127.000,  80.192],
-  ["M9", 214.500,  66.858], ["M9", 214.500,  73.525], ["M9", 214.500,  80.192],
-  ["M9", 227.000,  66.858], ["M9", 227.000,  73.525], ["M9", 227.000,  80.192],
-  ["M9", 314.500,  66.858], ["M9", 314.500,  73.525], ["M9", 314.500,  80.192],
-  ["M9", 327.000,  66.858], ["M9", 327.000,  73.525], ["M9", 327.000,  80.192],
-  ["M9",  64.500, 116.858], ["M9",  64.500, 123.525], ["M9",  64.500, 130.192],
-  ["M9",  77.000, 116.858], ["M9",  77.000, 123.525], ["M9",  77.000, 130.192],
-  ["M9", 164.500, 116.858], ["M9", 164.500, 123.525], ["M9", 164.500, 130.192],
-  ["M9", 177.000, 116.858], ["M9", 177.000, 123.525], ["M9", 177.000, 130.192],
-  ["M9", 264.500, 116.858], ["M9", 264.500, 123.525], ["M9", 264.500, 130.192],
-  ["M9", 277.000, 116.858], ["M9", 277.000, 123.525], ["M9", 277.000, 130.192],
-  ["M9", 364.500, 116.858], ["M9", 364.500, 123.525], ["M9", 364.500, 130.192],
-  ["M9", 377.000, 116.858], ["M9", 377.000, 123.525], ["M9", 377.000, 130.192],
-  ["M9",  14.500, 166.858], ["M9",  14.500, 173.525], ["M9",  14.500, 180.192],
-  ["M9",  27.000, 166.858], ["M9",  27.000, 173.525], ["M9",  27.000, 180.192],
-  ["M9", 114.500, 166.858], ["M9", 114.500, 173.525], ["M9", 114.500, 180.192],
-  ["M9", 127.000, 166.858], ["M9", 127.000, 173.525], ["M9", 127.000, 180.192],
-  ["M9", 214.500, 166.858], ["M9", 214.500, 173.525], ["M9", 214.500, 180.192],
-  ["M9", 227.000, 166.858], ["M9", 227.000, 173.525], ["M9", 227.000, 180.192],
-  ["M9", 314.500, 166.858], ["M9", 314.500, 173.525], ["M9", 314.500, 180.192],
-  ["M9", 327.000, 166.858], ["M9", 327.000, 173.525], ["M9", 327.000, 180.192],
-  ["M9",  64.500, 216.858], ["M9",  64.500, 223.525], ["M9",  64.500, 230.192],
-  ["M9",  77.000, 216.858], ["M9",  77.000, 223.525], ["M9",  77.000, 230.192],
-  ["M9", 164.500, 216.858], ["M9", 164.500, 223.525], ["M9", 164.500, 230.192],
-  ["M9", 177.000, 216.858], ["M9", 177.000, 223.525], ["M9", 177.000, 230.192],
-  ["M9", 264.500, 216.858], ["M9", 264.500, 223.525], ["M9", 264.500, 230.192],
-  ["M9", 277.000, 216.858], ["M9", 277.000, 223.525], ["M9", 277.000, 230.192],
-  ["M9", 364.500, 216.858], ["M9", 364.500, 223.525], ["M9", 364.500, 230.192],
-  ["M9", 377.000, 216.858], ["M9", 377.000, 223.525], ["M9", 377.000, 230.192],
+  ["M9",  64.500,  22.258], ["M9",  64.500,  28.925], ["M9",  64.500,  35.592],
+  ["M9",  77.000,  22.258], ["M9",  77.000,  28.925], ["M9",  77.000,  35.592],
+  ["M9", 164.500,  22.258], ["M9", 164.500,  28.925], ["M9", 164.500,  35.592],
+  ["M9", 177.000,  22.258], ["M9", 177.000,  28.925], ["M9", 177.000,  35.592],
+  ["M9", 264.500,  22.258], ["M9", 264.500,  28.925], ["M9", 264.500,  35.592],
+  ["M9", 277.000,  22.258], ["M9", 277.000,  28.925], ["M9", 277.000,  35.592],
+  ["M9", 364.500,  22.258], ["M9", 364.500,  28.925], ["M9", 364.500,  35.592],
+  ["M9", 377.000,  22.258], ["M9", 377.000,  28.925], ["M9", 377.000,  35.592],
+  ["M9",  14.500,  72.258], ["M9",  14.500,  78.925], ["M9",  14.500,  85.592],
+  ["M9",  27.000,  72.258], ["M9",  27.000,  78.925], ["M9",  27.000,  85.592],
+  ["M9", 114.500,  72.258], ["M9", 114.500,  78.925], ["M9", 114.500,  85.592],
+  ["M9", 127.000,  72.258], ["M9", 127.000,  78.925], ["M9", 127.000,  85.592],
+  ["M9", 214.500,  72.258], ["M9", 214.500,  78.925], ["M9", 214.500,  85.592],
+  ["M9", 227.000,  72.258], ["M9", 227.000,  78.925], ["M9", 227.000,  85.592],
+  ["M9", 314.500,  72.258], ["M9", 314.500,  78.925], ["M9", 314.500,  85.592],
+  ["M9", 327.000,  72.258], ["M9", 327.000,  78.925], ["M9", 327.000,  85.592],
+  ["M9",  64.500, 122.258], ["M9",  64.500, 128.925], ["M9",  64.500, 135.592],
+  ["M9",  77.000, 122.258], ["M9",  77.000, 128.925], ["M9",  77.000, 135.592],
+  ["M9", 164.500, 122.258], ["M9", 164.500, 128.925], ["M9", 164.500, 135.592],
+  ["M9", 177.000, 122.258], ["M9", 177.000, 128.925], ["M9", 177.000, 135.592],
+  ["M9", 264.500, 122.258], ["M9", 264.500, 128.925], ["M9", 264.500, 135.592],
+  ["M9", 277.000, 122.258], ["M9", 277.000, 128.925], ["M9", 277.000, 135.592],
+  ["M9", 364.500, 122.258], ["M9", 364.500, 128.925], ["M9", 364.500, 135.592],
+  ["M9", 377.000, 122.258], ["M9", 377.000, 128.925], ["M9", 377.000, 135.592],
+  ["M9",  14.500, 172.258], ["M9",  14.500, 178.925], ["M9",  14.500, 185.592],
+  ["M9",  27.000, 172.258], ["M9",  27.000, 178.925], ["M9",  27.000, 185.592],
+  ["M9", 114.500, 172.258], ["M9", 114.500, 178.925], ["M9", 114.500, 185.592],
+  ["M9", 127.000, 172.258], ["M9", 127.000, 178.925], ["M9", 127.000, 185.592],
+  ["M9", 214.500, 172.258], ["M9", 214.500, 178.925], ["M9", 214.500, 185.592],
+  ["M9", 227.000, 172.258], ["M9", 227.000, 178.925], ["M9", 227.000, 185.592],
+  ["M9", 314.500, 172.258], ["M9", 314.500, 178.925], ["M9", 314.500, 185.592],
+  ["M9", 327.000, 172.258], ["M9", 327.000, 178.925], ["M9", 327.000, 185.592],
+  ["M9",  64.500, 222.258], ["M9",  64.500, 228.925], ["M9",  64.500, 235.592],
+  ["M9",  77.000, 222.258], ["M9",  77.000, 228.925], ["M9",  77.000, 235.592],
+  ["M9", 164.500, 222.258], ["M9", 164.500, 228.925], ["M9", 164.500, 235.592],
+  ["M9", 177.000, 222.258], ["M9", 177.000, 228.925], ["M9", 177.000, 235.592],
+  ["M9", 264.500, 222.258], ["M9", 264.500, 228.925], ["M9", 264.500, 235.592],
+  ["M9", 277.000, 222.258], ["M9", 277.000, 228.925], ["M9", 277.000, 235.592],
+  ["M9", 364.500, 222.258], ["M9", 364.500, 228.925], ["M9", 364.500, 235.592],
+  ["M9", 377.000, 222.258], ["M9", 377.000, 228.925], ["M9", 377.000, 235.592],
 ]
 
 [[fault]]
