@@ -116,11 +116,18 @@ module dcu_map_port
   logic [WORD_W-1:0] merged0;
   logic [WORD_W-1:0] merged1;
 
+  // Each entry is written through a constant part-select. Yosys writes out a
+  // variable base on the left as a select at a negative offset, and the
+  // simulator then reads zero for every entry but the first.
   always_comb begin
     merged0 = sram0_read_data;
     merged1 = sram1_read_data;
-    merged0[ENTRY_W * index_q[SELECT_W-1:0] +: ENTRY_W] = entry_q;
-    merged1[ENTRY_W * index_q[SELECT_W-1:0] +: ENTRY_W] = entry_q;
+    for (int e = 0; e < ENTRIES_PER_WORD; e++) begin
+      if (index_q[SELECT_W-1:0] == SELECT_W'(e)) begin
+        merged0[ENTRY_W * e +: ENTRY_W] = entry_q;
+        merged1[ENTRY_W * e +: ENTRY_W] = entry_q;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
