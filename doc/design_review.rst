@@ -13,7 +13,7 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Only faults shown by a failing case were kept.
 Rows R1 to R10 come from the first review of the plan, and rows S1 to S6 from a
 second review of the revised plan. Row S7 comes from the Release protocol
-models. Every fix below is part of the
+models, and row S8 from the testbench's workload run. Every fix below is part of the
 specification. Runs named in the last column are runs of the testbench
 ``dcu_top_tb``, and flow checks are named as such.
 
@@ -202,3 +202,14 @@ The findings are listed below.
        ``device_pending`` set, so a release waits only for device completions.
      - Release protocol models with every host allowed to stop, and the
        map_update run with seven hosts holding ``cpl_ready`` low
+   * - S8
+     - Every host sends requests to random addresses, so consecutive requests
+       of one host go to random channels. P5 issues in order, so a head request
+       whose channel has no credit holds back the host's requests to other
+       channels. The workload run measures 3,890 channel requests per 1,000
+       cycles with random addresses, against 4,000 with sequential lines.
+     - low
+     - None yet. The target of 3,900 is met with sequential lines per host,
+       which the specification names as the workload. Issue out of order at P5, per
+       channel, would recover the rate at the cost of a new review.
+     - workload run, figure ``random_channel_requests_per_kcycle``
