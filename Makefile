@@ -3,6 +3,9 @@
 # -----------------------------------------------------------------------------
 
 SHELL   := /bin/bash
+
+# A failing tool in a pipe fails the recipe
+.SHELLFLAGS := -o pipefail -c
 BUILD   ?= build
 THREADS ?= 8
 export TMPDIR ?= /tmp

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# dcu_part.mk : host partition flow, RTL to placement and trial tree
+# dcu_part.mk : host partition flow, RTL to routed GDS
 # ------------------------------------------------------------------------------
 
 PART_OUT      ?= $(BUILD)/dcu_part
@@ -19,9 +19,9 @@ part_python   = openroad -python -exit
 part_hash     = $(addprefix $(PART_HASH)/,$(addsuffix .sha,$(1)))
 
 .PHONY: dcu_part dcu_part-synth dcu_part-floorplan dcu_part-pdn dcu_part-global_place dcu_part-place \
-        dcu_part-cts dcu_part-route dcu_part-reports dcu_part-cts-reports dcu_part-check dcu_part-check-test \
+        dcu_part-cts dcu_part-route dcu_part-final dcu_part-final-image dcu_part-reports dcu_part-cts-reports dcu_part-check dcu_part-check-test \
         dcu_part-report-test dcu_part-ci dcu_part-early dcu_part-abstract dcu_part-congestion dcu_part-image \
-        dcu_part-clean dcu_part-force
+        dcu_part-clean dcu_part-force dcu_part-scan-test dcu_part-scan-shift dcu_part-scan-shift-test dcu_part-chains
 
 dcu_part: dcu_part-reports dcu_part-check
 
@@ -40,6 +40,8 @@ dcu_part-force:
 .PRECIOUS: $(PART_HASH)/%.sha
 
 part_common := flow/scripts/load.tcl flow/scripts/liberty.tcl $(PART_SETTINGS)/design.tcl
+part_scan   := $(PART_SETTINGS)/scan.tcl scripts/scan_chains.py scripts/scan_replace.py
+part_chains := $(PART_OUT)/dcu_part_chains.json
 part_sdc    := $(PART_SETTINGS)/flow.sdc constraints/dcu_part_ports.sdc
 
 # ==============================================================================
@@ -59,12 +61,15 @@ dcu_part-synth: $(PART_OUT)/synth.v
 # 2. Floorplan
 # ==============================================================================
 
+# Flops become scan flops once the core is sized, so the core holds the
+# synthesized area at the set utilization and scan comes on top
 $(PART_OUT)/floorplan.odb: $(call part_hash,$(PART_OUT)/synth.v $(part_common) \
                            flow/scripts/floorplan.tcl flow/scripts/tapcell.tcl $(PART_SETTINGS)/floorplan.tcl \
-                           scripts/flow_settings.py scripts/place_macros.py scripts/place_pins.py)
+                           scripts/flow_settings.py scripts/place_macros.py scripts/place_pins.py $(part_scan))
 	$(part_env) $(part_openroad) -log $(PART_LOG)/floorplan.log flow/scripts/floorplan.tcl > /dev/null
 	$(part_python) scripts/place_macros.py $(PART_SETTINGS) $(PART_OUT)/floorplan_init.odb $(PART_OUT)/floorplan_macros.odb
-	$(part_python) scripts/place_pins.py $(PART_SETTINGS) $(PART_OUT)/floorplan_macros.odb $(PART_OUT)/floorplan_objects.odb
+	$(part_python) scripts/place_pins.py $(PART_SETTINGS) $(PART_OUT)/floorplan_macros.odb $(PART_OUT)/floorplan_pins.odb
+	$(part_python) scripts/scan_replace.py $(PART_SETTINGS) $(PART_OUT)/floorplan_pins.odb $(PART_OUT)/floorplan_objects.odb
 	$(part_env) $(part_openroad) -log $(PART_LOG)/tapcell.log flow/scripts/tapcell.tcl > /dev/null
 
 dcu_part-floorplan: $(PART_OUT)/floorplan.odb
@@ -83,9 +88,14 @@ dcu_part-pdn: $(PART_OUT)/pdn.odb
 # 4. Placement
 # ==============================================================================
 
+# Chains are stitched by location after global placement, and the detailed
+# placement of the next stage legalizes what repair adds on them
 $(PART_OUT)/global_place.odb: $(call part_hash,$(PART_OUT)/pdn.odb $(part_common) $(part_sdc) \
-                              flow/scripts/global_place.tcl $(PART_SETTINGS)/place.tcl)
+                              flow/scripts/global_place.tcl $(PART_SETTINGS)/place.tcl $(part_scan) scripts/scan_stitch.py)
 	$(part_env) $(part_openroad) -log $(PART_LOG)/global_place.log flow/scripts/global_place.tcl > /dev/null
+	mv $(PART_OUT)/global_place.odb $(PART_OUT)/global_place_unstitched.odb
+	$(part_python) scripts/scan_stitch.py $(PART_SETTINGS) $(PART_OUT)/global_place_unstitched.odb \
+	    $(PART_OUT)/global_place.odb --chains $(part_chains)
 
 $(PART_OUT)/place.odb: $(call part_hash,$(PART_OUT)/global_place.odb $(part_common) $(part_sdc) \
                        flow/scripts/place.tcl $(PART_SETTINGS)/place.tcl)
@@ -95,21 +105,49 @@ dcu_part-global_place: $(PART_OUT)/global_place.odb
 dcu_part-place: $(PART_OUT)/place.odb
 
 # ==============================================================================
-# 5. Clock tree and route, trial stages
+# 5. Clock tree
 # ==============================================================================
 
 # Repair after the tree holds the slow and fast corners in one session
 $(PART_OUT)/cts.odb: $(call part_hash,$(PART_OUT)/place.odb $(part_common) $(part_sdc) \
                      flow/scripts/cts.tcl $(PART_SETTINGS)/place.tcl $(PART_SETTINGS)/cts.tcl)
 	$(part_env) CORNERS="SS FF" $(part_openroad) -log $(PART_LOG)/cts.log flow/scripts/cts.tcl > /dev/null
+	@cat $(PART_REPORT)/cts_tree.txt
 
 dcu_part-cts: $(PART_OUT)/cts.odb
 
+# ==============================================================================
+# 6. Route
+# ==============================================================================
+
 $(PART_OUT)/route.odb: $(call part_hash,$(PART_OUT)/cts.odb $(part_common) $(part_sdc) \
                        flow/scripts/route.tcl $(PART_SETTINGS)/place.tcl $(PART_SETTINGS)/cts.tcl)
-	$(part_env) $(part_openroad) -log $(PART_LOG)/route.log flow/scripts/route.tcl > /dev/null
+	$(part_env) CORNERS="SS FF" $(part_openroad) -log $(PART_LOG)/route.log flow/scripts/route.tcl > /dev/null
+	@grep -E "^\[INFO GRT-0096\]|^Total  |DRT-0195|DRT-0199" $(PART_LOG)/route.log | tail -4
 
 dcu_part-route: $(PART_OUT)/route.odb
+
+# ==============================================================================
+# 7. Fill, final views and GDS
+# ==============================================================================
+
+$(PART_OUT)/final.odb: $(call part_hash,$(PART_OUT)/route.odb $(part_common) flow/scripts/finish.tcl \
+                       $(PART_SETTINGS)/floorplan.tcl $(PART_SETTINGS)/place.tcl $(PART_SETTINGS)/cts.tcl)
+	$(part_env) $(part_openroad) -log $(PART_LOG)/finish.log flow/scripts/finish.tcl > /dev/null
+
+# Streamed from the DEF that finish.tcl writes beside the database
+$(PART_OUT)/final.gds: $(call part_hash,$(PART_OUT)/final.odb flow/scripts/stream.py scripts/flow_settings.py \
+                       $(PART_SETTINGS)/design.tcl)
+	klayout -zz -r flow/scripts/stream.py -rd settings_dir=$(PART_SETTINGS) -rd design=dcu_part \
+	    -rd def_file=$(PART_OUT)/final.def -rd gds_file=$@ > $(PART_LOG)/stream.log
+	@tail -1 $(PART_LOG)/stream.log
+
+dcu_part-final: $(PART_OUT)/final.gds
+
+dcu_part-final-image: $(PART_OUT)/final.odb
+	$(part_env) QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(PART_OUT) \
+	    openroad -no_init -gui -no_settings flow/scripts/final_image.tcl > $(PART_LOG)/final_image.log 2>&1
+	@ls $(PART_OUT)/final.png
 
 # ==============================================================================
 # Timing and constraint checks by mode
@@ -141,8 +179,8 @@ part_check = $(part_python) scripts/check_floorplan.py --settings $(PART_SETTING
 
 $(PART_REPORT)/check_%.txt: $(call part_hash,scripts/check_floorplan.py scripts/flow_settings.py \
                             signoff/dcu_part.limits.toml $(PART_SETTINGS)/design.tcl $(PART_SETTINGS)/floorplan.tcl \
-                            $(PART_SETTINGS)/pdn.tcl $(PART_SETTINGS)/place.tcl) $(PART_HASH)/$(PART_OUT)/%.odb.sha
-	$(part_check) --db $(PART_OUT)/$*.odb --report $@
+                            $(PART_SETTINGS)/pdn.tcl $(PART_SETTINGS)/place.tcl $(part_scan)) $(PART_HASH)/$(PART_OUT)/%.odb.sha
+	$(part_check) --db $(PART_OUT)/$*.odb --chains $(part_chains) --report $@
 
 dcu_part-check: $(PART_REPORT)/check_place.txt
 
@@ -174,12 +212,78 @@ dcu_part-report-test: $(PART_OUT)/global_place.odb
 	grep -q "unconstrained endpoints" $(PART_LOG)/report_unconstrained.log
 	@echo "dcu_part-report-test: both bad constraint sets stopped the report"
 
+# Each bad chain must fail on its own item, and the stitched chains must pass
+part_scan_test  := $(PART_OUT)/scan_test
+part_scan_cases := tests/cases/dcu_part_scan
+
+define part_scan_case
+	$(part_python) $(part_scan_cases)/$(2) $(PART_SETTINGS) $(PART_OUT)/global_place.odb $(part_scan_test)/$(1).odb $(4)
+	! $(part_check) --db $(part_scan_test)/$(1).odb --report $(part_scan_test)/unused.txt > $(part_scan_test)/$(1).txt
+	grep -q "^FAIL  $(3)" $(part_scan_test)/$(1).txt
+endef
+
+dcu_part-scan-test: $(PART_OUT)/global_place.odb
+	@mkdir -p $(part_scan_test)
+	$(part_check) --db $(PART_OUT)/global_place.odb --chains $(part_chains) --report $(part_scan_test)/good.txt > /dev/null
+	$(call part_scan_case,unbalanced,move_flops.py,scan chain balance,20)
+	$(call part_scan_case,long_chain,move_flops.py,scan chain length,60)
+	$(call part_scan_case,second_clock,second_clock.py,scan chain clocks .*chain 3 on clk.*other_clk)
+	$(call part_scan_case,sync_end,sync_end.py,scan chain ends .*chain 2 ends on u_test_sync)
+	@echo "dcu_part-scan-test: all four bad chain cases failed, the stitched chains passed"
+
+# ==============================================================================
+# Scan shift simulation
+# ==============================================================================
+
+part_shift       := $(PART_OUT)/scan_shift
+part_shift_files := scripts/scan_shift.py tests/scan_shift/sequential.v tb/fakeram_256x64.v
+part_shift_run    = python3 scripts/scan_shift.py --chains $(part_chains) --hold test_mode=1 rst_n=1 \
+                    --models $(part_shift)/cells.v tests/scan_shift/sequential.v tb/fakeram_256x64.v
+
+$(part_shift)/cells.v: $(call part_hash,tests/scan_shift/cells.tcl flow/scripts/liberty.tcl $(PART_SETTINGS)/design.tcl)
+	@mkdir -p $(part_shift)
+	DESIGN_SETTINGS=$(PART_SETTINGS) FLOW_SCRIPTS=flow/scripts CELL_MODELS=$@ \
+	    yosys -q -c tests/scan_shift/cells.tcl -l $(PART_LOG)/scan_cells.log
+
+$(part_shift)/%.v: $(call part_hash,tests/scan_shift/netlist.tcl) $(PART_HASH)/$(PART_OUT)/%.odb.sha
+	@mkdir -p $(part_shift)
+	STAGE_DB=$(PART_OUT)/$*.odb NETLIST=$@ openroad -exit -no_init -log $(PART_LOG)/scan_netlist_$*.log \
+	    tests/scan_shift/netlist.tcl > /dev/null
+
+$(PART_REPORT)/scan_shift_%.txt: $(call part_hash,$(part_shift_files)) $(part_shift)/%.v $(part_shift)/cells.v
+	$(part_shift_run) --netlist $(part_shift)/$*.v --out $(part_shift)/$* > $@ || { cat $@; rm $@; exit 1; }
+	@tail -1 $@
+
+dcu_part-scan-shift: $(PART_REPORT)/scan_shift_place.txt
+
+# A chain with two links crossed must fail the simulation
+dcu_part-scan-shift-test: $(PART_OUT)/global_place.odb $(part_shift)/cells.v
+	@mkdir -p $(part_scan_test)
+	$(part_python) $(part_scan_cases)/broken_link.py $(PART_SETTINGS) $(PART_OUT)/global_place.odb \
+	    $(part_scan_test)/broken_link.odb
+	STAGE_DB=$(part_scan_test)/broken_link.odb NETLIST=$(part_scan_test)/broken_link.v \
+	    openroad -exit -no_init tests/scan_shift/netlist.tcl > /dev/null
+	! $(part_shift_run) --netlist $(part_scan_test)/broken_link.v --out $(part_shift)/broken_link \
+	    > $(part_scan_test)/broken_link_shift.txt
+	grep -q "^chain 5: .* [1-9][0-9]* wrong" $(part_scan_test)/broken_link_shift.txt
+	grep -q "^SCAN SHIFT FAIL" $(part_scan_test)/broken_link_shift.txt
+	@echo "dcu_part-scan-shift-test: the crossed chain failed the simulation"
+
+# ==============================================================================
+# Chain definitions for chip integration
+# ==============================================================================
+
+# The file is written by the stitch and held to the placed netlist
+dcu_part-chains: $(PART_REPORT)/check_place.txt $(PART_REPORT)/scan_shift_place.txt
+	@ls $(part_chains)
+
 # ==============================================================================
 # CI: through global placement
 # ==============================================================================
 
 dcu_part-ci: $(foreach mode,$(PART_MODES),$(PART_REPORT)/global_place_$(mode).txt) \
-             $(PART_REPORT)/check_global_place.txt dcu_part-check-test dcu_part-report-test
+             $(PART_REPORT)/check_global_place.txt dcu_part-check-test dcu_part-report-test \
+             dcu_part-scan-test $(PART_REPORT)/scan_shift_global_place.txt dcu_part-scan-shift-test
 
 dcu_part-early: $(PART_OUT)/place.odb
 	signoff run signoff/dcu_part.toml --early $(PART_OUT)/place.odb --out $(PART_OUT)/early -j $(PART_THREADS)

@@ -17,3 +17,7 @@ dcu_part_5,dcu_part,route,6.2,0.0,10.9,0,0,2141,slack from the trial tree with S
 dcu_top_11,dcu_top,place,79.5,0.0,5.3,not run,not run,5328,run 10 placement retimed and capture meets with axi_clk at 2 ns
 dcu_part_6,dcu_part,place,18.4,0.0,-10.4,0,not run,2837,OT_DEPTH 96: 20260 cells and 4359 flops at 52.7% utilization
 dcu_top_12,dcu_top,place,61.4,0.0,5.2,0,not run,6844,96-entry partition abstract: die 401.4 x 257.9 um and 520 nets past the keep-out
+dcu_part_7,dcu_part,place,5.6,0.0,-3.5,0,not run,3224,4359 scan flops stitched into 16 chains of 272 to 273 at 58.1% utilization
+dcu_top_13,dcu_top,place,38.7,0.0,not run,not run,not run,6253,10038 top scan flops need 37 chains and 26 give 358 to 449
+dcu_part_8,dcu_part,cts,-2.7,-2.7,14.6,not run,not run,3662,BUFx12 tree on M5 RC with SRAMs rehung: 42.2 ps skew at SS and 3524 hold buffers (7.0% of area) on the scan placement
+dcu_part_9,dcu_part,cts,4.3,0.0,13.1,not run,not run,3676,scan_en timed over 8 cycles: 3804 hold buffers at 7.54% of cell area and +4.3 ps

@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------------------
 
 import argparse
-import fnmatch
 import os
 import sys
 import tomllib
@@ -12,12 +11,14 @@ import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flow_settings import group_ports, read_settings, stage_settings
+from scan_chains import scan_checks, scan_settings
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--settings", required=True)
 parser.add_argument("--limits", required=True)
 parser.add_argument("--db", required=True)
 parser.add_argument("--override", action="append", default=[])
+parser.add_argument("--chains")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
 
@@ -268,45 +269,13 @@ else:
     check("keep-out", True, "this level has none")
 
 # ==============================================================================
-# Scan chains
+# Scan flops and chains
 # ==============================================================================
 
-scan_cells = [inst for inst in insts if fnmatch.fnmatchcase(inst.getMaster().getName(), "SDF*")]
-if not scan_cells:
-    tied = True
-    for bterm in signal_ports:
-        if not bterm.getName().startswith("scan_out"):
-            continue
-        net = bterm.getNet()
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
-        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("TIELO"):
-            tied = False
-    check("scan chains", tied, "no scan flop yet, scan_out tied low")
-else:
-    lengths = []
-    for bterm in sorted(signal_ports, key=lambda term: term.getName()):
-        if not bterm.getName().startswith("scan_in"):
-            continue
-        count = 0
-        net = bterm.getNet()
-        visited = set()
-        while net is not None and net.getName() not in visited:
-            visited.add(net.getName())
-            nxt = None
-            for iterm in net.getITerms():
-                if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDF"):
-                    count += 1
-                    output = iterm.getInst().findITerm("QN")
-                    nxt = output.getNet() if output is not None else None
-                    break
-            net = nxt
-        lengths.append(count)
-    longest = max(lengths) if lengths else 0
-    shortest = min(lengths) if lengths else 0
-    check("scan chain length", longest <= 320 and shortest > 0,
-          f"{len(lengths)} chains, {shortest} to {longest} flops")
-    check("scan chain balance", shortest > 0 and (longest - shortest) <= 0.05 * longest,
-          f"spread {longest - shortest} flops")
+scan = scan_settings(args.settings)
+for path in args.override:
+    scan.update({name: value for name, value in read_settings(path).items() if name in scan})
+results.extend(scan_checks(block, scan, args.chains))
 
 # ==============================================================================
 # Verdict

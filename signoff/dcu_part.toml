@@ -17,10 +17,14 @@ model = ["tb/fakeram_256x64.v"]
 # Layout
 # ------------------------------------------------------------------------------
 
+# The flow's output folder, PART_OUT in flow/dcu_part.mk
+[vars]
+part_out = "build/dcu_part"
+
 [files]
-synth = "build/dcu_part/synth.v"
-odb   = "build/dcu_part/final.odb"
-gds   = "build/dcu_part/final.gds"
+synth = "$part_out/synth.v"
+odb   = "$part_out/final.odb"
+gds   = "$part_out/final.gds"
 
 [[mode]]
 name = "func"
@@ -44,9 +48,9 @@ load_ff   = 10
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in", "scan_out"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chain stitching replace the plain flops after placement"
+reason = "flops become mux-D scan flops after the floorplan, clock gate test enables move to scan_en, and chains are stitched after global placement"
 
 [[allow]]
 what   = "constant_output"

@@ -15,3 +15,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 set port_clock core_clk
 source constraints/dcu_part_ports.sdc
+
+# scan_en changes only while the capture controller holds every scanned clock
+# off for 8 core cycles, so its tree to the SE pins is timed over 8 cycles
+set_multicycle_path -setup 8 -from [get_ports scan_en]
+set_multicycle_path -hold  7 -from [get_ports scan_en]

@@ -1,0 +1,14 @@
+# ------------------------------------------------------------------------------
+# netlist.tcl : Verilog netlist of a stage for shift simulation
+# ------------------------------------------------------------------------------
+
+read_db $::env(STAGE_DB)
+
+# Taps have no function and no model, and the database is not written back
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+write_verilog $::env(NETLIST)
