@@ -88,9 +88,9 @@ from input to output.
 6 Scan ports and chains
 =======================
 
-The block has 154 scan chains on ``scan_in[153:0]`` and ``scan_out[153:0]``,
+The block has 165 scan chains on ``scan_in[164:0]`` and ``scan_out[164:0]``,
 all on the west edge. Bits 16p to 16p+15 are the 16 chains of partition p and
-bits 128 to 153 are the 26 chains of the top. A chain holds at most 320 flops,
+bits 128 to 164 are the 37 chains of the top. A chain holds at most 320 flops,
 all chains are within 5% of one length, and each lies in one clock group. The
 chain definitions delivered with the netlist give the order of every chain.
 The sizes and the split by group are derived in the Adzen-DCU Specification,

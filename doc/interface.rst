@@ -82,11 +82,11 @@ tdo                       out    1               test data out
 trst_n                    in     1               test reset, low, asynchronous
 test_mode                 in     1               static, high in shift and capture
 scan_en                   in     1               static in each mode, high in shift
-scan_in                   in     154             scan chain inputs
-scan_out                  out    154             scan chain outputs
+scan_in                   in     165             scan chain inputs
+scan_out                  out    165             scan chain outputs
 ========================  =====  ==============  ===================================================
 
-Scan bits 16p to 16p+15 belong to partition p, and bits 128 to 153 to the top's
+Scan bits 16p to 16p+15 belong to partition p, and bits 128 to 164 to the top's
 own chains. There is no WSTRB or PROT port.
 
 3 Partition ports

@@ -382,30 +382,31 @@ the block reuses channel tags from zero after a reset.
 ======
 
 Scan is full, with mux-D flops replaced after synthesis. A chain holds at most
-320 flops and lies in one clock group, and all 154 chains are within 5% of one
+320 flops and lies in one clock group, and all 165 chains are within 5% of one
 length (the shortest at least 95% of the longest), because they shift together.
 
-A partition has about 4,500 flops, which needs at least 15 chains of 320. It
-has ``PART_SCAN_CHAINS`` = 16 chains of 281 or 282 flops, leaving room for
-growth to 5,120 flops. The top has about 7,500 flops, of which the request
-queues hold 32 x 4 x 45 = 5,760. A chain may not cross between clock groups,
-so the chains are split by group as below, for ``TOP_SCAN_CHAINS`` = 26 chains
-of about 288 flops.
+A partition has 4,359 flops at ``OT_DEPTH`` = 96, which needs at least 14
+chains of 320. It has ``PART_SCAN_CHAINS`` = 16 chains of 272 or 273 flops. The
+top has 10,038 scanned flops, of which the request queues hold
+32 x 4 x 49 = 6,272. A chain may not cross between clock groups, so the chains
+are split by group as below, for ``TOP_SCAN_CHAINS`` = 37. The TAP, the clock
+unit and the reset synchronizers are not scanned.
 
 ==========================================  =======  ========  ===================
 Group                                       Flops    Chains    Flops per chain
 ==========================================  =======  ========  ===================
-group 1, 2 or 3 (crossbar slice)            1,730    6 each    288
-group 0 (crossbar slice 0, control units,   2,310    8         289
+group 1, 2 or 3 (crossbar slice)            2,150    8 each    268 or 269
+group 0 (crossbar slice 0, control units,   3,588    13        276
 AXI slave on shift_clk_axi)
-partition                                   4,500    16        281
+partition                                   4,359    16        272 or 273
 ==========================================  =======  ========  ===================
 
 The AXI slave shares group 0's chains because its shift pulses come from the
-same core_clk edge as group 0's. With partition chains of 281 flops, top chains
-must hold 268 to 295 flops. If the first synthesis puts a group outside that
-range, the chain counts are set again before the scan ports are frozen.
-The scan ports take 2 x 154 = 308 pins on the west edge.
+same core_clk edge as group 0's. The shortest chain (268) is 97.1% of the
+longest (276). The first count of 26 top chains, set from the planned 7,500
+flops, would have given chains of 358 to 449 flops (run dcu_top_13), so the
+count was set again from the first synthesis before the scan ports were
+frozen. The scan ports take 2 x 165 = 330 pins on the west edge.
 
 7 Floorplan
 ===========

@@ -32,7 +32,7 @@ package dcu_pkg;
 
   // Scan chains
   localparam int PART_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS  = 26;
+  localparam int TOP_SCAN_CHAINS  = 37;
   localparam int SCAN_CHAINS      = NUM_HOSTS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Completion status
