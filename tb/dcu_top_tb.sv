@@ -635,6 +635,9 @@ module dcu_top_tb;
   logic [12:0]           tag_block   [NUM_HOSTS][TAG_SLOTS];
   logic [HPA_W-1:0]      tag_addr    [NUM_HOSTS][TAG_SLOTS];
   logic [OPCODE_W-1:0]   tag_opcode  [NUM_HOSTS][TAG_SLOTS];
+  logic [OT_INDEX_W-1:0] tag_table   [NUM_HOSTS][TAG_SLOTS];
+  longint                tag_edge    [NUM_HOSTS][TAG_SLOTS];
+  longint                tag_cpl_edge [NUM_HOSTS][TAG_SLOTS];
   expect_t               expect_queue [NUM_HOSTS * NUM_CHANNELS][$];
   logic                  table_used  [NUM_HOSTS][OT_DEPTH];
   logic [HOST_TAG_W-1:0] table_tag   [NUM_HOSTS][OT_DEPTH];
@@ -712,6 +715,7 @@ module dcu_top_tb;
     outstanding[h]++;
     host_request_count[h]++;
     host_request_edge[h] = cycle;
+    tag_edge[h][slot]    = cycle;
 
     if (!now.ok && !later.ok) begin
       tag_state[h][slot]  = TAG_ERROR;
@@ -772,7 +776,14 @@ module dcu_top_tb;
         entry.addr_a = later.addr;
         entry.addr_b = later.addr;
         entry.either = 1'b1;
-        expect_queue[queue].push_back(entry);
+
+        // Kept in host order, because a request held in the pipeline can
+        // reach its channel ahead of younger ones already queued
+        found = expect_queue[queue].size();
+        for (int i = expect_queue[queue].size() - 1; i >= 0; i--)
+          if (tag_edge[h][int'(expect_queue[queue][i].tag % TAG_SLOTS)] > tag_edge[h][slot])
+            found = i;
+        expect_queue[queue].insert(found, entry);
         tag_state[h][slot] = TAG_EITHER;
       end
     end
@@ -825,6 +836,9 @@ module dcu_top_tb;
       fail($sformatf("channel %0d: host %0d table tag %0d sent again while in flight", m, h, channel_req_tag[m]));
     table_used[h][channel_req_tag[m]] = 1'b1;
     table_tag[h][channel_req_tag[m]]  = head.tag;
+    tag_table[h][slot] = channel_req_tag[m];
+    if (alloc_check[h])
+      check_allocation(h, slot, int'(channel_req_tag[m]));
   endfunction
 
   function automatic void channel_completion(input int m);
@@ -843,8 +857,144 @@ module dcu_top_tb;
       return;
     end
     tag_state[h][slot]  = TAG_DONE;
+    tag_cpl_edge[h][slot] = cycle;
+    order_check[h] = 1'b0;
     tag_status[h][slot] = channel_cpl_status[m];
     block_inflight[int'(tag_block[h][slot])]--;
+  endfunction
+
+  // Lowest free table entry, checked for one host alone at a time. Without
+  // contention an entry is allocated at edge 5 after the host handshake and
+  // freed at c+3, so both edges follow from the ports. An entry whose edges
+  // were not those is unknown until it is allocated again, and an allocation
+  // that depends on one is not judged.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  logic   alloc_check     [NUM_HOSTS];
+  int     alloc_judged    [NUM_HOSTS];
+  longint entry_allocated [NUM_HOSTS][OT_DEPTH];
+  longint entry_freed     [NUM_HOSTS][OT_DEPTH];
+  logic   entry_known     [NUM_HOSTS][OT_DEPTH];
+
+  initial
+    for (int h = 0; h < NUM_HOSTS; h++)
+      alloc_check[h] = 1'b0;
+
+  function automatic void start_allocation_check(input int h);
+    for (int i = 0; i < OT_DEPTH; i++) begin
+      entry_allocated[h][i] = -1;
+      entry_freed[h][i]     = 0;
+      entry_known[h][i]     = 1'b1;
+    end
+    alloc_judged[h] = 0;
+    alloc_check[h]  = 1'b1;
+  endfunction
+
+  function automatic void check_allocation(input int h, input int slot, input int index);
+    longint allocated;
+    logic   known;
+    int     lowest;
+
+    allocated = tag_edge[h][slot] + 5;
+    known     = cycle == tag_edge[h][slot] + 8;
+    if (known) begin
+      lowest = -1;
+      for (int i = 0; i < OT_DEPTH && lowest < 0; i++) begin
+        if (!entry_known[h][i]) begin
+          known  = 1'b0;
+          lowest = i;
+        end else if (entry_allocated[h][i] >= allocated || entry_freed[h][i] <= allocated) begin
+          lowest = i;
+        end
+      end
+      if (known) begin
+        alloc_judged[h]++;
+        if (index != lowest)
+          fail($sformatf("host %0d request allocated table entry %0d at edge %0d, the lowest free was %0d",
+                         h, index, allocated, lowest));
+      end
+    end
+    entry_allocated[h][index] = allocated;
+    entry_freed[h][index]     = NEVER;
+    entry_known[h][index]     = cycle == tag_edge[h][slot] + 8;
+  endfunction
+
+  function automatic void note_release(input int h, input int slot);
+    int index;
+    if (tag_state[h][slot] != TAG_DONE) begin
+      fail($sformatf("bench: host %0d completion with status %0d during the allocation check", h, host_cpl_status[h]));
+      return;
+    end
+    index = int'(tag_table[h][slot]);
+    entry_freed[h][index] = cycle - 1;
+    if (cycle != tag_cpl_edge[h][slot] + 4)
+      entry_known[h][index] = 1'b0;
+  endfunction
+
+  // Round robin over done table entries, seen through the channel tags. With
+  // every access of the host completed at its channel, each pick is the next
+  // done entry above the one before, wrapping to the lowest. The first three
+  // completions after a hold were picked before it (two in the completion
+  // buffer, one in the picker's own stage), and their entries may already
+  // have been allocated again. The check ends at the host's next channel
+  // completion, which adds a done entry.
+  localparam int PICKED_AHEAD = 3;
+
+  logic                  order_check  [NUM_HOSTS];
+  int                    order_count  [NUM_HOSTS];
+  int                    order_judged;
+  logic [OT_INDEX_W-1:0] order_last  [NUM_HOSTS];
+  logic                  order_done  [NUM_HOSTS][OT_DEPTH];
+
+  initial begin
+    order_judged = 0;
+    for (int h = 0; h < NUM_HOSTS; h++)
+      order_check[h] = 1'b0;
+  end
+
+  function automatic logic table_owner(input int h, input int slot);
+    return table_tag[h][tag_table[h][slot]] == tag_value[h][slot];
+  endfunction
+
+  function automatic void start_pick_order(input int h);
+    for (int i = 0; i < OT_DEPTH; i++)
+      order_done[h][i] = 1'b0;
+    for (int slot = 0; slot < TAG_SLOTS; slot++) begin
+      if (tag_state[h][slot] == TAG_FREE || tag_state[h][slot] == TAG_PIPE)
+        continue;
+      if (tag_state[h][slot] != TAG_DONE)
+        fail($sformatf("bench: host %0d tag %h in state %s when its completions are released",
+                       h, tag_value[h][slot], tag_state[h][slot].name()));
+      else if (table_owner(h, slot))
+        order_done[h][tag_table[h][slot]] = 1'b1;
+    end
+    order_count[h] = 0;
+    order_check[h] = 1'b1;
+  endfunction
+
+  function automatic void check_pick_order(input int h, input int slot);
+    int index;
+    int expected;
+
+    index = int'(tag_table[h][slot]);
+    order_count[h]++;
+    if (order_count[h] > PICKED_AHEAD) begin
+      if (tag_state[h][slot] != TAG_DONE || !table_owner(h, slot) || !order_done[h][index]) begin
+        fail($sformatf("host %0d completion of tag %h, not one of the done entries held", h, tag_value[h][slot]));
+        return;
+      end
+      expected = -1;
+      for (int step = 1; step <= OT_DEPTH && expected < 0; step++)
+        if (order_done[h][(int'(order_last[h]) + step) % OT_DEPTH])
+          expected = (int'(order_last[h]) + step) % OT_DEPTH;
+      if (index != expected)
+        fail($sformatf("host %0d completion from table entry %0d after entry %0d, expected entry %0d",
+                       h, index, order_last[h], expected));
+      order_judged++;
+    end
+    if (table_owner(h, slot))
+      order_done[h][index] = 1'b0;
+    order_last[h] = OT_INDEX_W'(index);
   endfunction
 
   function automatic void host_completion(input int h);
@@ -883,6 +1033,10 @@ module dcu_top_tb;
     if (!good)
       fail($sformatf("host %0d tag %h completed with status %0d, expected %0d", h, host_cpl_tag[h],
                      host_cpl_status[h], tag_status[h][slot]));
+    if (order_check[h])
+      check_pick_order(h, slot);
+    if (alloc_check[h])
+      note_release(h, slot);
     tag_state[h][slot] = TAG_FREE;
     outstanding[h]--;
   endfunction
@@ -898,6 +1052,7 @@ module dcu_top_tb;
   int   axi_high_cycles;
   logic mbist_armed    [NUM_HOSTS];
   int   ready_low_run  [NUM_HOSTS];
+  int   ready_low_most [NUM_HOSTS];
   logic cpl_waiting    [NUM_HOSTS];
   logic [HOST_TAG_W-1:0] cpl_waiting_tag    [NUM_HOSTS];
   logic [STATUS_W-1:0]   cpl_waiting_status [NUM_HOSTS];
@@ -912,8 +1067,9 @@ module dcu_top_tb;
     axi_low_cycles   = 0;
     axi_high_cycles  = 0;
     for (int h = 0; h < NUM_HOSTS; h++) begin
-      mbist_armed[h]   = 1'b0;
-      ready_low_run[h] = 0;
+      mbist_armed[h]    = 1'b0;
+      ready_low_run[h]  = 0;
+      ready_low_most[h] = 0;
       cpl_waiting[h]   = 1'b0;
     end
     for (int m = 0; m < NUM_CHANNELS; m++)
@@ -996,6 +1152,8 @@ module dcu_top_tb;
       // Map of a partition cleared by memory BIST
       for (int h = 0; h < NUM_HOSTS; h++) begin
         ready_low_run[h] = host_req_ready[h] ? 0 : ready_low_run[h] + 1;
+        if (ready_low_run[h] > ready_low_most[h])
+          ready_low_most[h] = ready_low_run[h];
         if (mbist_armed[h] && ready_low_run[h] >= 50) begin
           clear_map(h);
           mbist_armed[h] = 1'b0;
@@ -1324,6 +1482,24 @@ module dcu_top_tb;
       tap_step(i == length - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
     end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // DR scan parked in Pause-DR, so that its update can be placed in time
+  task automatic tap_dr_hold(input logic [31:0] data_in, input int length);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data_in[i], unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_dr_update();
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
   endtask
@@ -1704,6 +1880,20 @@ module dcu_top_tb;
     channel_latency = 16'(OT_DEPTH - 5);
     measure_single(2'd1, longer);
     $display("FIGURE single_host_longer_round_trip_requests_per_kcycle %0d", longer);
+
+    // Lowest free entry under gaps in the requests
+    channel_latency = 16'd24;
+    host_pattern[0] = 2'd0;
+    host_issue_percent[0] = 8'd70;
+    start_allocation_check(0);
+    traffic(0, 64'hF, 8'd30);
+    wait_cycles(1500);
+    quiesce(1000);
+    alloc_check[0] = 1'b0;
+    $display("%0d table allocations judged", alloc_judged[0]);
+    if (alloc_judged[0] < 500)
+      fail($sformatf("only %0d table allocations could be judged", alloc_judged[0]));
+    host_issue_percent[0] = 8'd100;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1716,6 +1906,42 @@ module dcu_top_tb;
     for (int h = 0; h < NUM_HOSTS; h++)
       if (checks_on && host_cpl_valid[h] && host_cpl_ready[h])
         status_seen[h][host_cpl_status[h]]++;
+
+  // Each window in turn, at the largest sizes and with patterned base and
+  // first values, reaches slots 0 to 7 of the host's map. The second pass
+  // inverts both, so every bit is used at 0 and at 1.
+  task automatic run_window_walk();
+    logic [23:0] base;
+    logic [10:0] first;
+    logic [11:0] size;
+    logic [10:0] offset;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int w = 3; w >= 0; w--) begin
+        for (int h = 0; h < NUM_HOSTS; h++) begin
+          base   = 24'h5A_C3_96 ^ 24'(w << 20) ^ 24'(h << 12);
+          first  = 11'h4C7 ^ 11'(w << 8) ^ 11'(h);
+          size   = 12'd2048;
+          if (pass == 1) begin
+            base  = ~base;
+            first = ~first;
+            size  = 12'd2047;
+          end
+          offset = first_index_of(h) - first;
+          if (12'(offset) + 12'd8 > size)
+            fail($sformatf("bench: slots of host %0d fall outside window %0d", h, w));
+          write_window(h, w, base, size, first, 1'b1);
+          host_base_block[h] = base + 24'(offset);
+        end
+        for (int h = 0; h < NUM_HOSTS; h++)
+          traffic(h, SLOTS_LOW, 8'd30);
+        wait_cycles(60);
+        quiesce(1000);
+      end
+    end
+    for (int h = 0; h < NUM_HOSTS; h++)
+      host_base_block[h] = base_block_of(h);
+  endtask
 
   task automatic run_errors();
     logic        accepted;
@@ -1889,6 +2115,44 @@ module dcu_top_tb;
     if (rate < 3600)
       fail($sformatf("with host 3 holding host_cpl_ready low the channels took %0d requests per 1000 cycles", rate));
     quiesce(3000);
+
+    // Releases of blocks whose accesses all ended with STATUS_PROTECT, after
+    // such accesses have filled every table entry
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      traffic(h, 64'h2, 8'd100);
+      host_write_mask[h] = 64'h2;
+    end
+    for (int h = 0; h < NUM_HOSTS; h++)
+      stop_host(h);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      host_cpl_hold[h] = 1'b0;
+    quiesce(1000);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      release_slot(h, 1);
+    wait_acks(1000);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      add_slot(h, 1);
+    wait_acks(1000);
+
+    // Device error statuses from every table entry, four hosts at a time at
+    // the full rate that the table allows
+    channel_latency       = 16'(OT_DEPTH - 6);
+    channel_error_percent = 8'd50;
+    for (int group = 0; group < 2; group++) begin
+      for (int h = 4 * group; h < 4 * group + 4; h++) begin
+        host_pattern[h] = 2'd1;
+        traffic(h, SLOTS_LOW, 8'd30);
+      end
+      wait_cycles(600);
+      quiesce(3000);
+    end
+    channel_latency       = 16'd20;
+    channel_error_percent = 8'd0;
+    for (int h = 0; h < NUM_HOSTS; h++)
+      host_pattern[h] = 2'd0;
+
+    // Index and device address through each window alone
+    run_window_walk();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1935,6 +2199,36 @@ module dcu_top_tb;
                      read_accept_cycle - release_edge));
   endtask
 
+  function automatic logic [11:0] window_address(input int p, input int w, input logic ctrl);
+    return 12'h100 + 12'(32 * p + 8 * w) + (ctrl ? 12'd4 : 12'd0);
+  endfunction
+
+  function automatic logic [31:0] window_pattern(input int p, input int w, input logic ctrl, input int pass);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * 32'(8 * p + 2 * w + int'(ctrl) + 1);
+    return pass == 0 ? value : ~value;
+  endfunction
+
+  function automatic logic [31:0] window_fields(input logic ctrl);
+    return ctrl ? 32'h87FF_0FFF : 32'h00FF_FFFF;
+  endfunction
+
+  // Every window register bit written 0 and 1 and read back after all the
+  // others were written, with the reserved bits reading 0
+  task automatic check_window_registers();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < NUM_HOSTS; p++)
+        for (int w = 0; w < 4; w++)
+          for (int ctrl = 0; ctrl < 2; ctrl++)
+            reg_write(window_address(p, w, ctrl), window_pattern(p, w, ctrl, pass));
+      for (int p = 0; p < NUM_HOSTS; p++)
+        for (int w = 0; w < 4; w++)
+          for (int ctrl = 0; ctrl < 2; ctrl++)
+            reg_expect(window_address(p, w, ctrl), 32'hFFFF_FFFF,
+                       window_pattern(p, w, ctrl, pass) & window_fields(ctrl));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -1945,6 +2239,7 @@ module dcu_top_tb;
     longint      start;
 
     start_up();
+    check_window_registers();
     configure('1, SLOTS_LOW);
     channel_ready_percent = 8'd90;
     channel_error_percent = 8'd2;
@@ -1988,8 +2283,10 @@ module dcu_top_tb;
     wait_cycles(12);
     release_core_reset(1'b0);
     wait_map_ready();
-    reg_expect(REG_WIN_CTRL_3_0, 32'hFFFF_FFFF, 32'h0);
-    reg_expect(REG_WIN_BASE_5_2, 32'hFFFF_FFFF, 32'h0);
+    for (int p = 0; p < NUM_HOSTS; p++)
+      for (int w = 0; w < 4; w++)
+        for (int ctrl = 0; ctrl < 2; ctrl++)
+          reg_expect(window_address(p, w, ctrl), 32'hFFFF_FFFF, 32'h0);
     quiesce(2000);
     configure('1, SLOTS_LOW);
     for (int h = 0; h < NUM_HOSTS; h++)
@@ -2229,6 +2526,162 @@ module dcu_top_tb;
       host_slot_mask[h] = '0;
   endtask
 
+  // Every host holds its completions with its accesses in flight, and takes
+  // them once all have completed at the channels. The first accesses of a
+  // round are slow, so the later ones and the hold fall on higher entries. In
+  // every second round the hosts keep issuing until their tables are full.
+  task automatic run_pick_order(input int rounds);
+    logic   waiting;
+    longint start;
+
+    channel_slow_block   = device_block_of(0, 0);
+    channel_slow_span    = 13'(64 * NUM_HOSTS);
+    channel_slow_latency = 16'd400;
+    for (int round = 0; round < rounds; round++) begin
+      channel_latency       = 16'(40 + 23 * (round % 4));
+      channel_ready_percent = 8'd50;
+      channel_slow_enable   = 1'b1;
+      for (int h = 0; h < NUM_HOSTS; h++) begin
+        host_pattern[h] = 2'd1;
+        traffic(h, 64'hF, 8'd0);
+      end
+      wait_cycles(10 + 5 * round);
+      channel_slow_enable = 1'b0;
+      wait_cycles(60 + 7 * round);
+      for (int h = 0; h < NUM_HOSTS; h++)
+        host_cpl_hold[h] = 1'b1;
+      if (round % 2 == 1)
+        for (int h = 0; h < NUM_HOSTS; h++)
+          stop_host(h);
+      for (int h = 0; h < NUM_HOSTS; h++)
+        host_enable[h] = 1'b0;
+      channel_ready_percent = 8'd100;
+
+      // Requests still waiting for a table entry are left in the pipeline
+      start   = cycle;
+      waiting = 1'b1;
+      while (waiting && cycle - start < 2000) begin
+        @(negedge core_clk);
+        waiting = channels_pending() != 0;
+        for (int h = 0; h < NUM_HOSTS; h++)
+          for (int slot = 0; slot < TAG_SLOTS; slot++)
+            if (tag_state[h][slot] == TAG_DEVICE)
+              waiting = 1'b1;
+      end
+      if (waiting)
+        fail("accesses still in flight long after every host stopped");
+      wait_cycles(10);
+
+      for (int h = 0; h < NUM_HOSTS; h++) begin
+        start_pick_order(h);
+        host_cpl_hold[h] = 1'b0;
+      end
+      quiesce(2000);
+      for (int h = 0; h < NUM_HOSTS; h++) begin
+        order_check[h]  = 1'b0;
+        host_pattern[h] = 2'd0;
+      end
+    end
+    channel_slow_span    = 13'd1;
+    channel_slow_latency = 16'd150;
+    $display("%0d completions judged for round-robin order", order_judged);
+    if (order_judged < 100 * rounds)
+      fail($sformatf("only %0d completions judged for round-robin order", order_judged));
+  endtask
+
+  // Two extra blocks per host, complements of each other, so that every bit
+  // of the drain compare is seen at 0 and at 1
+  function automatic logic [12:0] pattern_block(input int h, input int k);
+    logic [12:0] block;
+    block = 13'h1555 ^ 13'(h << 4);
+    return k == 0 ? block : ~block;
+  endfunction
+
+  task automatic run_block_patterns();
+    logic accepted;
+
+    channel_latency = 16'd60;
+    for (int h = 0; h < NUM_HOSTS; h++)
+      for (int k = 0; k < 2; k++) begin
+        push_event(1'b0, h, slot_index(h, 24 + k), pattern_block(h, k), 1'b1, accepted);
+        if (!accepted)
+          fail($sformatf("add event for block %0d refused", pattern_block(h, k)));
+      end
+    wait_acks(2000);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      traffic(h, 64'h3 << 24, 8'd30);
+    wait_cycles(100);
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      for (int k = 0; k < 2; k++) begin
+        host_slot_mask[h][24 + k] = 1'b0;
+        wait_cycles(2);
+        release_watched(h, slot_index(h, 24 + k), pattern_block(h, k), 1000);
+      end
+      host_enable[h] = 1'b0;
+    end
+    quiesce(2000);
+  endtask
+
+  // Lookups of entries E and E+1 queued in P3 behind channel back-pressure
+  // while E is released and added again
+  task automatic run_stale_lookups(input int rounds);
+    channel_latency       = 16'd10;
+    channel_ready_percent = 8'd50;
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_pattern[h] = 2'd0;
+      traffic(h, 64'hC, 8'd30);
+    end
+    for (int round = 0; round < rounds; round++) begin
+      for (int h = 0; h < NUM_HOSTS; h++)
+        release_slot(h, 2);
+      wait_acks(2000);
+      for (int h = 0; h < NUM_HOSTS; h++)
+        add_slot(h, 2);
+      wait_acks(2000);
+    end
+    channel_ready_percent = 8'd100;
+    quiesce(2000);
+  endtask
+
+  // With its completions held, a host fills its table from entry 0 in order.
+  // Slots 0 to 7 get one access each, so each release below waits for the
+  // one access in table entry 0 to 7.
+  task automatic run_entry_drains();
+    longint start;
+
+    for (int h = 0; h < NUM_HOSTS; h++)
+      for (int slot = 0; slot < 8; slot++)
+        if (!map_entry[h][slot_index(h, slot)][13])
+          add_slot(h, slot);
+    wait_acks(2000);
+
+    channel_latency = 16'd150;
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      host_cpl_hold[h] = 1'b1;
+      host_write_mask[h] = '0;
+      host_enable[h] = 1'b1;
+      for (int slot = 0; slot < 8; slot++) begin
+        host_slot_mask[h]   = 64'(1) << slot;
+        host_issue_limit[h] = host_issued[h] + 1;
+        start = cycle;
+        while (!host_req_valid[h] && cycle - start < 100)
+          @(negedge core_clk);
+        while (host_req_valid[h] && cycle - start < 100)
+          @(negedge core_clk);
+      end
+      host_enable[h] = 1'b0;
+      host_issue_limit[h] = '0;
+      for (int slot = 0; slot < 8; slot++) begin
+        if (block_inflight[int'(device_block_of(h, slot))] == 0)
+          fail($sformatf("bench: no access in flight to block %0d before its release", device_block_of(h, slot)));
+        release_slot(h, slot);
+      end
+      wait_acks(1000);
+      host_cpl_hold[h] = 1'b0;
+      quiesce(1000);
+    end
+  endtask
+
   task automatic run_map_update();
     logic        accepted;
     logic [12:0] shared_block;
@@ -2268,10 +2721,13 @@ module dcu_top_tb;
     wait_cycles(60);
     quiesce(2000);
 
-    // Eight releases pending with accesses in flight, and an add that waits for one of them
+    // Eight releases pending with accesses in flight, and an add that waits
+    // for one of them. Blocks 5 to 7 drain last, so their queries go round
+    // the arbiter with the lower slots already acknowledged.
+    channel_latency      = 16'd600;
     channel_slow_enable  = 1'b1;
-    channel_slow_block   = device_block_of(1, 0);
-    channel_slow_span    = 13'd8;
+    channel_slow_block   = device_block_of(1, 5);
+    channel_slow_span    = 13'd3;
     channel_slow_latency = 16'd1200;
     traffic(1, 64'hFF, 8'd30);
     wait_cycles(120);
@@ -2294,6 +2750,7 @@ module dcu_top_tb;
     if (ack_log.size() != 9 || ack_log[0] == add_tag)
       fail($sformatf("%0d acknowledgments, the first for tag %0d, with the add (tag %0d) behind eight releases",
                      ack_log.size(), ack_log.size() != 0 ? ack_log[0] : 0, add_tag));
+    channel_latency      = 16'd10;
     channel_slow_span    = 13'd1;
     channel_slow_latency = 16'd150;
     add_slots(1, 64'hFF);
@@ -2336,6 +2793,15 @@ module dcu_top_tb;
     quiesce(2000);
     host_pattern[4] = 2'd0;
 
+    // Completion order after a hold
+    run_pick_order(6);
+
+    // Drain compare on every block bit
+    run_block_patterns();
+
+    // Stale marks in a full P3 buffer
+    run_stale_lookups(6);
+
     // Cases release_stale_behind_stopped_host, release_stale_neighbour_entry,
     // release_old_lookups_drain, release_drain_window_miss, release_stopped_host
     run_stopped_host_cases();
@@ -2372,6 +2838,9 @@ module dcu_top_tb;
     wait_acks(1500);
     host_cpl_hold[6] = 1'b0;
     quiesce(3000);
+
+    // Drain compare of each of the first table entries
+    run_entry_drains();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2379,6 +2848,20 @@ module dcu_top_tb;
   // ---------------------------------------------------------------------------
 
   localparam logic [7:0] BIST_PARTITIONS = 8'hA5;
+  localparam int         MARCH_CYCLES    = 2560;
+
+  function automatic void clear_closed();
+    for (int h = 0; h < NUM_HOSTS; h++)
+      ready_low_most[h] = 0;
+  endfunction
+
+  // The port stays closed through March C- and the map clear after it
+  function automatic void check_closed(input logic [7:0] partitions, input string phase);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      if (partitions[h] && ready_low_most[h] < MARCH_CYCLES + MAP_CLEAR)
+        fail($sformatf("%s: host %0d port closed for %0d cycles, fewer than March C- and the map clear take",
+                       phase, h, ready_low_most[h]));
+  endfunction
 
   task automatic run_mbist();
     logic [31:0] value;
@@ -2417,6 +2900,7 @@ module dcu_top_tb;
 
     // Start in mid-traffic
     tap_ir(IR_MBIST_CTRL);
+    clear_closed();
     tap_dr({24'd0, BIST_PARTITIONS}, 8, value);
     for (int h = 0; h < NUM_HOSTS; h++)
       mbist_armed[h] = BIST_PARTITIONS[h];
@@ -2436,6 +2920,7 @@ module dcu_top_tb;
     for (int h = 0; h < NUM_HOSTS; h++)
       if (mbist_armed[h])
         fail($sformatf("host %0d port never closed for memory BIST", h));
+    check_closed(BIST_PARTITIONS, "first BIST");
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, {8'h00, BIST_PARTITIONS, BIST_PARTITIONS, 8'hFF});
     reg_expect(REG_IRQ_STATUS, 32'h7, 32'h4);
     if (!fm_irq)
@@ -2469,10 +2954,14 @@ module dcu_top_tb;
     if (value[7:0] != 8'h00)
       fail($sformatf("MBIST_CTRL captures %h after trst_n", value[7:0]));
 
-    // Test-Logic-Reset through TMS clears it too, and a written 1 starts BIST again
+    // Test-Logic-Reset through TMS clears it too. The written ones start BIST
+    // in every partition, so the first set runs again and its done bits clear.
     tap_ir(IR_MBIST_CTRL);
-    tap_dr(32'h02, 8, value);
-    mbist_armed[1] = 1'b1;
+    clear_closed();
+    tap_dr(32'hFF, 8, value);
+    for (int h = 0; h < NUM_HOSTS; h++)
+      mbist_armed[h] = 1'b1;
+    reg_expect(REG_STATUS, 32'h00FF_0000, 32'h0);
     tap_reset();
     tap_ir(IR_MBIST_CTRL);
     tap_dr('0, 8, value);
@@ -2481,19 +2970,43 @@ module dcu_top_tb;
     tap_ir(IR_MBIST_STATUS);
     start = cycle;
     value = '0;
-    while (value[7:0] != (BIST_PARTITIONS | 8'h02) && cycle - start < 12000)
+    while (value[7:0] != 8'hFF && cycle - start < 12000)
       tap_dr('0, 16, value);
-    if (value[15:0] != {8'h00, BIST_PARTITIONS | 8'h02})
-      fail($sformatf("MBIST_STATUS %h after a second BIST in partition 1", value[15:0]));
-    if (mbist_armed[1])
-      fail("host 1 port never closed for its second BIST");
+    if (value[15:0] != 16'h00FF)
+      fail($sformatf("MBIST_STATUS %h after BIST in every partition", value[15:0]));
+    for (int h = 0; h < NUM_HOSTS; h++)
+      if (mbist_armed[h])
+        fail($sformatf("host %0d port never closed for its BIST", h));
+    check_closed(8'hFF, "second BIST");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h00FF_FFFF);
     wait_cycles(4);
     if (!fm_irq)
       fail("fm_irq low after the second BIST ended");
     reg_write(REG_IRQ_STATUS, 32'h4);
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
-    // Requests now miss the cleared map until entries are added again
+    // A start during the map clear after a core reset runs BIST once, and the
+    // ports open when its own map clear ends
+    tap_ir(IR_MBIST_CTRL);
+    core_rst_n = 1'b0;
+    wait_cycles(RESET_EDGES + 4);
+    tap_dr_hold(32'hFF, 8);
+    core_rst_n = 1'b1;
+    clear_closed();
+    tap_dr_update();
+    start = cycle;
+    value = '0;
+    while (value[7:0] != 8'hFF && cycle - start < 6000)
+      reg_read(REG_STATUS, value);
+    $display("STATUS %h about %0d cycles after a start in the map clear", value, cycle - start);
+    if (value != 32'h00FF_FFFF)
+      fail($sformatf("STATUS %h after BIST started in the map clear, expected 00FFFFFF", value));
+    check_closed(8'hFF, "BIST started in the map clear");
+
+    // Requests miss the cleared windows and map until both are written again
+    quiesce(3000);
+    program_windows(0);
+    traffic(0, 64'hF, 8'd30);
     wait_cycles(300);
     add_slots(0, 64'hF);
     wait_cycles(300);
@@ -2591,7 +3104,7 @@ module dcu_top_tb;
   task automatic shift_cycles(input int count);
     repeat (count) begin
       @(negedge core_clk);
-      scan_in = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      scan_in = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
     end
   endtask
 

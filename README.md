@@ -14,8 +14,9 @@ and the clock and reset unit for the functional, shift and capture modes.
 
 The design is **not signed off**. It is at the first milestone: the full-size
 RTL passes its testbench, and both levels are synthesized, floorplanned and
-placed with timing met at the slow corner. Clock trees, scan insertion,
-routing, IR drop and the full `signoff` run are the next milestone.
+placed with timing met at the slow corner. The partition flow also inserts and
+stitches its scan chains and builds a trial clock tree. Routing, GDS, IR drop
+and the full `signoff` run are the next milestone.
 
 ## Targets and results
 
@@ -37,9 +38,9 @@ Paths through the SRAMs rest on their typical-only model and are estimates.
 | Top cells | planned 16,000 | 34,549 | run dcu_top_12 |
 | Partition utilization | 53% | 52.7% | run dcu_part_6 |
 | Global-route overflow | 0 | partition 0, top 0 (keep-out bands at 33% and 37% of their tracks) | runs dcu_part_6, dcu_top_12 |
-| Hold buffers | under 8% of cell area | not measured (no final clock tree) | |
-| Scan chains | at most 320 flops, within 5% | not inserted yet | |
-| Hold in shift, all four shift clocks | no violation | not measured (no clock tree) | |
+| Hold buffers | under 8% of cell area | partition 7.54% on a trial tree | run dcu_part_9 |
+| Scan chains | at most 320 flops, within 5% | partition 16 chains of 272-273; top planned at 37 chains of 268-276, not stitched | runs dcu_part_7, dcu_top_13 |
+| Hold in shift, all four shift clocks | no violation | partition +13.1 ps at FF on a trial tree; top not measured | run dcu_part_9 |
 | Static IR drop | 0.5% partition, 1.9% top | not run | |
 
 Both levels are off their size estimates. The partition is 22% under the plan
@@ -78,14 +79,19 @@ placed timing reports by mode, and `make model` runs the release protocol
 models (outside CI). Stages rerun when the content of their inputs changes.
 
 The test command is `bash .ci/run`. It runs the reference model tests, the
-sign-off function checks of both levels (lock, design files, testbench), the
+sign-off function checks of both levels (lock, design files, testbench,
+mutants), the
 partition flow through global placement with its own checks, the floorplan
 check and early sign-off of both levels, and ends with a line
 `ci: N passed, N failed`.
 
 ## Not done yet
 
-Clock tree synthesis, scan insertion and chain stitching, routing, GDS,
-parasitic extraction, the full `signoff` run at both levels, the flat timing,
-four-state, scan shift, hold-buffer and IR scripts, coverage and mutants are
-not run in this commit. Mutants and coverage are not yet in CI.
+The final clock trees, top scan stitching, routing, GDS, parasitic extraction,
+the full `signoff` run at both levels, the flat timing, four-state, hold-buffer
+and IR scripts and coverage are not run in this commit. Mutants run in CI at
+both levels and fall short of the 85% bar (23 and 22 of 30 caught), which
+`tb/pending` lists. With random addresses the workload gives 3,890 channel
+requests per 1,000 cycles, under the 3,900 target that sequential lines meet
+(review row S8). CI takes about 30 minutes, above its 20-minute aim, because
+of the mutants.
