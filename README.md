@@ -95,3 +95,27 @@ both levels and fall short of the 85% bar (23 and 22 of 30 caught), which
 requests per 1,000 cycles, under the 3,900 target that sequential lines meet
 (review row S8). CI takes about 30 minutes, above its 20-minute aim, because
 of the mutants.
+
+## Known weaknesses
+
+- Seven mutants survive with the current draw. Three change nothing seen at
+  the ports (top 7 and 16, partition 99). Three show only under rare timing
+  (top 3 and 14, partition 24). Partition 27, an inverted bit of the map
+  update's entry, passes every run although it should break every map write
+  on parity, and this is not yet explained.
+- Random addresses give 3,890 channel requests per 1,000 cycles (review row S8).
+- Timing is judged before the clock tree, and hold only with ideal clocks.
+  Paths through the SRAMs rest on a typical-only model and are estimates.
+- The partition views that the top reads come from the placed partition with
+  ideal clocks, so their clock-to-output figures leave out the tree.
+- Shift and capture modes hold both resets released by case analysis, which
+  assumes that the tester keeps them static through a pattern.
+- The raw `scan_en` pin qualifies the clock-gate enables so that no flop
+  captures out of turn. That path is static in every mode and is not timed, so
+  `scan_en` must reach the five gates no later than the scan flops.
+- The flow's own SDC gives `scan_en` a multicycle of 8 at the partition,
+  because the capture controller holds every scanned clock off for 8 cycles
+  while it changes. The capture run checks that quiet window at the ports.
+- The bump feed points in `signoff/dcu_top.toml` are written by
+  `make dcu_top-bump-sources` and must be written again when the outline
+  changes. `make dcu_top` stops while they differ from the floorplan.
