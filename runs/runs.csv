@@ -21,3 +21,4 @@ dcu_part_7,dcu_part,place,5.6,0.0,-3.5,0,not run,3224,4359 scan flops stitched i
 dcu_top_13,dcu_top,place,38.7,0.0,not run,not run,not run,6253,10038 top scan flops need 37 chains and 26 give 358 to 449
 dcu_part_8,dcu_part,cts,-2.7,-2.7,14.6,not run,not run,3662,BUFx12 tree on M5 RC with SRAMs rehung: 42.2 ps skew at SS and 3524 hold buffers (7.0% of area) on the scan placement
 dcu_part_9,dcu_part,cts,4.3,0.0,13.1,not run,not run,3676,scan_en timed over 8 cycles: 3804 hold buffers at 7.54% of cell area and +4.3 ps
+dcu_part_10,dcu_part,route,14.9,0.0,3.2,0,0,3083,pre-scan run 6 placement routed clean with the run 8 tree: sign-off timing passes slack and fails slew on 112 pins and 51 unbuffered ports
