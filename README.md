@@ -20,14 +20,16 @@ and the full `signoff` run are the next milestone.
 
 ## Targets and results
 
-The figures below come from commit `FIGURES_COMMIT` and the runs named in
-`runs/runs.csv`. Timing figures are at the SS corner (0.63 V, 100 C) with 5%
+The figures below come from the runs named in `runs/runs.csv`. Runs
+dcu_part_6 and dcu_top_12 were made at commit `7fc76ff`, before scan entered
+the partition flow, runs dcu_part_7 to dcu_part_10 at commit `266fabe`, and
+the bench and mutant figures at commit `fb30ff7`. Timing figures are at the SS corner (0.63 V, 100 C) with 5%
 OCV, 30 ps setup uncertainty and placement parasitics, before the clock tree.
 Paths through the SRAMs rest on their typical-only model and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition, func and capture | 1000 ps | setup WNS +18.4 ps, TNS 0 | run dcu_part_6 |
+| Core clock, partition, func and capture | 1000 ps | setup WNS +18.4 ps, TNS 0; +5.6 ps with scan | runs dcu_part_6, dcu_part_7 |
 | Core clock, top, func / shift / capture | 1000 ps | setup WNS +61.4 / +72.7 / +72.7 ps, TNS 0 | run dcu_top_12 |
 | Shift clocks, partition | 5000 ps | setup WNS +3884 ps | run dcu_part_6 |
 | Latency, host pin to channel port | at most 9 cycles | 8 | bench run latency |
@@ -36,7 +38,7 @@ Paths through the SRAMs rest on their typical-only model and are estimates.
 | SLVT share | at most 32% of cells | partition 8.9%, top 5.3% | runs dcu_part_6, dcu_top_12 |
 | Partition cells | planned 26,000 | 20,260 (`OT_DEPTH` 96) | run dcu_part_6 |
 | Top cells | planned 16,000 | 34,549 | run dcu_top_12 |
-| Partition utilization | 53% | 52.7% | run dcu_part_6 |
+| Partition utilization | 53% | 52.7%, 58.1% once the scan flops replace the plain ones | runs dcu_part_6, dcu_part_7 |
 | Global-route overflow | 0 | partition 0, top 0 (keep-out bands at 33% and 37% of their tracks) | runs dcu_part_6, dcu_top_12 |
 | Hold buffers | under 8% of cell area | partition 7.54% on a trial tree | run dcu_part_9 |
 | Scan chains | at most 320 flops, within 5% | partition 16 chains of 272-273; top planned at 37 chains of 268-276, not stitched | runs dcu_part_7, dcu_top_13 |
