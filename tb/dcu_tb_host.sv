@@ -11,6 +11,7 @@ module dcu_tb_host (
   input  logic [63:0] write_mask,
   input  logic [7:0]  write_percent,
   input  logic [1:0]  pattern,
+  input  logic        in_turn,
   input  logic [15:0] error_period,
   input  logic [31:0] issue_limit,
   input  logic [5:0]  error_slot,
@@ -43,6 +44,7 @@ module dcu_tb_host (
   logic [15:0] next_tag;
   logic [27:0] offset;
   logic [15:0] since_error;
+  logic [5:0]  last_slot;
   logic        request_fired;
 
   initial begin
@@ -57,6 +59,7 @@ module dcu_tb_host (
     next_tag         = '0;
     offset           = '0;
     since_error      = '0;
+    last_slot        = 6'd63;
     request_fired    = 1'b0;
   end
 
@@ -71,6 +74,14 @@ module dcu_tb_host (
         choice--;
       end
     end
+    return 6'd0;
+  endfunction
+
+  // Next slot of the mask above the last one taken, wrapping to the lowest
+  function automatic logic [5:0] next_slot(input logic [63:0] mask, input logic [5:0] last);
+    for (int step = 1; step <= 64; step++)
+      if (mask[6'(int'(last) + step)])
+        return 6'(int'(last) + step);
     return 6'd0;
   endfunction
 
@@ -102,7 +113,13 @@ module dcu_tb_host (
         $urandom_range(1, 100) <= issue_percent) begin
       forced = error_period != 0 && since_error + 16'd1 >= error_period;
       since_error = forced ? 16'd0 : since_error + 16'd1;
-      slot = forced ? error_slot : pick_slot(slot_mask);
+      if (forced)
+        slot = error_slot;
+      else if (in_turn)
+        slot = next_slot(slot_mask, last_slot);
+      else
+        slot = pick_slot(slot_mask);
+      last_slot = slot;
       write = forced || (write_mask[slot] && $urandom_range(1, 100) <= write_percent);
 
       case (pattern)
@@ -119,6 +136,9 @@ module dcu_tb_host (
       next_tag   = next_tag + 16'd1;
       issued     = issued + 1;
     end
+
+    if (!in_turn)
+      last_slot = 6'd63;
 
     cpl_ready = !cpl_hold && $urandom_range(1, 100) <= ready_percent;
   end

@@ -316,6 +316,7 @@ module dcu_top_tb;
   logic [63:0] host_write_mask    [NUM_HOSTS];
   logic [7:0]  host_write_percent [NUM_HOSTS];
   logic [1:0]  host_pattern       [NUM_HOSTS];
+  logic        host_in_turn       [NUM_HOSTS];
   logic [15:0] host_error_period  [NUM_HOSTS];
   logic [31:0] host_issue_limit   [NUM_HOSTS];
   logic [5:0]  host_error_slot    [NUM_HOSTS];
@@ -334,6 +335,7 @@ module dcu_top_tb;
       host_write_mask[h]    = '0;
       host_write_percent[h] = 8'd0;
       host_pattern[h]       = 2'd0;
+      host_in_turn[h]       = 1'b0;
       host_error_period[h]  = '0;
       host_issue_limit[h]   = '0;
       host_error_slot[h]    = '0;
@@ -352,6 +354,7 @@ module dcu_top_tb;
       .write_mask    (host_write_mask[h]),
       .write_percent (host_write_percent[h]),
       .pattern       (host_pattern[h]),
+      .in_turn       (host_in_turn[h]),
       .error_period  (host_error_period[h]),
       .issue_limit   (host_issue_limit[h]),
       .error_slot    (host_error_slot[h]),
@@ -935,9 +938,9 @@ module dcu_top_tb;
       entry_known[h][index] = 1'b0;
   endfunction
 
-  // Round robin over done table entries, seen through the channel tags. With
-  // every access of the host completed at its channel, each pick is the next
-  // done entry above the one before, wrapping to the lowest. The first three
+  // Round robin over done table entries, seen through the channel tags. Each
+  // pick is the next done entry above the one before, wrapping to the lowest,
+  // and an access still at its channel is not done. The first three
   // completions after a hold were picked before it (two in the completion
   // buffer, one in the picker's own stage), and their entries may already
   // have been allocated again. The check ends at the host's next channel
@@ -964,7 +967,8 @@ module dcu_top_tb;
     for (int i = 0; i < OT_DEPTH; i++)
       order_done[h][i] = 1'b0;
     for (int slot = 0; slot < TAG_SLOTS; slot++) begin
-      if (tag_state[h][slot] == TAG_FREE || tag_state[h][slot] == TAG_PIPE)
+      if (tag_state[h][slot] == TAG_FREE || tag_state[h][slot] == TAG_PIPE ||
+          tag_state[h][slot] == TAG_DEVICE)
         continue;
       if (tag_state[h][slot] != TAG_DONE)
         fail($sformatf("bench: host %0d tag %h in state %s when its completions are released",
@@ -2762,11 +2766,26 @@ module dcu_top_tb;
     quiesce(2000);
   endtask
 
+  // One request of an enabled host to one slot, back once the port took it
+  task automatic issue_one(input int h, input int slot, output logic [HOST_TAG_W-1:0] tag);
+    longint start;
+    host_slot_mask[h]   = 64'(1) << slot;
+    host_issue_limit[h] = host_issued[h] + 1;
+    start = cycle;
+    while (!host_req_valid[h] && cycle - start < 100)
+      @(negedge core_clk);
+    tag = host_req_tag[h];
+    while (host_req_valid[h] && cycle - start < 100)
+      @(negedge core_clk);
+    if (host_req_valid[h] || host_issued[h] != host_issue_limit[h])
+      fail($sformatf("bench: host %0d request to slot %0d not taken within 100 cycles", h, slot));
+  endtask
+
   // With its completions held, a host fills its table from entry 0 in order.
   // Slots 0 to 7 get one access each, so each release below waits for the
   // one access in table entry 0 to 7.
   task automatic run_entry_drains();
-    longint start;
+    logic [HOST_TAG_W-1:0] tag;
 
     for (int h = 0; h < NUM_HOSTS; h++)
       for (int slot = 0; slot < 8; slot++)
@@ -2779,15 +2798,8 @@ module dcu_top_tb;
       host_cpl_hold[h] = 1'b1;
       host_write_mask[h] = '0;
       host_enable[h] = 1'b1;
-      for (int slot = 0; slot < 8; slot++) begin
-        host_slot_mask[h]   = 64'(1) << slot;
-        host_issue_limit[h] = host_issued[h] + 1;
-        start = cycle;
-        while (!host_req_valid[h] && cycle - start < 100)
-          @(negedge core_clk);
-        while (host_req_valid[h] && cycle - start < 100)
-          @(negedge core_clk);
-      end
+      for (int slot = 0; slot < 8; slot++)
+        issue_one(h, slot, tag);
       host_enable[h] = 1'b0;
       host_issue_limit[h] = '0;
       for (int slot = 0; slot < 8; slot++) begin
@@ -2799,6 +2811,207 @@ module dcu_top_tb;
       host_cpl_hold[h] = 1'b0;
       quiesce(1000);
     end
+  endtask
+
+  // With the channels slow, one host fills its empty table in order, so
+  // request k takes entry k. Slots 1 to 8 get one access each, in entries
+  // across the upper half, and the release of each must wait for that access.
+  // At most eight releases can be pending at once.
+  localparam int DRAIN_TARGETS = 8;
+  localparam int DRAIN_ENTRIES [DRAIN_TARGETS] = '{33, 41, 48, 65, 71, 80, 92, 95};
+
+  task automatic run_high_entry_drains(input int h);
+    logic [HOST_TAG_W-1:0] tag;
+    logic [HOST_TAG_W-1:0] target_tag [DRAIN_TARGETS];
+    int                    target;
+    int                    slot;
+    int                    index;
+
+    for (int s = 0; s <= DRAIN_TARGETS; s++)
+      if (!map_entry[h][slot_index(h, s)][13])
+        add_slot(h, s);
+    wait_acks(2000);
+
+    // Table filled in order
+    channel_latency    = 16'd900;
+    host_write_mask[h] = '0;
+    host_enable[h]     = 1'b1;
+    target = 0;
+    for (int k = 0; k < OT_DEPTH; k++) begin
+      slot = 0;
+      if (target < DRAIN_TARGETS && k == DRAIN_ENTRIES[target])
+        slot = target + 1;
+      issue_one(h, slot, tag);
+      if (slot != 0) begin
+        target_tag[target] = tag;
+        target++;
+      end
+    end
+    host_enable[h]      = 1'b0;
+    host_issue_limit[h] = '0;
+    wait_cycles(20);
+
+    // Releases with the accesses at their channels
+    for (int t = 0; t < DRAIN_TARGETS; t++) begin
+      index = int'(target_tag[t] % TAG_SLOTS);
+      if (tag_state[h][index] != TAG_DEVICE)
+        fail($sformatf("bench: host %0d tag %h in state %s, not at its channel", h, target_tag[t],
+                       tag_state[h][index].name()));
+      else if (int'(tag_table[h][index]) != DRAIN_ENTRIES[t])
+        fail($sformatf("host %0d request %0d into an empty table took entry %0d, not the lowest free",
+                       h, DRAIN_ENTRIES[t], tag_table[h][index]));
+      if (block_inflight[int'(device_block_of(h, t + 1))] != 1)
+        fail($sformatf("bench: %0d accesses in flight to block %0d before its release",
+                       block_inflight[int'(device_block_of(h, t + 1))], device_block_of(h, t + 1)));
+      release_slot(h, t + 1);
+    end
+    wait_acks(3000);
+    quiesce(3000);
+    channel_latency = 16'd10;
+  endtask
+
+  // A host holds its completions from the first request into its empty
+  // table. Entries 45 to 47 complete first, so the picker takes them straight
+  // from the crossbar, two into the completion buffer and one into its own
+  // stage. Entries 0 to 44 and 51 complete next, and 48 to 50 stay at the
+  // channel, so the round robin must go on from 47 to 51. Each class of
+  // access has its own channel queue and latency, which sets the order. The
+  // channel takes the latency when it accepts an access, so each class waits
+  // until the one before has reached the channel.
+  localparam int BYPASS_LAST = 47;
+  localparam int BYPASS_NEXT = 51;
+
+  task automatic wait_reached_channel(input int h);
+    logic   waiting;
+    longint start;
+    start   = cycle;
+    waiting = 1'b1;
+    while (waiting && cycle - start < 100) begin
+      @(negedge core_clk);
+      waiting = 1'b0;
+      for (int slot = 0; slot < TAG_SLOTS; slot++)
+        if (tag_state[h][slot] == TAG_PIPE)
+          waiting = 1'b1;
+    end
+    if (waiting)
+      fail($sformatf("bench: host %0d requests not at their channel 100 cycles after issue", h));
+  endtask
+
+  task automatic run_bypass_pick_order(input int h);
+    logic [HOST_TAG_W-1:0] tag;
+    longint                start;
+    int                    judged;
+
+    judged              = order_judged;
+    channel_slow_block  = device_block_of(h, 1);
+    channel_slow_span   = 13'd1;
+    channel_slow_enable = 1'b1;
+    host_pattern[h]     = 2'd3;
+    host_write_mask[h]  = '0;
+    host_cpl_hold[h]    = 1'b1;
+    host_enable[h]      = 1'b1;
+
+    // Accesses by class, all on one channel
+    channel_latency = 16'd400;
+    for (int k = 0; k < BYPASS_LAST - 2; k++)
+      issue_one(h, 0, tag);
+    wait_reached_channel(h);
+    channel_slow_latency = 16'd60;
+    for (int k = BYPASS_LAST - 2; k <= BYPASS_LAST; k++)
+      issue_one(h, 1, tag);
+    wait_reached_channel(h);
+    channel_latency = 16'd700;
+    for (int k = BYPASS_LAST + 1; k < BYPASS_NEXT; k++)
+      issue_one(h, 0, tag);
+    wait_reached_channel(h);
+    channel_slow_latency = 16'd100;
+    issue_one(h, 1, tag);
+    wait_reached_channel(h);
+    host_enable[h]      = 1'b0;
+    host_issue_limit[h] = '0;
+
+    // Completions released with 48 to 50 still at the channel
+    start = cycle;
+    while (channels_pending() != BYPASS_NEXT - BYPASS_LAST - 1 && cycle - start < 1000)
+      @(negedge core_clk);
+    if (channels_pending() != BYPASS_NEXT - BYPASS_LAST - 1)
+      fail($sformatf("bench: %0d accesses at the channels, expected %0d", channels_pending(),
+                     BYPASS_NEXT - BYPASS_LAST - 1));
+    wait_cycles(10);
+    start_pick_order(h);
+    host_cpl_hold[h] = 1'b0;
+    quiesce(2000);
+    order_check[h] = 1'b0;
+    $display("%0d completions judged for round-robin order after three taken from the crossbar",
+             order_judged - judged);
+    if (order_judged - judged < BYPASS_LAST - 1)
+      fail($sformatf("only %0d completions judged for round-robin order after three taken from the crossbar",
+                     order_judged - judged));
+
+    channel_slow_enable  = 1'b0;
+    channel_slow_latency = 16'd150;
+    channel_latency      = 16'd10;
+    host_pattern[h]      = 2'd0;
+  endtask
+
+  // One host completion handshake, which lets one lookup on from P3 of a
+  // stopped host
+  task automatic step_completion(input int h);
+    @(posedge core_clk);
+    host_cpl_hold[h] = 1'b0;
+    @(posedge core_clk);
+    host_cpl_hold[h] = 1'b1;
+  endtask
+
+  // A host stops with its table full and lookups of slots 2 and 3 taken in
+  // turn, slot 2 at even positions since reset. Each step moves the older
+  // lookup out of the two-entry P3 buffer, which takes its slots in turn.
+  // Slot 3 is released and added again with the step at each offset from
+  // the EVENT_HI handshake, so that at one offset a lookup leaves P3 at the
+  // edge at which the update writes slot 3 while the other waits behind it,
+  // from either buffer slot. A lookup of slot 2 must keep its translation,
+  // and one of slot 3 read before the write completes with STATUS_DECODE.
+  localparam int STEP_FIRST = 8;
+  localparam int STEP_LAST  = 16;
+
+  task automatic run_stale_steps(input int h);
+    logic [HOST_TAG_W-1:0] tag;
+
+    channel_latency    = 16'd10;
+    host_pattern[h]    = 2'd0;
+    host_write_mask[h] = '0;
+    host_enable[h]     = 1'b1;
+    if (host_request_count[h] % 2 == 1)
+      issue_one(h, 2, tag);
+
+    // Stopped with slots 2 and 3 in turn
+    host_issue_limit[h] = '0;
+    host_slot_mask[h]   = 64'hC;
+    host_in_turn[h]     = 1'b1;
+    stop_host(h);
+
+    for (int offset = STEP_FIRST; offset <= STEP_LAST; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        fork
+          if (kind == 0)
+            release_slot(h, 3);
+          else
+            add_slot(h, 3);
+          begin
+            while (!(s_axi_awaddr == REG_EVENT_HI && address_fired && data_fired))
+              @(negedge core_clk);
+            wait_cycles(offset);
+            step_completion(h);
+          end
+        join
+        wait_acks(1000);
+      end
+    end
+
+    host_in_turn[h]  = 1'b0;
+    host_enable[h]   = 1'b0;
+    host_cpl_hold[h] = 1'b0;
+    quiesce(2000);
   endtask
 
   task automatic run_map_update();
@@ -2914,12 +3127,14 @@ module dcu_top_tb;
 
     // Completion order after a hold
     run_pick_order(6);
+    run_bypass_pick_order(2);
 
     // Drain compare on every block bit
     run_block_patterns();
 
     // Stale marks in a full P3 buffer
     run_stale_lookups(6);
+    run_stale_steps(5);
 
     // Cases release_stale_behind_stopped_host, release_stale_neighbour_entry,
     // release_old_lookups_drain, release_drain_window_miss, release_stopped_host
@@ -2958,8 +3173,10 @@ module dcu_top_tb;
     host_cpl_hold[6] = 1'b0;
     quiesce(3000);
 
-    // Drain compare of each of the first table entries
+    // Drain compare of each of the first table entries, and of entries
+    // across the upper half
     run_entry_drains();
+    run_high_entry_drains(1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3160,6 +3377,46 @@ module dcu_top_tb;
   localparam int         FAULT_HOST       = 4;
   localparam logic [7:0] FAULT_WORD       = 8'h5A;
   localparam int         FAULT_BIT        = 37;
+  localparam int         RECOVER_CYCLES   = 2400;
+
+  // The cell in FAULT_WORD fails the march of partition 0 and then recovers.
+  // March C- writes the word for the last time about 2,150 cycles after the
+  // start and the map clear reaches it about 2,650 cycles after, so the fault
+  // is lifted halfway between the two. The clear must write zero over the
+  // failed cell, and a lookup of its entry in either SRAM then completes
+  // with STATUS_DECODE.
+  task automatic run_mbist_recovery();
+    logic [31:0] value;
+    longint      start;
+
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr('0, 8, value);
+    clear_closed();
+    tap_dr(32'h01, 8, value);
+    mbist_armed[0] = 1'b1;
+    start = cycle;
+    wait_cycles(RECOVER_CYCLES);
+    fakeram_256x64_fault::armed = 1'b0;
+    value = '0;
+    while (!value[16] && cycle - start < 6000)
+      reg_read(REG_STATUS, value);
+    $display("STATUS %h after BIST of partition 0 with a cell that recovers", value);
+    if (value[24] != 1'b1 || value[16] != 1'b1 || value[8] != 1'b1 || value[0] != 1'b1)
+      fail($sformatf("STATUS %h after BIST of partition 0 with a failing cell, expected fail, done, empty and ready",
+                     value));
+    check_closed(8'h01, "BIST with a cell that recovers");
+
+    for (int sram = 0; sram < 2; sram++) begin
+      write_window(0, 2, base_block_of(0) + 24'd36, 12'd4, 11'(1024 * sram + 4 * int'(FAULT_WORD)), 1'b1);
+      status_seen[0][STATUS_DECODE] = 0;
+      traffic(0, 64'hF << 36, 8'd0);
+      wait_cycles(100);
+      quiesce(2000);
+      if (status_seen[0][STATUS_DECODE] == 0)
+        fail($sformatf("bench: no lookup of word %h of SRAM %0d after the BIST", FAULT_WORD, sram));
+    end
+    write_window(0, 2, base_block_of(0) + 24'd36, 12'd4, 11'd0, 1'b0);
+  endtask
 
   task automatic run_mbist_fault();
     logic [31:0] value;
@@ -3220,6 +3477,8 @@ module dcu_top_tb;
     quiesce(2000);
     if (status_seen[FAULT_HOST][STATUS_OK] == 0)
       fail($sformatf("host %0d never completed OK on the entry added during BIST", FAULT_HOST));
+
+    run_mbist_recovery();
 
     // Repaired: a start clears the fail bits and every partition passes
     fakeram_256x64_fault::armed = 1'b0;
