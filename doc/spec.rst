@@ -571,6 +571,36 @@ again after global route. With both corners loaded, the latency of the
 generated axi clocks mixes the corners, and the repair chased 466 ps of hold
 misses that the fast corner alone does not have.
 
+8.3 Timing ECO
+--------------
+
+Hold repair after the tree sees placement estimates, on which the tree
+spreads the top registers by 155 ps at FF. The routed tree spreads them by
+101 ps, and puts the channel completion FIFOs at the mean arrival, so the
+HB4xp67 cells that the repair placed on the channel completion inputs cost
+up to 360 ps of setup at SS and buy hold that the routed design does not
+need. The routed top is therefore closed by a scripted ECO, which times the
+routed database from its own extraction at SS, TT and FF in one session.
+Its edits are made in the order below.
+
+1. Clock pins over 55 ps of slew at TT, where a leaf wire reaches registers
+   far from their buffer, get a BUFx4 at the centre of each group of such
+   pins within 30 um.
+2. Drivers with more than 300 ps of slew at SS step up to the next size of
+   their cell, which keeps sign-off's 320 ps bar with margin.
+3. Hold cells on paths with less than 15 ps of setup slack step down one
+   size at a time, from HB4xp67 to a plain BUFx2, as long as hold keeps
+   8 ps at every corner.
+4. ``repair_timing`` sizes and swaps the threshold of the cells on paths
+   still short of 15 ps, without removing buffers.
+5. core_clk data pins with less than 8 ps of hold slack get an HB1xp67 to
+   HB4xp67 cell straight ahead of the pin, the smallest that restores the
+   margin without costing setup. The axi clocks are left out, because with
+   several corners loaded their generated latencies mix the corners.
+
+The new and resized cells are then legalized with every other cell locked,
+and only the nets that they touch are routed again.
+
 9 Power
 =======
 

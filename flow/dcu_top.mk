@@ -22,7 +22,7 @@ TOP_SDC_COMMON := constraints/dcu_top_gates.sdc constraints/dcu_top_ports.sdc /o
 TOP_MODES      := func shift capture
 
 .PHONY: dcu_top dcu_top-estimate dcu_top-synth dcu_top-floorplan dcu_top-bumps dcu_top-global-place dcu_top-place \
-        dcu_top-cts dcu_top-global-route dcu_top-route dcu_top-final dcu_top-scan-check dcu_top-scan-check-test \
+        dcu_top-cts dcu_top-global-route dcu_top-route dcu_top-eco dcu_top-final dcu_top-scan-check dcu_top-scan-check-test \
         dcu_top-scan-shift dcu_top-scan-shift-test dcu_top-chains dcu_top-cts-timing dcu_top-final-timing \
         dcu_top-timing dcu_top-congestion dcu_top-picture dcu_top-check dcu_top-check-test \
         dcu_top-early dcu_top-early-floorplan dcu_top-ci dcu_top-bump-sources dcu_top-bump-check \
@@ -220,12 +220,31 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_HASH)/detail_route.sha
 dcu_top-global-route: $(TOP_RESULTS)/5_2_hold.odb
 dcu_top-route: $(TOP_RESULTS)/5_route.odb
 
+# Timing ECO on the routed database, timed at all three corners on its own
+# extraction
+top_eco_inputs   := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
+                    $(TOP_FLOW)/flow.sdc constraints/dcu_top_func.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl
+top_eco_settings := TOP_ECO_SETUP_TARGET TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER TOP_ECO_CLOCK_SLEW TOP_ECO_MAX_SLEW \
+                    TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS
+
+$(TOP_HASH)/eco.sha: $(call top_made,$(top_eco_inputs)) dcu_top-force
+	$(call top_stamp,$(top_eco_inputs),$(top_eco_settings))
+
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_HASH)/eco.sha
+	TOP_CORNER=TT $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_extract.log $(TOP_FLOW)/eco_extract.tcl
+	TOP_CORNERS="SS TT FF" $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco.log $(TOP_FLOW)/eco.tcl
+	@cat $(TOP_REPORTS)/eco.txt
+	$(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_route.log $(TOP_FLOW)/eco_route.tcl
+	@grep -E "DRT-0199|violations|ANT-" $(TOP_LOGS)/5_3_eco_route.log | tail -3
+
+dcu_top-eco: $(TOP_RESULTS)/5_3_eco.odb
+
 # ==============================================================================
 # 6. Fill, final views and GDS
 # ==============================================================================
 
-$(TOP_HASH)/finish.sha: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/finish.tcl dcu_top-force
-	$(call top_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/finish.tcl,)
+$(TOP_HASH)/finish.sha: $(TOP_RESULTS)/5_3_eco.odb $(TOP_FLOW)/finish.tcl dcu_top-force
+	$(call top_stamp,$(TOP_RESULTS)/5_3_eco.odb $(TOP_FLOW)/finish.tcl,)
 
 $(TOP_RESULTS)/final.odb: $(TOP_HASH)/finish.sha
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/6_finish.log $(TOP_FLOW)/finish.tcl

@@ -10,9 +10,10 @@ import sys
 import odb
 
 # The resizer names every buffer of repair_timing -hold hold<N>, in every
-# stage that repairs hold. Clock tree, delay, branch and port buffers have
-# names of their own, so none of them matches.
-HOLD_NAME = re.compile(r"^hold[0-9]+$")
+# stage that repairs hold, and the top's ECO names its delay cells
+# eco_hold_<N>. Clock tree, delay, branch and port buffers have names of their
+# own, so none of them matches.
+HOLD_NAME = re.compile(r"^(hold|eco_hold_)[0-9]+$")
 BUFFER_NAME = re.compile(r"^(BUF|HB)")
 STAGE_REPORT = re.compile(r"^hold buffers ([0-9]+)  area ([0-9.]+) um2", re.MULTILINE)
 RESIZER_LOG = re.compile(r"^\[INFO RSZ-0032\] Inserted ([0-9]+) hold buffers\.", re.MULTILINE)

@@ -92,3 +92,15 @@ export TOP_DELAY_BUFFER_PS  := 28
 
 export TOP_HOLD_MARGIN      := 15
 export TOP_HOLD_BUFFER_PCT  := 40
+
+# ------------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# Slack goals of the ECO in its own timing (ps), the clock pin slew that
+# splits a leaf net at TT (ps), and the data slew bar at SS (ps)
+export TOP_ECO_SETUP_TARGET := 15
+export TOP_ECO_HOLD_MARGIN  := 8
+export TOP_ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+export TOP_ECO_CLOCK_SLEW   := 55
+export TOP_ECO_MAX_SLEW     := 300

@@ -29,6 +29,11 @@ if {$placed} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+  # Extraction alone leaves the timer without wires
+  set spef $::env(TOP_RESULTS)/timing_${stage}_${mode}_$corner.spef
+  write_spef $spef
+  read_spef $spef
 }
 
 set suffix [expr {$placed ? $mode : "${stage}_${mode}_$corner"}]
