@@ -22,15 +22,14 @@ CHECK_PART_DB      ?= $(CHECK_PART_RUN)/layout/final.odb
 CHECK_TOP_DB       ?= $(CHECK_TOP_RUN)/layout/final.odb
 
 # Flow stages with hold repair, as BEFORE,AFTER,REPORT. The flows report
-# each top stage's hold buffers, the top's ECO included, and the partition's
-# tree stage, and the partition's route stage has the resizer's log only.
+# each top stage's hold buffers and the partition's tree stage, and the
+# partition's route stage has the resizer's log only.
 CHECK_PART_FLOW   ?= $(BUILD)/dcu_part
 CHECK_TOP_FLOW    ?= $(BUILD)/dcu_top
 CHECK_PART_STAGES ?= $(CHECK_PART_FLOW)/place.odb,$(CHECK_PART_FLOW)/cts.odb,$(CHECK_PART_FLOW)/reports/cts_tree.txt \
                      $(CHECK_PART_FLOW)/cts.odb,$(CHECK_PART_FLOW)/route.odb,$(CHECK_PART_FLOW)/logs/route.log
 CHECK_TOP_STAGES  ?= $(CHECK_TOP_FLOW)/4_cts.odb,$(CHECK_TOP_FLOW)/4_hold.odb,$(CHECK_TOP_FLOW)/reports/4_hold.txt \
-                     $(CHECK_TOP_FLOW)/5_1_global_route.odb,$(CHECK_TOP_FLOW)/5_2_hold.odb,$(CHECK_TOP_FLOW)/reports/5_2_hold.txt \
-                     $(CHECK_TOP_FLOW)/5_route.odb,$(CHECK_TOP_FLOW)/5_3_eco.odb,$(CHECK_TOP_FLOW)/reports/eco.txt
+                     $(CHECK_TOP_FLOW)/5_1_global_route.odb,$(CHECK_TOP_FLOW)/5_2_hold.odb,$(CHECK_TOP_FLOW)/reports/5_2_hold.txt
 
 # Levels for the SLVT, hold buffer and skew checks. Flat timing always takes
 # both.

@@ -1,0 +1,93 @@
+==================================================
+dcu_top run 16: timing ECO on the routed top
+==================================================
+
+1. Cause
+========
+
+Run dcu_top_15 failed setup by 244.7 ps at SS on the channel completion
+ports. Its hold repair ran after the tree and after global route, at FF
+alone and on estimated wires, where the tree spread the top registers by
+155 ps. The routed tree spreads them by 101 ps at FF (695.2 to 820.9 ps at
+SS, 401.6 to 502.7 ps at FF), and the completion FIFO registers sit near
+the mean arrival at both corners. The three HB4xp67 cells ahead of a FIFO
+register therefore bought hold that the routed design no longer needed,
+and cost about 120 ps each at SS::
+
+    803.8  clock network delay (propagated), reference register
+    500.0  1303.8 v input external delay
+    122.2  1466.1 v hold18164/Y (HB4xp67_ASAP7_75t_R)
+    134.9  1690.0 v hold18155/Y (HB4xp67_ASAP7_75t_R)
+    103.4  1917.3 v hold18156/Y (HB4xp67_ASAP7_75t_R)
+    -247.9 slack (VIOLATED)
+
+The routed top's own extraction, timed at SS, TT and FF in one session,
+gave -239.6 ps of setup on this path, within 5 ps of sign-off. Its hold
+figures for core_clk are about 11 ps more pessimistic than sign-off's (-21.0
+against -10.1 ps on the event queue), and those of the axi clocks are not
+usable there, because their generated latencies mix the corners.
+
+2. Fix
+======
+
+The ECO stage (``flow/dcu_top/eco.tcl`` and ``eco_route.tcl``, described in
+the specification, section 8.3) edits the routed database of run dcu_top_15
+and routes again the nets that it touched. Its edits are listed below.
+
+==========================================  ========================================
+Edit                                        Count
+==========================================  ========================================
+Clock pins over 55 ps at TT, buffered       5 groups on 4 leaf nets
+Drivers over 300 ps of slew at SS, upsized  10 cells, 10 size steps
+Hold cells stepped down on failing setup    100 steps on 60 cells
+Setup repair                                13 upsized, 17 threshold swaps, 1 buffer
+Delay cells at core_clk data pins           479 cells, 34.9 um2
+==========================================  ========================================
+
+The ECO's own timing after the edits was +15.1 ps of setup over all three
+corners. Hold stayed at -8.8 to -1.7 ps on 33 event queue pins, where a
+larger delay cell would have cost setup; the ECO's view of these paths is
+about 11 ps more pessimistic than sign-off's. The hold cells stepped down alone had left
+-22.5 ps on the channel 0 completion path, where both remaining cells were
+already BUFx2, and ``repair_timing`` closed it with 13 upsized cells, 17
+threshold swaps, 2 pin swaps and one buffer that splits a load.
+
+3. Routing
+==========
+
+The route session legalized 555 new and resized cells (at most 4.6 um of
+displacement) and rerouted their nets. The attempts are listed below.
+
+=======  ====================================  ==============================================
+Attempt  Nets rerouted                         Result
+=======  ====================================  ==============================================
+1        674, edits without setup repair       stopped by hand in iteration 1 (2,767
+                                               violations after iteration 0), to free the
+                                               cores for attempt 2
+2        724                                   2,880 violations after iteration 0, 2,307
+                                               after iteration 1, then DRT-1231 in
+                                               iteration 2
+3        4,335, with the nets of 5,414         running at the time of this record
+         neighbouring cells
+=======  ====================================  ==============================================
+
+Attempt 2 stopped on a pin that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_xbar.g_slice\[0\].u_slice.g_completion\[2\].u_fifo.entries\[1\]$_DFF_P_/SE
+    does not have access point
+
+Each attempt's iteration 0 takes about 27 minutes on 11 threads, because the
+router visits the whole die. The flop had no changed cell within 0.5 um
+before legalization. Attempt 3 therefore reroutes the nets of every cell
+within 1 um of a changed cell, in its row and the rows beside it.
+
+4. Open points
+==============
+
+The ECO stage is not in the path to the final layout until one attempt ends
+with 0 violations, so run dcu_top_15 stays the top's sign-off database. Its
+setup, hold, clock slew and data slew misses stand in ``tb/pending``. The
+edit stage's figures above come from the ECO's own timing and are not
+sign-off figures. Port register skew (6 registers up to 57 ps from the
+mean, on a leaf fed by a 230 um unbuffered wire in the group 0 tree), the
+traffic IR drop and the shift IR drop are not addressed by the ECO.

@@ -21,7 +21,10 @@ ports, where hold buffers placed for the fast corner sit on input paths,
 hold by 10.1 ps at FF, and clock, slew and IR drop items miss by small
 margins. Four checks that failed on configuration and streaming faults were
 corrected and run again on the same layout, and pass there (structure,
-crossings, power, lvs, drc, sdc), as the run record gives.
+crossings, power, lvs, drc, sdc), as the run record gives. A scripted
+timing ECO on the routed top (run dcu_top_16, `make dcu_top-eco`) takes its
+own setup figure from -239.6 ps to +15.1 ps, but its route has not yet ended
+clean, so it is not yet in the path to the final layout.
 
 ## RTL freeze
 
@@ -42,7 +45,11 @@ dcu_top_15 were made with the flow of commits `4a0b665` and `6ce658d`, and
 the top's sign-off and its reruns with the configuration and stream of this
 commit. The
 own checks' figures come from `make` on those databases, with the scripts of
-commits `f02fdd7` and `0cc1bb0`. Sign-off times every mode at SS (0.63 V,
+commits `f02fdd7` and `0cc1bb0`. The mutants figures come from the testbench
+of commit `a2cc50a`: a full partition sign-off run and the top's function
+checks (lock, design, bench, mutants), both on that commit. The shift IR
+figure of the top comes from `make shift-ir-own` on run dcu_top_15's routed
+database, at commit `ed359ac`. Sign-off times every mode at SS (0.63 V,
 100 C) for setup and FF for hold, with extracted parasitics and 5% OCV.
 Paths through the SRAMs rest on their typical-only model and are estimates.
 
@@ -54,13 +61,13 @@ Paths through the SRAMs rest on their typical-only model and are estimates.
 | core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 150.9 ps at SS, 114.1 ps at TT, across both levels | make checks on the dcu_part_12 and dcu_top_15 sign-off runs |
 | Flat timing across both levels | 0 ps | | setup -246.8 ps at SS, hold -10.1 ps at FF (inside partitions +50.9 and +10.4 ps) | make checks on the dcu_part_12 and dcu_top_15 sign-off runs |
 | Hold buffers | under 8% of cell area | 7.12% | 11.51% (8,493 buffers, 866.4 um2) | make checks on the dcu_part_12 and dcu_top_15 sign-off runs |
-| Static IR drop, traffic at 1.25 times | partition 0.5%, top 1.9% | VDD 0.38%, VSS 0.36% | VDD 1.94%, VSS within 1.9% (151.1 mW) | dcu_part_12, dcu_top_15 sign-off |
-| Static IR drop, shift at 1.25 times | partition 0.5%, top 1.9% | VDD 0.16%, VSS 0.13% (own analysis) | VDD 1.60%, VSS 2.73% (own analysis, global-routed top) | make shift-ir at commit `f02fdd7` |
+| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | VDD 1.94%, VSS 1.88% (151.1 mW) | dcu_part_12, dcu_top_15 sign-off |
+| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% (0.5% and 1.9% at workload power) | VDD 0.16%, VSS 0.13% (own analysis) | VDD 1.52%, VSS 2.82% (own analysis, routed top) | make shift-ir-own on dcu_part_12 and dcu_top_15 |
 | Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | dcu_part_12, dcu_top_15 |
 | Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | dcu_part_12, dcu_top_15 |
 | Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state at commit `f02fdd7` |
 | Line and branch coverage | 90% | 100% and 100% | 100% and 100% | sign-off coverage, dcu_part_12 and CI |
-| Mutants, all and control | 85% and 70% | 29 of 30, 17 of 20 | 26 of 30, 20 of 20 | dcu_part_12, dcu_top_15 sign-off |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off at commit `a2cc50a` |
 | Latency, host pin to channel port | at most 9 cycles | 8 | | bench run latency |
 | Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (3,890 with random addresses) | | bench run workload |
 | One host alone, round trip = `OT_DEPTH` | at least 990 per 1,000 cycles | 1,000 | | bench run single_host |
@@ -128,10 +135,13 @@ their figures.
 - Top hold at FF: -10.1 ps on 70 to 86 endpoints in the event queue, and
   -4.2 ps at TT in shift on `s_axi_awvalid`.
 - Top clocks: 6 port registers up to 57 ps from the mean arrival (limit
-  50 ps), and the tck tree's slew at 105.8 ps at TT (limit 60 ps).
+  50 ps), and 11 register clock pins over the 60 ps slew limit at TT (worst
+  105.8 ps), where core_clk leaf wires reach the TAP synchronizers and the
+  `mbist_start` registers from far away.
 - Top slew: 6 pins over 0.32 ns at SS, worst 0.3426 ns.
-- Top static IR drop on the traffic workload: VDD 1.94% at 1.25 times
-  power against the 1.9% share, at the north-east partition.
+- Top static IR drop on the traffic workload: VDD 1.94% at workload power
+  against the top's 1.9% share (2.43% at 1.25 times against 2.375%), at
+  the north-east partition.
 - The partition's full run is OPEN, so the top's levels check is open.
 - Top hold buffers: 11.5% of cell area against 8% (runs dcu_top_14 and
   dcu_top_15, and the own check on the global-routed top, 11.51%).
@@ -144,9 +154,15 @@ their figures.
   partition pins and +50.9 ps inside the partitions; hold -10.1 ps at FF in
   every mode inside the top, +2.5 ps across the pins and +10.4 ps inside
   the partitions.
-- Shift IR at the top: VSS 2.73% at 1.25 times power against 2.375% on the
-  global-routed top (own analysis). The spine's top row of VSS followpins
-  has almost no vias, because the spine's M5 straps stop below it.
+- Shift IR at the top: VSS 2.82% at 1.25 times power against 2.375% on the
+  routed top of run dcu_top_15 (own analysis), worst in the spine's top row.
+  Both levels together reach 2.96% against 3.0%. The spine's top row of VSS
+  followpins has almost no vias, because the spine's M5 straps stop below
+  it.
+- The timing ECO (run dcu_top_16) edits the routed top, but its route has
+  not yet ended clean: one attempt stopped with DRT-1231 on a pin beside the
+  changed cells, and the next reroutes the nets of the neighbouring cells
+  too.
 - Partition gate-level simulation: the errors run fails from the all-ones
   start (3510 requests per 1000 cycles against the bench's floor of 3600).
 
@@ -160,11 +176,12 @@ their figures.
   simulation (3510 requests per 1000 cycles with host 3 holding its
   completions, against the bench's floor of 3600), because that start
   draws other traffic. The bench's own seed gives 3830.
-- Control mutants 94, 95 and 101 of the partition survive. They hold the
-  write condition of `entry_block` for entries 65, 71 and 92, and no run
-  drains a block whose last holder sits in such an entry. Of the top's
-  mutants, 3, 7, 14 and 16 survive: three change nothing seen at the ports,
-  and two show only under rare timing.
+- Partition mutant 27 survives and was found equivalent by a k-induction
+  proof that is not kept in the repository. Top mutant 16 survives and is
+  argued equivalent in functional mode, with no proof run. Both stand in
+  `tb/pending` with their reasons. The runs that now catch the earlier
+  survivors each hit their mutant in one partition, and one of them at a
+  single timing offset.
 - Random addresses give 3,890 channel requests per 1,000 cycles, under the
   3,900 that sequential lines meet (review row S8).
 - Paths through the SRAMs rest on a typical-only model with a derate and
