@@ -5,9 +5,11 @@
 include = ["signoff/dcu_top.limits.toml", "signoff/dcu_top.coverage.toml"]
 design  = "designs/dcu_top.json"
 
-# Partition views from its routed hand-off; -D part_views=... points at another set
+# Partition views from its routed hand-off; -D part_views=... points at another
+# set, and -D top_out=... at another results folder of the top
 [vars]
 part_views = "build/dcu_part/views"
+top_out    = "build/dcu_top"
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -15,8 +17,8 @@ part_views = "build/dcu_part/views"
 
 [files]
 synth = "build/dcu_top/synth.v"
-odb   = "build/dcu_top/final.odb"
-gds   = "build/dcu_top/final.gds"
+odb   = "$top_out/final.odb"
+gds   = "$top_out/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -3,7 +3,10 @@
 # -----------------------------------------------------------------------------
 
 source $::env(TOP_FLOW)/load.tcl
-read_db $::env(TOP_RESULTS)/5_route.odb
+
+# TOP_FINISH_IN=5_3_eco finishes the ECO's database instead of the route's
+set finish_in [expr {[info exists ::env(TOP_FINISH_IN)] ? $::env(TOP_FINISH_IN) : "5_route"}]
+read_db $::env(TOP_RESULTS)/$finish_in.odb
 
 # ------------------------------------------------------------------------------
 # Fill
