@@ -107,6 +107,7 @@ command counts as signed off.
 |---|---|
 | `make dcu_part-views` | the partition to GDS, with its hand-off views in `build/dcu_part/views` (GDS, LEF, Liberty per corner, netlist, SPEF, chains, SDC per mode) |
 | `make dcu_top-final dcu_top-chains` | the top to GDS, its chain check and the scan shift simulation of its final netlist |
+| `make dcu_top-eco` | the timing ECO on the routed top (run dcu_top_16), not yet in the path to the final layout |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks |
 | `make checks` | flat timing, flat core_clk skew, SLVT share and hold-buffer area on both levels' final netlists |
 | `make four-state`, `make shift-ir` | the four-state reset simulation and the shift-mode IR drop |
