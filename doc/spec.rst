@@ -599,10 +599,9 @@ Its edits are made in the order below.
    several corners loaded their generated latencies mix the corners.
 
 The new and resized cells are then legalized with every other cell locked,
-and the nets that they touch are routed again, with the nets of their
-neighbours, since a new cell can leave a neighbour's pin without an access
-point. The ECO is not yet in the path from ``5_route.odb`` to the final
-layout, because its route has not yet ended clean (run dcu_top_16).
+and the nets that they touch are routed again. The ECO is not yet in the
+path from ``5_route.odb`` to the final layout, because its route has not yet
+ended clean (run dcu_top_16).
 
 9 Power
 =======

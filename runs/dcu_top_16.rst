@@ -67,19 +67,26 @@ Attempt  Nets rerouted                         Result
 2        724                                   2,880 violations after iteration 0, 2,307
                                                after iteration 1, then DRT-1231 in
                                                iteration 2
-3        4,335, with the nets of 5,414         running at the time of this record
-         neighbouring cells
+3        4,335, with the nets of 5,414         6,205 violations after iteration 0, 2,342
+         neighbouring cells                    after iteration 1, then the same DRT-1231
+                                               in iteration 2
 =======  ====================================  ==============================================
 
-Attempt 2 stopped on a pin that the ECO had not touched::
+Attempts 2 and 3 stopped on the same pin, which the ECO had not touched::
 
     [ERROR DRT-1231] Pin u_xbar.g_slice\[0\].u_slice.g_completion\[2\].u_fifo.entries\[1\]$_DFF_P_/SE
     does not have access point
 
-Each attempt's iteration 0 takes about 27 minutes on 11 threads, because the
-router visits the whole die. The flop had no changed cell within 0.5 um
-before legalization. Attempt 3 therefore reroutes the nets of every cell
-within 1 um of a changed cell, in its row and the rows beside it.
+Each attempt's iteration 0 takes about half an hour on 11 or 12 threads,
+because the router visits the whole die. After legalization no new or
+resized cell lies within 1 um of the flop, and its SE net (54 pins, driven
+by ``place7649``) is not among the touched nets. Rerouting the nets of every
+cell beside a changed one (attempt 3) more than doubled the violations after
+iteration 0 and did not move the failure, so that rule was taken out of the
+route session again. The next attempt destroys the wires of the failing
+pin's own net as well, the remedy that the sign-off tool's closing notes
+(``signoff help closing``, ASAP7 at size) give for this error on untouched
+nets.
 
 4. Open points
 ==============
@@ -88,6 +95,7 @@ The ECO stage is not in the path to the final layout until one attempt ends
 with 0 violations, so run dcu_top_15 stays the top's sign-off database. Its
 setup, hold, clock slew and data slew misses stand in ``tb/pending``. The
 edit stage's figures above come from the ECO's own timing and are not
-sign-off figures. Port register skew (6 registers up to 57 ps from the
-mean, on a leaf fed by a 230 um unbuffered wire in the group 0 tree), the
-traffic IR drop and the shift IR drop are not addressed by the ECO.
+sign-off figures, and no sign-off check has run on an ECO layout. Port
+register skew (6 registers up to 57 ps from the mean, on a leaf fed by a
+230 um unbuffered wire in the group 0 tree), the traffic IR drop and the
+shift IR drop are not addressed by the ECO.

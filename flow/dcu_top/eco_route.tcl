@@ -36,43 +36,6 @@ check_placement -verbose
 # Routing
 # ------------------------------------------------------------------------------
 
-# A cell placed beside a routed one can leave a pin of its neighbour without
-# an access point (DRT-1231 twenty minutes into the route, on a flop's SE pin
-# whose net the ECO did not touch). The nets of every cell within 1 um of a
-# new or resized cell, in its row and the rows above and below, are
-# therefore routed again too.
-set dbu [$block getDbUnitsPerMicron]
-set reach $dbu
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbors 0
-foreach name $cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} continue
-    foreach entry [dict get $rows $y] {
-      lassign $entry low high other
-      if {$high < [$box xMin] - $reach || $low > [$box xMax] + $reach} continue
-      incr neighbors
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend nets [$net getName]
-        }
-      }
-    }
-  }
-}
-set nets [lsort -unique $nets]
-puts "eco_route: [llength $nets] nets, $neighbors cells beside the changed ones"
-
 # Each touched net loses its wires, and a reconnection of one pin marks it for
 # the incremental global route
 set rerouted 0
