@@ -83,10 +83,17 @@ resized cell lies within 1 um of the flop, and its SE net (54 pins, driven
 by ``place7649``) is not among the touched nets. Rerouting the nets of every
 cell beside a changed one (attempt 3) more than doubled the violations after
 iteration 0 and did not move the failure, so that rule was taken out of the
-route session again. The next attempt destroys the wires of the failing
-pin's own net as well, the remedy that the sign-off tool's closing notes
-(``signoff help closing``, ASAP7 at size) give for this error on untouched
-nets.
+route session again. A fourth attempt, from an uncommitted copy of the route
+session that also destroyed the failing pin's own net (the remedy that
+``signoff help closing`` gives for this error on untouched nets), passed
+that pin and stopped in iteration 2 on the next one (2,905 and 2,314
+violations after iterations 0 and 1)::
+
+    [ERROR DRT-1231] Pin u_xbar.g_slice\[2\].u_slice.g_completion\[1\].u_fifo.entries\[22\]$_DFF_P_/D
+    does not have access point
+
+Each such round costs about 45 minutes, so the cause of the lost access
+points in iteration 2 must be found before the next attempt.
 
 4. Open points
 ==============

@@ -161,9 +161,10 @@ their figures.
   followpins has almost no vias, because the spine's M5 straps stop below
   it.
 - The timing ECO (run dcu_top_16) edits the routed top, but its route has
-  not yet ended clean: two attempts stopped with DRT-1231 in the router's
-  third iteration, on the SE pin of a flop that the ECO did not touch. No
-  sign-off check has run on an ECO layout.
+  not yet ended clean: three attempts stopped with DRT-1231 in the router's
+  third iteration, on flop pins that the ECO did not touch, and destroying
+  the failing pin's net only moved the failure to another pin. No sign-off
+  check has run on an ECO layout.
 - Partition gate-level simulation: the errors run fails from the all-ones
   start (3510 requests per 1000 cycles against the bench's floor of 3600).
 
