@@ -39,18 +39,23 @@ include flow/gatesim.mk
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels from a clean checkout to GDS, their full sign-off runs in order,
-# then the project's own checks. A failed run or check stops nothing after it,
+# Both levels from a clean checkout to GDS, their full sign-off runs, then the
+# project's own checks. The partition's sign-off runs beside the top's flow,
+# which needs only its views, and the top's sign-off, which reads the
+# partition's, waits for it. A failed run or check stops nothing after it,
 # and the target fails at the end if any did.
-signoff_levels = $(BUILD)/signoff_levels
+signoff_levels   = $(BUILD)/signoff_levels
+SIGNOFF_PART_JOBS ?= 3
 
 signoff:
 	@mkdir -p $(signoff_levels)
 	$(MAKE) dcu_part-views dcu_part-scan-shift PART_THREADS=$(THREADS)
 	@status=0; \
-	 signoff run signoff/dcu_part.toml -j $(THREADS) > $(signoff_levels)/dcu_part.log 2>&1 || status=1; \
+	 signoff run signoff/dcu_part.toml -j $(SIGNOFF_PART_JOBS) > $(signoff_levels)/dcu_part.log 2>&1 & part=$$!; \
+	 $(MAKE) dcu_top-final dcu_top-chains TOP_THREADS=$(THREADS); top=$$?; \
+	 wait $$part || status=1; \
 	 tail -1 $(signoff_levels)/dcu_part.log; \
-	 $(MAKE) dcu_top-final dcu_top-chains TOP_THREADS=$(THREADS) || exit 1; \
+	 [ $$top = 0 ] || exit 1; \
 	 signoff run signoff/dcu_top.toml -j $(THREADS) > $(signoff_levels)/dcu_top.log 2>&1 || status=1; \
 	 tail -1 $(signoff_levels)/dcu_top.log; \
 	 for target in checks four-state shift-ir; do $(MAKE) $$target || status=1; done; \

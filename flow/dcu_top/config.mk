@@ -69,6 +69,11 @@ export TOP_SETUP_MARGIN  := 10.0
 # keeps a margin on slew and capacitance at every stage (%)
 export TOP_SLEW_MARGIN   := 20
 
+# Longest signal wire without a repeater after the tree (um). Unrepeated
+# wires of 200 um from the crossbar and the scan ports into the partitions
+# reached 0.39 ns of slew routed, and 0.56 ns at the partition pin.
+export TOP_MAX_WIRE      := 100
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
@@ -76,6 +81,10 @@ export TOP_SLEW_MARGIN   := 20
 export TOP_ROUTE_LAYERS  := M2-M7
 export TOP_CLOCK_LAYERS  := M4-M7
 export TOP_ROUTE_ADJUST  := 0.25
+
+# Setup margin of the repair at global route (ps). Its placement estimates
+# read a clock gate enable path of run dcu_top_18 25 ps better than routed.
+export TOP_ROUTE_SETUP_MARGIN := 30
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
@@ -96,8 +105,10 @@ export TOP_DELAY_BUFFER_PS  := 28
 export TOP_CTS_GATE_INSERTION := 1
 export TOP_CTS_BALANCE_LEVELS := 0
 
-# Longest clock wire between buffers after the builder (um)
+# Longest clock wire between buffers after the builder, and the farthest
+# register from its leaf buffer before it gets one of its own (um)
 export TOP_CLOCK_MAX_WIRE     := 60
+export TOP_CLOCK_LEAF_REACH   := 40
 
 # Leaves whose arrivals at SS lie within this band are ordered by location
 # when the chains are stitched along the tree (ps)

@@ -208,9 +208,19 @@ set_propagated_clock [all_clocks]
 # The builder left single wires of 200 um and more between tree levels where
 # a gate's registers lie along the spine, and those do not shrink at the fast
 # corner as buffers do
+set unrepaired {}
+foreach inst [$block getInsts] {
+  dict set unrepaired [$inst getName] 1
+}
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(TOP_CLOCK_MAX_WIRE)
 estimate_parasitics -placement
+set wire_repeaters {}
+foreach inst [$block getInsts] {
+  if {![dict exists $unrepaired [$inst getName]]} {
+    lappend wire_repeaters [$inst getName]
+  }
+}
 
 report_tree built
 
@@ -376,6 +386,48 @@ estimate_parasitics -placement
 report_tree hung
 
 # ------------------------------------------------------------------------------
+# Registers far from their leaf
+# ------------------------------------------------------------------------------
+
+# A leaf net that reaches one register far from the rest, across the
+# keep-out in run dcu_top_18, gave that register 74 ps of clock slew at TT
+# against 60. A register farther than the reach from its leaf buffer gets a
+# buffer of its own beside it, fed from the leaf buffer's input, so that the
+# register keeps its arrival. Hung below the leaf buffer in a first trial,
+# these buffers added their delay and spread the top registers from 85.3 to
+# 90.5 ps at SS.
+set root_net [[[$block findInst [lindex $root_gate_cells 0]] findITerm CLK] getNet]
+set reach $::env(TOP_CLOCK_LEAF_REACH)
+set near_index 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $root_net} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [location $iterm] pin_x pin_y
+  lassign [location $driver] driver_x driver_y
+  set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  if {$distance <= $reach} continue
+  set step [expr {2.0 / $distance}]
+  set x [expr {$pin_x + $step * ($driver_x - $pin_x)}]
+  set y [expr {$pin_y + $step * ($driver_y - $pin_y)}]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins [pin_key $iterm]] -location [list $x $y] \
+    -buffer_name clkreach_$near_index -net_name clkreach_net
+  set leaf_input [[$driver getInst] findITerm A]
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]] && $leaf_input ne "NULL"} {
+    set reach_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    $reach_input disconnect
+    $reach_input connect [$leaf_input getNet]
+  }
+  incr near_index
+}
+note "registers beyond $reach um of their leaf buffer: $near_index, each with a buffer beside it"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Balance against the partitions
 # ------------------------------------------------------------------------------
 
@@ -537,45 +589,130 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {!$added} break
 }
 
-for {set pass 1} {$pass <= 6} {incr pass} {
-  estimate_parasitics -placement
-  set times [register_arrivals $slow]
+# A clock buffer whose loads left it goes, and so on up its tree
+proc remove_idle_buffers {} {
+  global block
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[$inst getName] ni $::wire_repeaters && ![string match clk* [$inst getName]] \
+            && ![string match delaybuf_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set loads [llength [$output getBTerms]]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {!$loads} {
+        lappend idle $inst
+      }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    incr removed [llength $idle]
+  }
+  return $removed
+}
 
-  set subtrees {}
-  foreach net $root_nets {
-    lappend subtrees {*}[subtrees $net $times]
-  }
-  set branches {}
-  foreach group {0 1 2 3} root $branch_roots {
-    set latest 0
-    foreach name [list u_part[expr {2 * $group}]/clk u_part[expr {2 * $group + 1}]/clk] {
-      set latest [expr {max($latest, [pin_arrival $name $slow] + $part_insertion($slow))}]
+# Wire repeaters between a clock pin and core_clk, or -1 where a clock gate
+# or anything but a buffer stands between them
+proc wire_repeaters_to_root {iterm} {
+  global root_net wire_repeaters
+  set net [$iterm getNet]
+  set repeaters 0
+  while {1} {
+    if {$net eq $root_net || [$net getName] eq "core_clk"} {
+      return $repeaters
     }
-    lappend branches $root $latest
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    if {![string match BUF* [[$cell getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return -1
+    }
+    if {[$cell getName] in $wire_repeaters} {
+      incr repeaters
+    }
+    set net [$input getNet]
   }
-  if {$pass == 1} {
-    set target [tcl::mathfunc::max {*}[dict values $subtrees] {*}[dict values $branches]]
-  }
+}
 
-  set added 0
-  foreach {iterm time} $subtrees {
-    set count [delay_count $time]
-    if {$count >= 1} {
-      delay_load $iterm $count
-      incr added $count
+# The core reset stage gates the ready of every port, so it is placed among
+# the channel ports, 180 um east of the other core_clk registers at the reset
+# unit. Its leaf took four wire repeaters and stayed 46 ps past the target
+# at SS after the balance (run dcu_top_18). An ungated register whose path from core_clk holds
+# two wire repeaters or more, and that ends later than the target by more
+# than the balance's threshold, is clocked from the root point instead, and
+# a second round of the balance gives it its delay chain there.
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round == 2} {
+    estimate_parasitics -placement
+    set times [register_arrivals $slow]
+    set moved 0
+    foreach {key time} $times {
+      if {$time <= $target + 0.8 * $buffer_delay} continue
+      set iterm [sta::sta_to_db_pin [get_pins $key]]
+      if {$iterm eq "NULL" || [wire_repeaters_to_root $iterm] < 2} continue
+      $iterm disconnect
+      $iterm connect $root_net
+      incr moved
+      note [format "%s: %.1f ps at %s past a target of %.1f, clocked from the root point" \
+        [[$iterm getInst] getName] $time $slow $target]
     }
+    if {!$moved} break
+    note "idle wire repeaters removed: [remove_idle_buffers]"
   }
-  foreach {root time} $branches {
-    set count [delay_count $time]
-    if {$count >= 1} {
-      delay_load [[$block findInst $root] findITerm A] $count
-      incr added $count
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    estimate_parasitics -placement
+    set times [register_arrivals $slow]
+
+    set subtrees {}
+    foreach net $root_nets {
+      lappend subtrees {*}[subtrees $net $times]
     }
+    set branches {}
+    foreach group {0 1 2 3} root $branch_roots {
+      set latest 0
+      foreach name [list u_part[expr {2 * $group}]/clk u_part[expr {2 * $group + 1}]/clk] {
+        set latest [expr {max($latest, [pin_arrival $name $slow] + $part_insertion($slow))}]
+      }
+      lappend branches $root $latest
+    }
+    if {$pass == 1 && $round == 1} {
+      set target [tcl::mathfunc::max {*}[dict values $subtrees] {*}[dict values $branches]]
+    }
+
+    set added 0
+    foreach {iterm time} $subtrees {
+      set count [delay_count $time]
+      if {$count >= 1} {
+        delay_load $iterm $count
+        incr added $count
+      }
+    }
+    foreach {root time} $branches {
+      set count [delay_count $time]
+      if {$count >= 1} {
+        delay_load [[$block findInst $root] findITerm A] $count
+        incr added $count
+      }
+    }
+    note [format "pass %d: target %.1f ps at %s, %d subtrees from %.1f to %.1f ps, %d delay buffers" \
+      $pass $target $slow [expr {[llength $subtrees] / 2}] [tcl::mathfunc::min {*}[dict values $subtrees]] \
+      [tcl::mathfunc::max {*}[dict values $subtrees]] $added]
+    if {!$added} break
   }
-  note [format "pass %d: target %.1f ps at %s, %d subtrees from %.1f to %.1f ps, %d delay buffers" \
-    $pass $target $slow [expr {[llength $subtrees] / 2}] [tcl::mathfunc::min {*}[dict values $subtrees]] \
-    [tcl::mathfunc::max {*}[dict values $subtrees]] $added]
-  if {!$added} break
 }
 note "delay buffers $delay_index"
 

@@ -24,7 +24,8 @@ set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYE
 # Port delays count from the tree's mean arrival, and hold is repaired in a
 # stage of its own
 estimate_parasitics -placement
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN) \
+  -max_wire_length $::env(TOP_MAX_WIRE)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 
 detailed_placement

@@ -34,12 +34,18 @@ report_worst_slack -min
 # Setup repair, then the final global route
 # ------------------------------------------------------------------------------
 
+# Electrical repair reads the routes, which detour round the keep-out and
+# the partitions where placement estimates run straight
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN) \
+  -max_wire_length $::env(TOP_MAX_WIRE)
+
 # The incremental router stopped with GRT-0228 (an edge usage of 65535) in
 # this repair, so the repair sees placement estimates and the design is
 # routed again in full after it
 estimate_parasitics -placement
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN) \
+  -max_wire_length $::env(TOP_MAX_WIRE)
+repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN) -repair_tns 100
 detailed_placement
 global_route -congestion_report_file $reports/route_congestion_repair.rpt -verbose
 global_connect

@@ -199,8 +199,23 @@ if {$pass eq "core"} {
   set_false_path -hold -from [all_inputs]
   set_false_path -hold -to [all_outputs]
 } elseif {$pass eq "ports"} {
+  # core_clk also reaches the registers under the axi gate, so those are
+  # left out by name. Run dcu_top_18 lost the axi to group 0 chain link
+  # between this pass and the core pass (-45.3 ps at SS routed).
+  set axi_registers {}
+  foreach clock $axi_clocks {
+    foreach register [all_registers -clock $clock] {
+      dict set axi_registers [get_full_name $register] 1
+    }
+  }
   foreach clock {core_clk tck} {
-    set_false_path -hold -from [all_registers -clock $clock] -to [all_registers -clock $clock]
+    set registers {}
+    foreach register [all_registers -clock $clock] {
+      if {![dict exists $axi_registers [get_full_name $register]]} {
+        lappend registers $register
+      }
+    }
+    set_false_path -hold -from $registers -to $registers
   }
 }
 
@@ -231,7 +246,8 @@ switch $pass {
 
 # Hold cells are weak drivers, and the six slew misses of the last routed top
 # sat on nets that changed after the last electrical repair
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN) \
+  -max_wire_length $::env(TOP_MAX_WIRE)
 
 detailed_placement
 optimize_mirroring
