@@ -245,8 +245,7 @@ dcu_top-global-route: $(TOP_RESULTS)/5_2_hold.odb
 dcu_top-route: $(TOP_RESULTS)/5_route.odb
 
 # Timing ECO on the routed database, timed at all three corners on its own
-# extraction. It is not yet in the path to the final layout, because its
-# route has not yet finished clean (run dcu_top_16).
+# extraction, for the last violations that the routed layout shows
 top_eco_inputs   := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
                     $(TOP_FLOW)/flow.sdc constraints/dcu_top_func.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl
 top_eco_settings := TOP_ECO_SETUP_TARGET TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER TOP_ECO_CLOCK_SLEW TOP_ECO_MAX_SLEW \
@@ -268,8 +267,11 @@ dcu_top-eco: $(TOP_RESULTS)/5_3_eco.odb
 # 6. Fill, final views and GDS
 # ==============================================================================
 
-$(TOP_HASH)/finish.sha: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/finish.tcl dcu_top-force
-	$(call top_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/finish.tcl,)
+# The final layout is the ECO's unless TOP_FINISH_IN names the route's
+export TOP_FINISH_IN ?= 5_3_eco
+
+$(TOP_HASH)/finish.sha: $(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl dcu_top-force
+	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl,TOP_FINISH_IN)
 
 $(TOP_RESULTS)/final.odb: $(TOP_HASH)/finish.sha
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/6_finish.log $(TOP_FLOW)/finish.tcl

@@ -398,7 +398,28 @@ report_tree hung
 # 90.5 ps at SS.
 set root_net [[[$block findInst [lindex $root_gate_cells 0]] findITerm CLK] getNet]
 set reach $::env(TOP_CLOCK_LEAF_REACH)
-set near_index 0
+set reach_index 0
+proc reach_buffer {iterm} {
+  global block tree_buffer reach_index
+  set driver [[$iterm getNet] getFirstOutput]
+  lassign [location $iterm] pin_x pin_y
+  lassign [location $driver] driver_x driver_y
+  set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  set step [expr {2.0 / $distance}]
+  set x [expr {$pin_x + $step * ($driver_x - $pin_x)}]
+  set y [expr {$pin_y + $step * ($driver_y - $pin_y)}]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins [pin_key $iterm]] -location [list $x $y] \
+    -buffer_name clkreach_$reach_index -net_name clkreach_net
+  set leaf_input [[$driver getInst] findITerm A]
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]] && $leaf_input ne "NULL"} {
+    set reach_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    $reach_input disconnect
+    $reach_input connect [$leaf_input getNet]
+  }
+  incr reach_index
+}
+
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match *DFF* $master] && ![string match SDF* $master]} continue
@@ -408,23 +429,11 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL"} continue
   lassign [location $iterm] pin_x pin_y
   lassign [location $driver] driver_x driver_y
-  set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
-  if {$distance <= $reach} continue
-  set step [expr {2.0 / $distance}]
-  set x [expr {$pin_x + $step * ($driver_x - $pin_x)}]
-  set y [expr {$pin_y + $step * ($driver_y - $pin_y)}]
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins [pin_key $iterm]] -location [list $x $y] \
-    -buffer_name clkreach_$near_index -net_name clkreach_net
-  set leaf_input [[$driver getInst] findITerm A]
-  if {[string match BUF* [[[$driver getInst] getMaster] getName]] && $leaf_input ne "NULL"} {
-    set reach_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-    $reach_input disconnect
-    $reach_input connect [$leaf_input getNet]
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > $reach} {
+    reach_buffer $iterm
   }
-  incr near_index
 }
-note "registers beyond $reach um of their leaf buffer: $near_index, each with a buffer beside it"
+note "registers beyond $reach um of their leaf buffer: $reach_index, each with a buffer beside it"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -655,6 +664,7 @@ proc wire_repeaters_to_root {iterm} {
 # two wire repeaters or more, and that ends later than the target by more
 # than the balance's threshold, is clocked from the root point instead, and
 # a second round of the balance gives it its delay chain there.
+set moved_pins {}
 for {set round 1} {$round <= 2} {incr round} {
   if {$round == 2} {
     estimate_parasitics -placement
@@ -666,6 +676,7 @@ for {set round 1} {$round <= 2} {incr round} {
       if {$iterm eq "NULL" || [wire_repeaters_to_root $iterm] < 2} continue
       $iterm disconnect
       $iterm connect $root_net
+      lappend moved_pins $iterm
       incr moved
       note [format "%s: %.1f ps at %s past a target of %.1f, clocked from the root point" \
         [[$iterm getInst] getName] $time $slow $target]
@@ -715,6 +726,18 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 note "delay buffers $delay_index"
+
+# The chain of a register clocked from the root point stands at the root
+# point, and its last wire reached 127 ps of slew at TT in run dcu_top_19.
+# The chain's last buffer gives way to one beside the register.
+set reached $reach_index
+foreach iterm $moved_pins {
+  reach_buffer $iterm
+}
+if {[llength $moved_pins]} {
+  note "registers clocked from the root point: [expr {$reach_index - $reached}] buffers beside them,\
+    [remove_idle_buffers] idle chain buffers removed"
+}
 
 detailed_placement
 estimate_parasitics -placement

@@ -265,8 +265,10 @@ note [format "setup repair: %d cells added  setup %.1f ps  hold %.1f ps" \
 # ------------------------------------------------------------------------------
 
 # Delay cells go straight ahead of the failing data pin, the smallest that
-# restores the margin without costing setup. Only core_clk endpoints are
-# judged: with several corners loaded the axi clocks mix their latencies.
+# restores the margin without costing setup. Only paths launched and
+# captured by core_clk are judged: with several corners loaded the axi
+# clocks mix their latencies, which showed 1,169 hold misses from axi_clk
+# into the event queue on run dcu_top_19, whose sign-off met hold.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set inserted 0
 set unmended {}
@@ -276,8 +278,10 @@ set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_
 set short_pins {}
 foreach path_end $ends {
   set clock [get_property $path_end endpoint_clock]
+  set launch [get_property $path_end startpoint_clock]
   set pin [get_property $path_end endpoint]
   if {$clock eq "NULL" || $clock eq "" || [get_property $clock name] ne "core_clk" || [$pin is_top_level_port]} continue
+  if {$launch eq "NULL" || $launch eq "" || [get_property $launch name] ne "core_clk"} continue
   lappend short_pins [get_full_name $pin]
 }
 
