@@ -725,6 +725,40 @@ for {set round 1} {$round <= 2} {incr round} {
     if {!$added} break
   }
 }
+# Leaves come out of the balance within about a buffer of the target, and
+# the earliest set the port skew: cfg_valid's leaf at 36 ps before the target
+# put cfg_valid[0] 49.5 ps from the mean of the port registers at SS in run
+# dcu_top_19, against 50. A leaf whose registers' mean arrives more than 0.8
+# of a buffer before the target takes delay ahead of its buffer or gate.
+estimate_parasitics -placement
+set times [register_arrivals $slow]
+set leaves {}
+foreach {key time} $times {
+  set iterm [sta::sta_to_db_pin [get_pins $key]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  dict lappend leaves [[$iterm getNet] getName] $time
+}
+set trimmed 0
+dict for {name leaf_times} $leaves {
+  set early [expr {$target - [mean $leaf_times]}]
+  if {$early <= 0.8 * $buffer_delay} continue
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set cell [$driver getInst]
+  set master [[$cell getMaster] getName]
+  if {[string match BUF* $master]} {
+    set input [$cell findITerm A]
+  } elseif {[string match ICG* $master]} {
+    set input [$cell findITerm CLK]
+  } else {
+    continue
+  }
+  set count [expr {int(round($early / $buffer_delay))}]
+  delay_load $input $count
+  incr trimmed $count
+}
+note "early leaves: $trimmed delay buffers"
+
 note "delay buffers $delay_index"
 
 # The chain of a register clocked from the root point stands at the root
