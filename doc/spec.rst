@@ -607,6 +607,17 @@ below.
    branches, get delay chains at their driver until their mean register
    arrival meets the target, the latest of the partition register arrivals
    and the subtree means at SS.
+6. A register more than 40 um from its leaf buffer gets a BUFx12 beside
+   it, fed from the leaf buffer's input, so that its clock pin sees a short
+   wire and its arrival stays.
+7. An ungated register that ends more than 22 ps past the target behind
+   two or more wire repeaters is clocked from the root point through a
+   delay chain of its own, and a buffer beside it replaces the chain's last
+   one. The core reset stage is such a register: it gates the ready of
+   every port, so it is placed among the channel ports, 176 um from the
+   other core_clk registers.
+8. A leaf whose registers' mean arrival comes more than 22 ps before the
+   target takes delay ahead of its buffer or clock gate.
 
 The tree is built and balanced in a session with the slow corner alone,
 because the axi clocks are generated on the tree and with two corners loaded
@@ -630,9 +641,12 @@ of four BUFx12 over 187 um and the partition's own tree: about 455 ps to the
 partition pins and 196 ps inside at SS, which gives the 650 ps mean above,
 and 490 ps and 392 ps at TT and FF. The skew across both levels is measured
 flat on the final netlists by the project's own check. On the routed top of
-run dcu_top_17 it is 103.5 ps at SS, 77.8 ps at TT and 62.1 ps at FF, the
-SS figure set by one direct core_clk register whose leaf wire electrical
-repair buffered after the tree.
+run dcu_top_17 it was 103.5 ps at SS, 77.8 ps at TT and 62.1 ps at FF, the
+SS figure set by the core reset stage on its buffered leaf wire. With steps
+6 and 7 (run dcu_top_19, 80.6 ps of top register spread at SS on estimates)
+it is 83.0 ps, 60.2 ps and 49.9 ps, and the port registers lie within
+49.5 ps, 34.6 ps and 25.8 ps of their mean. Step 8 brings the spread on
+estimates to 66.8 ps at SS; it has not yet been routed.
 
 Scan chains are stitched by location after global placement and stitched
 again once the tree is balanced. Each clock group's flops are taken root

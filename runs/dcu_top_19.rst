@@ -114,8 +114,9 @@ at the pin, is the next fix; it is not made here.
 4. Not run or unchecked
 =======================
 
-The shift and capture sessions of the flat timing check and ``make
-shift-ir-own`` were not run on this run. The tree database
+Of the flat timing sessions, shift passes (setup +7.2 ps at SS, hold
++6.3 ps at FF) and capture fails on the same path as func (-38.5 ps).
+``make shift-ir-own`` was not run on this run. The tree database
 ``4_1_tree.odb`` of this folder was later rewritten by a stamp rebuild with
 a copy of the same script differing in indentation only; its tree report
 lines are equal to the original log's.
