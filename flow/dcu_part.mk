@@ -22,7 +22,7 @@ part_hash     = $(addprefix $(PART_HASH)/,$(addsuffix .sha,$(1)))
         dcu_part-cts dcu_part-route dcu_part-final dcu_part-final-image dcu_part-reports dcu_part-cts-reports dcu_part-check dcu_part-check-test \
         dcu_part-report-test dcu_part-ci dcu_part-early dcu_part-abstract dcu_part-views dcu_part-congestion dcu_part-image \
         dcu_part-clean dcu_part-force dcu_part-scan-test dcu_part-scan-shift dcu_part-scan-shift-test dcu_part-chains \
-        dcu_part-stream-test
+        dcu_part-stream-test dcu_part-view-slew-test
 
 dcu_part: dcu_part-reports dcu_part-check
 
@@ -161,6 +161,26 @@ dcu_part-stream-test:
 	grep -q "^stream: cells without layout \['DFFHQNx9_ASAP7_75t_R'\]" $(part_stream_test)/unknown_cell.txt
 	test ! -e $(part_stream_test)/unknown_cell.gds
 	@echo "dcu_part-stream-test: the unknown cell stopped the stream, the kit cells streamed"
+
+# The view merge must keep both points of an arc and bar the data inputs, and
+# must stop on views that differ anywhere else
+part_view_test := $(PART_OUT)/view_slew_test
+part_view_case := tests/cases/view_input_slew/ideal.lib
+part_view_merge = python3 scripts/view_input_slew.py --ideal $(part_view_case) --slew 80
+
+dcu_part-view-slew-test:
+	@rm -rf $(part_view_test) && mkdir -p $(part_view_test)
+	sed 's/values("100.00000")/values("110.00000")/' $(part_view_case) > $(part_view_test)/slewed.lib
+	$(part_view_merge) --slewed $(part_view_test)/slewed.lib --out $(part_view_test)/merged.lib
+	grep -q 'values("100.00000, 110.00000")' $(part_view_test)/merged.lib
+	grep -q "max_transition : 80.0" $(part_view_test)/merged.lib
+	sed 's/values("300.00000,310.00000")/values("301.00000,311.00000")/' $(part_view_test)/slewed.lib \
+	    > $(part_view_test)/other_arc.lib
+	! $(part_view_merge) --slewed $(part_view_test)/other_arc.lib --out $(part_view_test)/other_arc_merged.lib \
+	    > $(part_view_test)/other_arc.txt 2>&1
+	grep -q "differ outside the setup and hold arcs" $(part_view_test)/other_arc.txt
+	test ! -e $(part_view_test)/other_arc_merged.lib
+	@echo "dcu_part-view-slew-test: the arcs got both points, the view with another arc changed stopped the merge"
 
 dcu_part-final-image: $(PART_OUT)/final.odb
 	$(part_env) QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(PART_OUT) \
@@ -324,7 +344,7 @@ $(1)/dcu_part.lef: $(call part_hash,$(PART_OUT)/$(2).odb flow/scripts/abstract.t
 
 # One corner per session, or every view takes the slow clock-to-output
 $(1)/dcu_part_%.lib: $(call part_hash,$(PART_OUT)/$(2).odb flow/scripts/abstract.tcl $(part_common) \
-                     constraints/dcu_part_func.sdc constraints/dcu_part_ports.sdc $(3))
+                     scripts/view_input_slew.py constraints/dcu_part_func.sdc constraints/dcu_part_ports.sdc $(3))
 	@mkdir -p $(1)
 	$(part_env) STAGE=$(2) VIEW=lib VIEW_DIR=$(1) CORNER=$$* SDC_NO_DRIVER=1 $(part_openroad) \
 	    -log $(PART_LOG)/$(2)_lib_$$*.log flow/scripts/abstract.tcl > /dev/null

@@ -32,5 +32,16 @@ if {$stage eq "final"} {
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
-    $view_dir/$::env(DESIGN)_$corner.lib
+set view $view_dir/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $view
+
+# The view's setup and hold arcs are single values for the transition that
+# its inputs see here, none. The top drove one input of run dcu_top_19 over
+# a long wire with 183 ps of slew, and the view read that path 41 ps better
+# than the flat netlist. A second view at the set transition gives each arc
+# its slope, and the top must keep its inputs within it (ps).
+set view_input_slew 120
+set_input_transition $view_input_slew [all_inputs -no_clocks]
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $view.slewed
+exec python3 scripts/view_input_slew.py --ideal $view --slewed $view.slewed --slew $view_input_slew --out $view
+file delete $view.slewed
