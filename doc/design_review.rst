@@ -247,9 +247,14 @@ The findings are listed below.
        ahead of the gates removed, one BUFx12 clocking all root gates,
        clock wires repeated every 60 um, and matched partition branches of
        four BUFx12 and 187 um (specification, section 8.2). core_clk still
-       enters from the west, as the plan sets it.
+       enters from the west, as the plan sets it. Run dcu_top_18 still had
+       the core reset stage 59.4 ps from the mean at SS, late on a leaf of
+       four wire repeaters; late ungated registers behind wire repeaters are
+       now clocked from the root point, registers far from their leaf get
+       a buffer fed beside the leaf, and early leaves take delay.
      - tree figures of run dcu_top_17 at SS, TT and FF, flat core_clk skew
-       from make checks, sign-off clocks (port skew)
+       from make checks (83.0, 60.2 and 49.9 ps on run dcu_top_19), sign-off
+       clocks (port registers within 49.5 ps on run dcu_top_19)
    * - C2
      - Hold repair at FF alone put up to three HB4xp67 on the channel
        completion inputs, 244.7 ps short of setup at SS (run dcu_top_15).
@@ -259,7 +264,8 @@ The findings are listed below.
        cell at each failing pin, FF in shift mode, and an SS guard that
        steps down hold cells on any setup miss.
      - sign-off slack in func, shift and capture of runs dcu_top_17 and
-       dcu_top_18
+       dcu_top_18; on run dcu_top_19, with the axi registers back in the FF
+       ports pass, setup +2.5 ps at SS and hold +1.5 ps at FF
    * - C3
      - The 37 top chains were stitched by location, so nearly every link
        needed a hold buffer at FF: 8,423 buffers, 11.5% of the top's cell
@@ -276,8 +282,12 @@ The findings are listed below.
        after the last electrical repair (run dcu_top_15).
      - medium
      - Clock wires repeated every 60 um after the builder, and electrical
-       repair after every hold pass.
-     - sign-off clocks and electrical of run dcu_top_17
+       repair after every hold pass. Run dcu_top_18 still had nine pins on
+       single wires of about 200 um, which placement estimates read under
+       the limit: signal wires over 100 um are now repeated, and the repair
+       at global route reads the routes.
+     - sign-off clocks and electrical of runs dcu_top_17 and dcu_top_19 (no
+       data pin over the limit)
    * - C5
      - Static IR on the top: VDD 1.94% at traffic power against 1.9% at the
        north-east partition, and VSS 2.82% at 1.25 times shift power
@@ -293,9 +303,13 @@ The findings are listed below.
      - The timing ECO's route disturbed thousands of nets and stopped three
        times with DRT-1231 on untouched flop pins (run dcu_top_16).
      - medium
-     - None in this pass. The fresh top run with C1 to C5 comes first, and
-       the ECO stays off the path to the final layout.
-     - run dcu_top_16 record
+     - The ECO's route now also rips up the nets of every cell within 1 um
+       of a changed cell in its row, whose access points the change can
+       take. Its hold cells are timed one corner at a time, since with all
+       three loaded the axi clocks mixed their latencies and showed 1,169
+       hold misses on run dcu_top_19, whose sign-off met hold. The ECO is
+       in the path to the final layout.
+     - run dcu_top_16 record; ECO route on run dcu_top_19
    * - C7
      - The errors run failed in gate-level simulation from the all-ones
        start, measured over 200 cycles while host 3's table was filling,
@@ -314,8 +328,14 @@ The findings are listed below.
        dcu_part_12 and dcu_top_15).
      - medium
      - The rebuilt tree puts the partition registers at the top's mean
-       arrival at every corner.
-     - flat timing from make checks on run dcu_top_17
+       arrival at every corner, and signal wires over 100 um are repeated
+       (run dcu_top_19: -38.5 ps on one endpoint). The remaining miss comes
+       from the partition's view: its setup arcs were single values for
+       ideal input transitions, and the top drives that pin with 183 ps of
+       slew, so the view read the path 41 ps better than the flat netlist.
+       The views now carry each arc at 0 and 120 ps of input transition and
+       bar the inputs above 120 ps.
+     - flat timing from make checks on runs dcu_top_17 and dcu_top_19
    * - C9
      - Partition mutant 27 was called equivalent by a proof that was not
        kept, and the partition's stream script exited 0 on failed checks.

@@ -564,7 +564,11 @@ buffers take 3,544 cells and 258.4 um2, 7.03% of the 3,674.8 um2 of cells.
 The Liberty views are written from the routed partition with its extracted
 parasitics, one corner per session, from an SDC without a driving cell on
 the clock port. They carry the tree as min and max clock tree path arcs on
-``clk``.
+``clk``. Each setup and hold arc of a data input is a table over the input's
+transition at 0 and 120 ps, from two views of one session, and every data
+input carries a maximum transition of 120 ps, which the top must keep. A
+single value for ideal inputs read a path of run dcu_top_19, whose input the
+top drove with 183 ps of slew, 41 ps better than the flat netlist.
 
 8.2 Top
 -------
@@ -686,14 +690,9 @@ SS, so the FF passes place each cell straight ahead of the failing pin.
 8.3 Timing ECO
 --------------
 
-Hold repair after the tree sees placement estimates, on which the tree
-spreads the top registers by 155 ps at FF. The routed tree spreads them by
-101 ps, and puts the channel completion FIFOs at the mean arrival, so the
-HB4xp67 cells that the repair placed on the channel completion inputs cost
-up to 360 ps of setup at SS and buy hold that the routed design does not
-need. The routed top is therefore closed by a scripted ECO, which times the
-routed database from its own extraction at SS, TT and FF in one session.
-Its edits are made in the order below.
+The routed top is checked by a scripted ECO for what the routed layout
+shows, and the final layout is the ECO's. It times the routed database from
+its own extraction. Its edits are made in the order below.
 
 1. Clock pins over 55 ps of slew at TT, where a leaf wire reaches registers
    far from their buffer, get a BUFx4 at the centre of each group of such
@@ -705,15 +704,22 @@ Its edits are made in the order below.
    8 ps at every corner.
 4. ``repair_timing`` sizes and swaps the threshold of the cells on paths
    still short of 15 ps, without removing buffers.
-5. core_clk data pins with less than 8 ps of hold slack get an HB1xp67 to
-   HB4xp67 cell straight ahead of the pin, the smallest that restores the
-   margin without costing setup. The axi clocks are left out, because with
-   several corners loaded their generated latencies mix the corners.
+5. Data pins with less than 8 ps of hold slack get an HB1xp67 to HB4xp67
+   cell straight ahead of the pin, the smallest that restores the margin
+   without costing setup, first at FF and then at SS.
 
-The new and resized cells are then legalized with every other cell locked,
-and the nets that they touch are routed again. The ECO is not yet in the
-path from ``5_route.odb`` to the final layout, because its route has not yet
-ended clean (run dcu_top_16).
+Steps 1 to 4 load SS, TT and FF in one session. Step 5 times each corner in
+a session of its own, as sign-off does, because with several corners loaded
+the generated axi clocks and the port budgets' reference mix their
+latencies: on run dcu_top_19, whose sign-off met hold, such a session showed
+1,169 hold misses. At FF the late data delays are scaled to the slow
+corner's, as in the hold passes.
+
+The new and resized cells are then legalized with every other cell locked.
+The nets that they touch are routed again, with those of every cell within
+1 um of a changed cell in its row, because a new neighbour can take a pin's
+access points, which stopped the route of run dcu_top_16 with DRT-1231 on
+untouched flop pins.
 
 9 Power
 =======
