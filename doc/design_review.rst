@@ -303,13 +303,15 @@ The findings are listed below.
      - The timing ECO's route disturbed thousands of nets and stopped three
        times with DRT-1231 on untouched flop pins (run dcu_top_16).
      - medium
-     - The ECO's route now also rips up the nets of every cell within 1 um
-       of a changed cell in its row, whose access points the change can
-       take. Its hold cells are timed one corner at a time, since with all
-       three loaded the axi clocks mixed their latencies and showed 1,169
-       hold misses on run dcu_top_19, whose sign-off met hold. The ECO is
-       in the path to the final layout.
-     - run dcu_top_16 record; ECO route on run dcu_top_19
+     - Not fixed. The ECO's hold cells are now timed one corner at a time,
+       since with all three loaded the axi clocks mixed their latencies
+       and showed 1,169 hold misses on run dcu_top_19, whose sign-off met
+       hold. Its route on run dcu_top_19 (83 cells), with the nets of the
+       changed cells' row neighbours rerouted as well, stopped again with
+       DRT-1231, on the SE pin of a flop 12.5 um from the nearest change,
+       whose net a neighbour shared. The ECO stays off the path to the
+       final layout, and run dcu_top_19 met setup and hold without it.
+     - run dcu_top_16 record, run dcu_top_19 record
    * - C7
      - The errors run failed in gate-level simulation from the all-ones
        start, measured over 200 cycles while host 3's table was filling,

@@ -690,9 +690,9 @@ SS, so the FF passes place each cell straight ahead of the failing pin.
 8.3 Timing ECO
 --------------
 
-The routed top is checked by a scripted ECO for what the routed layout
-shows, and the final layout is the ECO's. It times the routed database from
-its own extraction. Its edits are made in the order below.
+A scripted ECO on the routed database is kept for what the routed layout
+shows. It times the database from its own extraction, and its edits are
+made in the order below.
 
 1. Clock pins over 55 ps of slew at TT, where a leaf wire reaches registers
    far from their buffer, get a BUFx4 at the centre of each group of such
@@ -715,11 +715,10 @@ latencies: on run dcu_top_19, whose sign-off met hold, such a session showed
 1,169 hold misses. At FF the late data delays are scaled to the slow
 corner's, as in the hold passes.
 
-The new and resized cells are then legalized with every other cell locked.
-The nets that they touch are routed again, with those of every cell within
-1 um of a changed cell in its row, because a new neighbour can take a pin's
-access points, which stopped the route of run dcu_top_16 with DRT-1231 on
-untouched flop pins.
+The new and resized cells are then legalized with every other cell locked,
+and the nets that they touch are routed again. The ECO is not in the path
+to the final layout, because its route stopped with DRT-1231 on untouched
+flop pins on runs dcu_top_16 and dcu_top_19 (design review, row C6).
 
 9 Power
 =======

@@ -244,8 +244,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_HASH)/detail_route.sha
 dcu_top-global-route: $(TOP_RESULTS)/5_2_hold.odb
 dcu_top-route: $(TOP_RESULTS)/5_route.odb
 
-# Timing ECO on the routed database, timed at all three corners on its own
-# extraction, for the last violations that the routed layout shows
+# Timing ECO on the routed database, on its own extraction, for the last
+# violations that the routed layout shows. It is not in the path to the
+# final layout, because its route stopped with DRT-1231 on untouched flop
+# pins on runs dcu_top_16 and dcu_top_19.
 top_eco_inputs   := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
                     $(TOP_FLOW)/flow.sdc constraints/dcu_top_func.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl \
                     $(TOP_FLOW)/eco_route.tcl
@@ -271,8 +273,8 @@ dcu_top-eco: $(TOP_RESULTS)/5_3_eco.odb
 # 6. Fill, final views and GDS
 # ==============================================================================
 
-# The final layout is the ECO's unless TOP_FINISH_IN names the route's
-export TOP_FINISH_IN ?= 5_3_eco
+# TOP_FINISH_IN=5_3_eco finishes the ECO's layout instead of the route's
+export TOP_FINISH_IN ?= 5_route
 
 $(TOP_HASH)/finish.sha: $(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl dcu_top-force
 	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl,TOP_FINISH_IN)

@@ -111,7 +111,27 @@ into the partition's BUFx16f input buffer. Giving the view a maximum input
 transition near that of its own closure, so that the top repeats such wires
 at the pin, is the next fix; it is not made here.
 
-4. Not run or unchecked
+4. ECO
+======
+
+The ECO (``eco.tcl`` with its hold cells in the three-corner session) found
+1,169 hold misses from axi_clk into the event queue that sign-off does not
+have, because the generated axi clocks mix their latencies across loaded
+corners. With the hold cells timed one corner at a time (``eco_hold.tcl``,
+commit 8d7d810) it made 83 changes: a BUFx4 at each of the two slow clock
+pins, resized cells on the scoreboard paths (setup 2.5 to 19.9 ps in its own
+view), one hold cell at FF and 73 at SS. Its route, with the nets of the
+changed cells' row neighbours rerouted as well (522 nets), stopped in the
+first iteration::
+
+    [ERROR DRT-1231] Pin u_xbar.g_slice\[0\].u_slice.g_completion\[4\].u_fifo.entries\[30\]$_DFF_P_/SE does not have access point
+
+The flop lies 12.5 um from the nearest change and its SE net was not
+touched; a row neighbour of a new cell shares that net. Neighbour rerouting
+had been tried and taken out after run dcu_top_16, and stays out. The ECO
+remains off the path to the final layout.
+
+5. Not run or unchecked
 =======================
 
 Of the flat timing sessions, shift passes (setup +7.2 ps at SS, hold

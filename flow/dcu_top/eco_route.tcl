@@ -36,43 +36,6 @@ check_placement -verbose
 # Routing
 # ------------------------------------------------------------------------------
 
-# A new or moved cell can take the access points of the pins beside it, and
-# the router then stopped with DRT-1231 on untouched flop pins (run
-# dcu_top_16). The nets of every cell within a site gap of a changed cell in
-# its row are rerouted with the touched ones.
-set gap [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours {}
-foreach name $cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry low high other
-    if {$high >= [$box xMin] - $gap && $low <= [$box xMax] + $gap} {
-      dict set neighbours [$other getName] 1
-    }
-  }
-}
-set neighbour_nets 0
-foreach name [dict keys $neighbours] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getName] ni $nets} {
-      lappend nets [$net getName]
-      incr neighbour_nets
-    }
-  }
-}
-puts "eco_route: [dict size $neighbours] cells beside the changed ones, $neighbour_nets more nets"
-
 # Each touched net loses its wires, and a reconnection of one pin marks it for
 # the incremental global route
 set rerouted 0
