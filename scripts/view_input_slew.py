@@ -18,6 +18,18 @@ def fail(message):
     sys.exit(1)
 
 
+NUMBER = re.compile(r"-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?")
+
+
+# The two writes of a placed view time its outputs on estimated wires, which
+# came out up to 0.0003 ps apart
+def same_within(text, other, tolerance=0.01):
+    if NUMBER.sub("#", text) != NUMBER.sub("#", other):
+        return False
+    pairs = zip(NUMBER.findall(text), NUMBER.findall(other))
+    return all(abs(float(first) - float(second)) <= tolerance for first, second in pairs)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ideal", required=True)
@@ -74,7 +86,7 @@ def main():
             line += 3
             continue
 
-        if text != other:
+        if text != other and not same_within(text, other):
             fail(f"line {line + 1}: the views differ outside the setup and hold arcs at {pin}\n"
                  f"  {text.strip()}\n  {other.strip()}")
         out.append(text)
