@@ -23,9 +23,9 @@ tck             in     20.0 ns    asynchronous to core_clk
 ==============  =====  =========  ============================================================
 
 The insertion delay of ``core_clk`` from the port to the registers is about
-650 ps at SS, 490 ps at TT and 392 ps at FF, the mean of the block's
-registers on placement estimates of run dcu_top_17 (Adzen-DCU
-Specification, section 8.2). The clock enters on the west edge and reaches
+653 ps at SS, 486 ps at TT and 392 ps at FF, the mean arrival at the top's
+port registers in the sign-off run of the routed top of run dcu_top_19
+(Adzen-DCU Specification, section 8.2). The clock enters on the west edge and reaches
 one root point in the spine on a trunk that every register shares.
 
 The AXI4-Lite master must be clocked by the forwarded ``axi_clk``, because its
