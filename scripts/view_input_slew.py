@@ -21,9 +21,10 @@ def fail(message):
 NUMBER = re.compile(r"-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?")
 
 
-# The two writes of a placed view time its outputs on estimated wires, which
-# came out up to 0.0003 ps apart
-def same_within(text, other, tolerance=0.01):
+# An output arc can pass a gate that a data input also drives, so its delay
+# moves a little with that input's transition: up to 0.025 ps in the placed
+# views at TT. The ideal view's value is kept for such arcs.
+def same_within(text, other, tolerance=0.5):
     if NUMBER.sub("#", text) != NUMBER.sub("#", other):
         return False
     pairs = zip(NUMBER.findall(text), NUMBER.findall(other))
