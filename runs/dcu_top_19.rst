@@ -53,7 +53,8 @@ The tree figures at SS on placement estimates, against run dcu_top_18::
     tree balanced  SS  top registers 10094  insertion 621.0 / 666.1 / 701.6 ps  skew 80.6 ps   (run 19)
 
 Global route had no overflow. Detailed routing took 1 h 8 min on 14 threads
-and ended with no violation, 529,258 um of wire and 474,369 vias.
+and ended with no violation, 529,258 um of wire and 474,369 vias. The layout
+before fill is shown in ``dcu_top_19_final.png``.
 
 3. Sign-off
 ===========

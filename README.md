@@ -10,24 +10,19 @@ ports, the fabric manager's AXI4-Lite register port, the add and release event
 path with its release scoreboard, an IEEE 1149.1 TAP with memory BIST control,
 and the clock and reset unit for the functional, shift and capture modes.
 
-![dcu_top routed (run dcu_top_18): partitions as their abstracts with the M7 to M9 grid, top cells in the spine, keep-out a third of the way from the west edge](runs/dcu_top_18_final.png)
+![dcu_top routed (run dcu_top_19): partitions as their abstracts with the M9 grid, top cells in the spine, keep-out a third of the way from the west edge](runs/dcu_top_19_final.png)
 
 The partition is **signed off**: `signoff run signoff/dcu_part.toml` ends
 SIGNOFF PASS, 29 checks passed, on the layout of run dcu_part_12 with the
-testbench of commit `0a1ffdd`. The top is **not signed off**: its run
-dcu_top_18 ends SIGNOFF OPEN, 27 checks passed, with slack, clocks and
-electrical open on a few pins that stand in `tb/pending`. The top was
-rebuilt from the placement with a clock tree from a common root point,
-matched partition branches, scan chains stitched again along the tree, hold
-repair in four passes with the slow corner's setup in view, and a stronger
-power grid. Its top registers spread 85 ps at SS and 51 ps at FF on
-placement estimates (103 and 155 ps before), its hold buffers take 3.5% of
-the cell area (11.5% before), the traffic IR drop is 1.64% on VDD against
-the top's 1.9% share (1.94% before), and the setup miss fell from -244.7 ps
-on 509 endpoints to -14.2 ps on 16. Run dcu_top_17, with the same flow,
-failed sign-off's rtl, equiv and gatesim checks, because its scan restitch
-moved two repair buffers that also fed functional loads; the script was
-fixed and checks itself, and run dcu_top_18 is run 17 with that fix.
+testbench of commit `0a1ffdd`. The top is **not signed off**. Its run
+dcu_top_19 meets setup (+2.5 ps at SS), hold (+1.5 ps at FF) and every
+electrical item in all three modes, its port registers lie within 49.5 ps
+of their mean and the flat core_clk skew across both levels is 83.0 ps at
+SS. Its sign-off run fails only on two clock pins at 126.9 ps of slew at TT,
+whose cause is fixed in the flow but not yet routed, and flat timing across
+the partition pins misses by 38.5 ps on one path, whose cause, the scalar
+setup arcs of the partition's Liberty view, is fixed in the view but not yet
+built into a top run. Release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -45,29 +40,28 @@ Every figure below names the run that made it. The partition's figures come
 from its sign-off run on the layout of run dcu_part_12 (frozen RTL of commit
 `a670cea`, flow of commit `d8723f3`) with the testbench of commit
 `0a1ffdd`, recorded at commit `c2f1435`. The top's figures come from run
-dcu_top_18, made with the flow of commit `fced343` from the placement of run
-dcu_top_17, and its sign-off run with the testbench of commit `0a1ffdd`,
-recorded at this commit. The own checks' figures (`make checks`, `make
-shift-ir-own`) come from run dcu_top_17, which has the same tree, placement
-and hold repair, and are marked so. Sign-off times every
+dcu_top_19, made with the flow of commit `ccd3183` from the placement of run
+dcu_top_17, its sign-off run with the testbench of commit `0a1ffdd` (not
+recorded, since it fails), and `make checks` on it. The shift IR figures come
+from run dcu_top_17 and are marked so. Sign-off times every
 mode at SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5% OCV.
 Paths through the SRAMs rest on their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 29 checks pass | OPEN: 27 checks pass; slack, clocks and electrical open | dcu_part_12, dcu_top_18 sign-off |
-| Setup, every mode, SS | 0 ps | +19.2 ps | -14.2 ps on 16 endpoints (func), 6 in capture | dcu_part_12, dcu_top_18 sign-off |
-| Hold, every mode incl. shift | 0 ps | +9.8 ps | -45.3 / -33.9 / -29.5 ps at SS / TT / FF on one chain link, -12.2 ps at FF on one more endpoint | dcu_part_12, dcu_top_18 sign-off |
-| Port registers from the mean arrival | 50 ps | pass | 59.4 ps on 1 of 1,594 | dcu_top_18 sign-off clocks |
-| Clock pin slew at TT | 60 ps | pass | 73.9 ps on 1 pin | dcu_top_18 sign-off clocks |
-| Data pin slew at SS | 0.32 ns | pass | 0.3883 ns, 9 pins | dcu_top_18 sign-off electrical |
-| core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 103.5 / 77.8 / 62.1 ps at SS / TT / FF across both levels | make checks on dcu_part_12 and dcu_top_17 (same tree as dcu_top_18) |
-| Flat timing across both levels | 0 ps | | setup -56.5 ps at SS across the partition pins (func), hold -28.1 ps at FF inside the top | make checks on dcu_part_12 and dcu_top_17 (same tree as dcu_top_18) |
-| Hold buffers | under 8% of cell area | 7.12% | 3.51% (2,634 cells, 237.7 um2) | make checks on dcu_part_12 and dcu_top_17 (same tree as dcu_top_18) |
-| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | VDD 1.64%, VSS 1.50% (148.8 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_part_12, dcu_top_18 sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS: 29 checks pass | FAIL: 27 checks pass; clocks fails on 2 clock pins (slack and electrical only on their emptied pending rows, record against run 18's figures) | dcu_part_12, dcu_top_19 sign-off |
+| Setup, every mode, SS | 0 ps | +19.2 ps | +2.5 ps (func and capture), +9.2 ps (shift) | dcu_part_12, dcu_top_19 sign-off |
+| Hold, every mode incl. shift | 0 ps | +9.8 ps | +1.5 ps at FF, +9.0 ps at TT, +9.5 ps at SS | dcu_part_12, dcu_top_19 sign-off |
+| Port registers from the mean arrival | 50 ps | pass | 49.5 / 34.6 / 25.8 ps at SS / TT / FF | dcu_top_19 sign-off clocks |
+| Clock pin slew at TT | 60 ps | pass | 126.9 ps on 2 pins (fixed in the flow at `1e8f17b`, not yet routed) | dcu_top_19 sign-off clocks |
+| Data pin slew at SS | 0.32 ns | pass | pass | dcu_top_19 sign-off electrical |
+| core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 83.0 / 60.2 / 49.9 ps at SS / TT / FF across both levels | make checks on dcu_part_12 and dcu_top_19 |
+| Flat timing across both levels | 0 ps | | setup -38.5 ps at SS on one path across the partition pins (func and capture), shift +7.2 ps; hold +0.7 ps at FF | make checks on dcu_part_12 and dcu_top_19 |
+| Hold buffers | under 8% of cell area | 7.12% | 3.22% (2,526 cells, 226.6 um2) | make checks on dcu_part_12 and dcu_top_19 |
+| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | VDD 1.64%, VSS 1.50% (149.3 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_part_12, dcu_top_19 sign-off |
 | Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis) | VDD 1.51%, VSS 1.33% (own analysis, routed top); both levels 1.67% and 1.47% against 3% | make shift-ir-own on dcu_part_12 and dcu_top_17 |
-| Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | dcu_part_12, dcu_top_18 |
-| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | dcu_part_12, dcu_top_18 |
+| Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | dcu_part_12, dcu_top_19 |
+| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist of run dcu_top_18 (10,038 flops); not run on dcu_top_19 | dcu_part_12, dcu_top_18 |
 | Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist, and on both netlists together | dcu_part_12 and dcu_top_15 netlists, bench of commit `4c81dca` (run record "Memory BIST and TAP on the final netlists") |
 | Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state at commit `f02fdd7` |
 | Line and branch coverage | 90% | 100% and 100% | 100% and 100% | sign-off coverage, both levels |
@@ -76,12 +70,12 @@ Paths through the SRAMs rest on their typical-only model and are estimates.
 | Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (3,890 with random addresses) | | bench run workload |
 | One host alone, round trip = `OT_DEPTH` | at least 990 per 1,000 cycles | 1,000 | | bench run single_host |
 | One host holding its completions, the other seven | at least 3,900 per 1,000 cycles | 3,997 to 4,000 on RTL and the netlist, every start | | bench run errors, partition sign-off gatesim |
-| SLVT share | at most 32% of cells | 8.14% | 5.45% (7.67% with the partitions) | make checks on dcu_part_12 and dcu_top_17 (same tree as dcu_top_18) |
+| SLVT share | at most 32% of cells | 8.14% | 7.64% with the partitions | make checks on dcu_part_12 and dcu_top_19 |
 | Cells | planned 26,000 and 16,000 | 20,000 | 34,552 | synthesis of the frozen RTL |
 | Die area | goals 8,371 and 103,320 um2 | 8,362.9 um2 | 103,210 um2 | sign-off goals |
 | Partition utilization | 53% | 52.9% at the floorplan | | dcu_part_12 |
-| Global-route overflow | 0 | 0 | 0 | dcu_part_12, dcu_top_18 |
-| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable | dcu_part_12, dcu_top_18 sign-off |
+| Global-route overflow | 0 | 0 | 0 | dcu_part_12, dcu_top_19 |
+| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable | dcu_part_12, dcu_top_19 sign-off |
 
 ## Repository
 
@@ -115,13 +109,13 @@ command counts as signed off.
 | `make dcu_top-views` | the top's hand-off views in `build/dcu_top/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, the chain file of all 165 chains), each read back |
 | `make dcu_top-views-test` | each view check on its bad input (chain file, partition netlist, SDC, Liberty, GDS), which must fail |
 | `make dcu_top-final dcu_top-chains` | the top to GDS, its chain check and the scan shift simulation of its final netlist |
-| `make dcu_top-eco` | the timing ECO on the routed top (run dcu_top_16), not in the path to the final layout |
+| `make dcu_top-eco` | the timing ECO on the routed top, not in the path to the final layout (runs dcu_top_16 and dcu_top_19) |
 | `make ir-maps`, `make dcu_part-ir-maps`, `make dcu_top-ir-maps`, `make ir-maps-test` | the IR maps of both workloads and rails into each level's views, with the per-rail sum against 3% (run record `ir_maps`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks |
 | `make checks` | flat timing, flat core_clk skew, SLVT share and hold-buffer area on both levels' final netlists |
 | `make four-state`, `make shift-ir` | the four-state reset simulation and the shift-mode IR drop |
 | `make gatesim-both` | the bench's mbist, tap and mbist_sram runs on both final netlists together |
-| `make checks-test`, `make four-state-test`, `make shift-ir-test`, `make dcu_part-scan-shift-test`, `make dcu_top-scan-shift-test`, `make dcu_part-stream-test`, `make gatesim-both-test` | each own check on its bad inputs, which must fail |
+| `make checks-test`, `make four-state-test`, `make shift-ir-test`, `make dcu_part-scan-shift-test`, `make dcu_top-scan-shift-test`, `make dcu_part-stream-test`, `make dcu_part-view-slew-test`, `make gatesim-both-test` | each own check on its bad inputs, which must fail |
 | `make model` | the release protocol models (outside CI) |
 | `make mutant-proof`, `make mutant-proof-test` | the equivalence proof of partition mutant 27, and the same proof on caught mutant 1, which must fail (outside CI) |
 | `make mutant-proof-top` | the same proof on top mutant 16 in func mode, which has no verdict within its time limit (outside CI) |
@@ -153,41 +147,33 @@ layouts take about three hours together and are left to `make signoff`.
 The items below are not met. The sign-off items stand in `tb/pending` with
 their figures and causes.
 
-- Top hold: one scan chain link, from the axi gate's flops to the group
-  gate's, misses by 45.3 ps at SS, 33.9 ps at TT and 29.5 ps at FF in every
-  mode, and one more endpoint by 12.2 ps at FF in func (run dcu_top_18).
-  The FF hold pass refused a delay cell on the link because the flow's view
-  with `scan_en` free times it as a one-cycle path.
-- Top setup: -14.2 ps at SS on 16 endpoints, RTL clock gate enables of the
-  scoreboard's acknowledgment FIFO, whose gates are clocked about 240 ps
-  before the registers that launch them (run dcu_top_18).
-- Top clocks: one port register (`u_clk_rst.top_rst_stage`) 59.4 ps from
-  the mean arrival against 50 ps, and one clock pin at 73.9 ps against
-  60 ps at TT. The same register sets the flat core_clk skew at SS, 103.5 ps
-  against 100 ps on run dcu_top_17; TT and FF pass (77.8 and 62.1 ps).
-- Top slew: 9 pins over 0.32 ns at SS, worst 0.3883 ns at a port buffer
-  (run dcu_top_18).
-- Flat timing across both levels on run dcu_top_17 (make checks): setup
-  -56.5 ps at SS in func and capture across the partition pins (-24.0 ps on run dcu_top_15), +53.9 ps
-  inside the partitions and +10.9 ps inside the top; -4.6 ps in shift
-  across the pins; hold -28.1 ps at FF inside the top (the chain link
-  above) and -1.0 ps across the pins. The worst boundary path starts at
-  the crossbar's completion register for partition 0 (`part_cpl_tag[3]`),
-  which the tree clocks at 716 ps, late in its spread, and which sits far
-  east of partition 0, so 310 ps go to the wire and the partition's input
-  buffer; it ends at a partition 0 register clocked at 584 ps.
-- The timing ECO of run dcu_top_16 is kept off the path to the final
-  layout; no ECO has run on runs dcu_top_17 or dcu_top_18.
-- The top's IR maps in `runs/` come from run dcu_top_15, before the grid
-  change, and the hand-off views have not been written from run
-  dcu_top_18.
+- Top clocks: two clock pins at 126.9 and 122.8 ps of slew at TT against
+  60 ps (run dcu_top_19), the registers that the tree clocks from the root
+  point and that lie farthest from it, at the end of a 100 um wire from
+  their delay chain. The flow now gives each a buffer beside it (commit
+  `1e8f17b`); no routed top has it yet.
+- Flat timing across both levels on run dcu_top_19 (make checks): setup
+  -38.5 ps at SS in func and capture on one path, `drain_block[3]` at the
+  scoreboard to `u_part7/drain_busy` (-56.5 ps on run dcu_top_17). The
+  top's sign-off times the same path at +2.5 ps through the partition's
+  Liberty view, whose setup arcs were single values for ideal inputs,
+  while the top drives that pin with 183 ps of slew. The views now carry
+  each setup and hold arc at 0 and 120 ps of input transition and bar the
+  inputs above 120 ps; no top has been built with them yet.
+- The timing ECO is kept off the path to the final layout: its route
+  stopped with DRT-1231 on untouched flop pins on runs dcu_top_16 and
+  dcu_top_19 (design review, row C6). Run dcu_top_19 met setup and hold
+  without it.
+- Release 1.0 has not been made: no clean `make signoff` has run with the
+  current flow. The top's IR maps in `runs/` come from run dcu_top_15,
+  before the grid change, and the hand-off views and chain file have not
+  been written from run dcu_top_19.
 
 ## Known weaknesses
 
 - The top tree is balanced at SS on placement estimates. Nothing measures
-  or rebalances it after route, and direct core_clk registers whose leaf
-  wires electrical repair buffers after the tree come out late (review row
-  T3).
+  or rebalances it after route (review row T3). The port registers of run
+  dcu_top_19 lie within 49.5 ps of their mean at SS, against 50 ps.
 - The hold passes after global route time placement estimates, because the
   resizer's edits under global-route parasitics need the incremental
   router, which stopped with GRT-0228 on this design (review row T2).
