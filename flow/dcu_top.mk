@@ -150,7 +150,7 @@ top_place_inputs := $(TOP_RESULTS)/3_2_stitched.odb $(top_common) constraints/dc
                     $(TOP_FLOW)/place.tcl
 
 $(TOP_HASH)/place.sha: $(call top_made,$(top_place_inputs)) dcu_top-force
-	$(call top_stamp,$(top_place_inputs),TOP_SETUP_MARGIN TOP_SLEW_MARGIN TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS)
+	$(call top_stamp,$(top_place_inputs),TOP_SETUP_MARGIN TOP_SLEW_MARGIN TOP_MAX_FANOUT TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_HASH)/place.sha
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/3_3_place.log $(TOP_FLOW)/place.tcl
@@ -171,7 +171,7 @@ top_cts_inputs   := $(TOP_RESULTS)/3_place.odb $(top_common) $(top_repair_views)
                     $(top_placed_chains) scripts/scan_restitch.py $(top_scan)
 top_cts_settings := TOP_CTS_BUFFER TOP_PART_BUFFER TOP_CLOCK_WIRE_LAYER TOP_BRANCH_BAND TOP_DELAY_BUFFER \
                     TOP_DELAY_BUFFER_PS TOP_CTS_GATE_INSERTION TOP_CTS_BALANCE_LEVELS TOP_CLOCK_MAX_WIRE TOP_SCAN_BAND \
-                    TOP_CLOCK_LEAF_REACH TOP_MAX_WIRE TOP_SETUP_MARGIN TOP_SLEW_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PCT TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS
+                    TOP_CLOCK_LEAF_REACH TOP_MAX_WIRE TOP_MAX_FANOUT TOP_SETUP_MARGIN TOP_SLEW_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PCT TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS
 
 $(TOP_HASH)/cts.sha: $(call top_made,$(top_cts_inputs)) dcu_top-force
 	$(call top_stamp,$(top_cts_inputs),$(top_cts_settings))
@@ -189,7 +189,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_HASH)/cts.sha
 # after global route
 top_hold_inputs = $(TOP_RESULTS)/$(1).odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_FF.lib $(TOP_FLOW)/flow.sdc \
                   constraints/dcu_top_func.sdc constraints/dcu_top_shift.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/hold.tcl
-top_hold_settings := TOP_CLOCK_WIRE_LAYER TOP_SLEW_MARGIN TOP_MAX_WIRE TOP_HOLD_MARGIN TOP_HOLD_SLOW_SCALE TOP_HOLD_SETUP_MARGIN TOP_HOLD_BUFFER_PCT TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS \
+top_hold_settings := TOP_CLOCK_WIRE_LAYER TOP_SLEW_MARGIN TOP_MAX_WIRE TOP_MAX_FANOUT TOP_HOLD_MARGIN TOP_HOLD_SLOW_SCALE TOP_HOLD_SETUP_MARGIN TOP_HOLD_BUFFER_PCT TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS \
                      TOP_ROUTE_ADJUST
 
 $(TOP_HASH)/hold_cts.sha: $(call top_made,$(call top_hold_inputs,4_cts)) dcu_top-force

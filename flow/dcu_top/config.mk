@@ -74,6 +74,12 @@ export TOP_SLEW_MARGIN   := 20
 # reached 0.39 ns of slew routed, and 0.56 ns at the partition pin.
 export TOP_MAX_WIRE      := 100
 
+# Most loads on one net in repair. Run dcu_top_21 had 30 nets of 65 to 117
+# loads from the placement repair, and one of 99 reached 0.33 ns of slew
+# routed. A bar of 32 split 425 nets and cost 34 ps of setup at placement,
+# 64 splits those 30 and costs none.
+export TOP_MAX_FANOUT    := 64
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------

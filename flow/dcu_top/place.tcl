@@ -5,6 +5,7 @@
 source $::env(TOP_FLOW)/load.tcl
 read_db $::env(TOP_RESULTS)/3_2_stitched.odb
 read_sdc constraints/dcu_top_func.sdc
+set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 set_top_rc
 
 set dont_use {}
