@@ -30,3 +30,4 @@ dcu_top_16,dcu_top,detail route stopped,15.1,0.0,-8.8,not checked,2342 (stopped)
 dcu_top_17,dcu_top,signoff,-1.6,-1.6,-42.7,0,0,6776,common-root tree with matched partition branches and restitched chains routed clean: top registers spread 85 ps at SS and 51 at FF (from 103 and 155) and hold buffers 3.5% (from 11.5%); SIGNOFF FAIL on rtl/equiv/gatesim from a restitch fault that moved two shared repair buffers (fixed in the script)
 dcu_top_18,dcu_top,signoff,-14.2,-104.3,-45.3,0,0,6776,run 17's flow with the restitch fixed: rtl equiv gatesim power and ir pass (traffic IR VDD 1.64% VSS 1.50% against 1.9%); SIGNOFF OPEN 27 passed with one chain link's hold 16 setup endpoints on a clock-gate enable one port register one clock pin and 9 slew pins listed
 dcu_top_19,dcu_top,signoff,2.5,0.0,1.5,0,0,7042,late and far registers re-clocked axi registers back in the FF hold pass and 100 um wire repeats: setup hold and data slew met and flat skew 83.0 ps; SIGNOFF FAIL on two clock pins at 126.9 ps (registers clocked from the root point) and the pending rows of met items
+dcu_top_21,dcu_top,signoff,-15.0,-37.3,4.6,0,0,7051,run 19 with far root-clocked registers buffered and early leaves delayed: clocks pass; SIGNOFF FAIL on one 99-load net from the placement repair (27 slew pins at 0.334 ns and 4 setup endpoints at -15.0 ps)

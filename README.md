@@ -22,7 +22,11 @@ SS. Its sign-off run fails only on two clock pins at 126.9 ps of slew at TT,
 whose cause is fixed in the flow but not yet routed, and flat timing across
 the partition pins misses by 38.5 ps on one path, whose cause, the scalar
 setup arcs of the partition's Liberty view, is fixed in the view but not yet
-built into a top run. Release 1.0 has not been made.
+built into a top run. Run dcu_top_21, run 19 with the clock fix, passes every
+clock item but fails on one net of 99 loads from the placement repair (27
+pins at up to 0.334 ns of slew, setup -15.0 ps on 4 endpoints through it);
+the flow now splits such nets, unrouted so far. Release 1.0 has not been
+made.
 
 ## RTL freeze
 
@@ -41,8 +45,9 @@ from its sign-off run on the layout of run dcu_part_12 (frozen RTL of commit
 `a670cea`, flow of commit `d8723f3`) with the testbench of commit
 `0a1ffdd`, recorded at commit `c2f1435`. The top's figures come from run
 dcu_top_19, made with the flow of commit `ccd3183` from the placement of run
-dcu_top_17, its sign-off run with the testbench of commit `0a1ffdd` (not
-recorded, since it fails), and `make checks` on it. The shift IR figures come
+dcu_top_17, its sign-off run with the testbench of commit `0a1ffdd`, and
+`make checks` on it. `runs/signoff.csv` holds the figures of run
+dcu_top_21's sign-off run, recorded at the commit that adds its record. The shift IR figures come
 from run dcu_top_17 and are marked so. Sign-off times every
 mode at SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5% OCV.
 Paths through the SRAMs rest on their typical-only model and are estimates.
@@ -148,10 +153,13 @@ The items below are not met. The sign-off items stand in `tb/pending` with
 their figures and causes.
 
 - Top clocks: two clock pins at 126.9 and 122.8 ps of slew at TT against
-  60 ps (run dcu_top_19), the registers that the tree clocks from the root
-  point and that lie farthest from it, at the end of a 100 um wire from
-  their delay chain. The flow now gives each a buffer beside it (commit
-  `1e8f17b`); no routed top has it yet.
+  60 ps on run dcu_top_19, the registers that the tree clocks from the root
+  point and that lie farthest from it. The flow now gives each a buffer
+  beside it (commit `1e8f17b`), and run dcu_top_21 passes every clock item.
+- Top setup and slew on run dcu_top_21: -15.0 ps at SS on 4 endpoints and
+  27 pins at up to 0.334 ns, all on or through one net of 99 loads from the
+  placement repair. Repair now splits nets of more than 64 loads (commit
+  `933bfcd`); no routed top has it yet.
 - Flat timing across both levels on run dcu_top_19 (make checks): setup
   -38.5 ps at SS in func and capture on one path, `drain_block[3]` at the
   scoreboard to `u_part7/drain_busy` (-56.5 ps on run dcu_top_17). The
