@@ -285,9 +285,12 @@ The findings are listed below.
        repair after every hold pass. Run dcu_top_18 still had nine pins on
        single wires of about 200 um, which placement estimates read under
        the limit: signal wires over 100 um are now repeated, and the repair
-       at global route reads the routes.
-     - sign-off clocks and electrical of runs dcu_top_17 and dcu_top_19 (no
-       data pin over the limit)
+       at global route reads the routes. Run dcu_top_21 had 27 pins over on
+       one net of 99 loads from the placement repair: repair now splits
+       nets of more than 64 loads. Registers clocked from the root point
+       get a buffer beside them (clock slew 126.9 ps on run dcu_top_19).
+     - sign-off clocks and electrical of runs dcu_top_17, dcu_top_19 (no
+       data pin over the limit) and dcu_top_21 (every clock item passes)
    * - C5
      - Static IR on the top: VDD 1.94% at traffic power against 1.9% at the
        north-east partition, and VSS 2.82% at 1.25 times shift power
