@@ -46,10 +46,13 @@ include flow/gatesim.mk
 # and the target fails at the end if any did.
 signoff_levels   = $(BUILD)/signoff_levels
 SIGNOFF_PART_JOBS ?= 3
+# The partition is built on the thread count of its signed-off run
+# dcu_part_12, since the placer and router repeat exactly only at a fixed count
+SIGNOFF_PART_THREADS ?= 8
 
 signoff:
 	@mkdir -p $(signoff_levels)
-	$(MAKE) dcu_part-views dcu_part-scan-shift PART_THREADS=$(THREADS)
+	$(MAKE) dcu_part-views dcu_part-scan-shift PART_THREADS=$(SIGNOFF_PART_THREADS)
 	@status=0; \
 	 signoff run signoff/dcu_part.toml -j $(SIGNOFF_PART_JOBS) > $(signoff_levels)/dcu_part.log 2>&1 & part=$$!; \
 	 $(MAKE) dcu_top-final dcu_top-chains TOP_THREADS=$(THREADS); top=$$?; \
