@@ -180,7 +180,18 @@ dcu_part-view-slew-test:
 	    > $(part_view_test)/other_arc.txt 2>&1
 	grep -q "differ outside the setup and hold arcs" $(part_view_test)/other_arc.txt
 	test ! -e $(part_view_test)/other_arc_merged.lib
-	@echo "dcu_part-view-slew-test: the arcs got both points, the view with another arc changed stopped the merge"
+	printf 'data_in rise setup 5.0\ndata_in fall setup 4.25\n' > $(part_view_test)/derates.txt
+	$(part_view_merge) --slewed $(part_view_test)/slewed.lib --derates $(part_view_test)/derates.txt \
+	    --out $(part_view_test)/derated.lib
+	grep -q 'values("105.00000, 115.00000")' $(part_view_test)/derated.lib
+	grep -q 'values("94.25000, 94.25000")' $(part_view_test)/derated.lib
+	head -1 $(part_view_test)/derates.txt > $(part_view_test)/rise_only.txt
+	! $(part_view_merge) --slewed $(part_view_test)/slewed.lib --derates $(part_view_test)/rise_only.txt \
+	    --out $(part_view_test)/rise_only.lib > $(part_view_test)/rise_only.log 2>&1
+	grep -q "no derate margin for the setup arc of data_in, fall" $(part_view_test)/rise_only.log
+	test ! -e $(part_view_test)/rise_only.lib
+	@echo "dcu_part-view-slew-test: the arcs got both points and their derate margins, the view with another arc" \
+	  "changed and the margins without the fall arc stopped the merge"
 
 dcu_part-final-image: $(PART_OUT)/final.odb
 	$(part_env) QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(PART_OUT) \

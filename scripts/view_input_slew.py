@@ -4,7 +4,7 @@
 """Merge two timing views of one corner, written with ideal inputs and with
 a set input transition, into one whose setup and hold arcs are tables over
 the constrained pin's transition, and bar every data input at that
-transition."""
+transition. Each setup and hold arc can take a margin by pin and edge."""
 
 import argparse
 import re
@@ -31,14 +31,30 @@ def same_within(text, other, tolerance=0.5):
     return all(abs(float(first) - float(second)) <= tolerance for first, second in pairs)
 
 
+# Lines of "pin edge check margin", margins in the view's time unit
+def read_margins(path):
+    margins = {}
+    for number, text in enumerate(open(path), 1):
+        words = text.split()
+        if len(words) != 4 or words[1] not in ("rise", "fall") or words[2] not in ("setup", "hold") \
+                or not NUMBER.fullmatch(words[3]):
+            fail(f"{path}:{number}: unread line '{text.strip()}'")
+        margins[(words[0], words[1], words[2])] = float(words[3])
+    if not margins:
+        fail(f"{path}: no margin")
+    return margins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ideal", required=True)
     parser.add_argument("--slewed", required=True)
     parser.add_argument("--slew", type=float, required=True)
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--derates")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    margins = read_margins(args.derates) if args.derates else None
 
     ideal = open(args.ideal).read().split("\n")
     slewed = open(args.slewed).read().split("\n")
@@ -50,6 +66,7 @@ def main():
     pin = None
     timing_type = None
     tables = 0
+    derated = 0
     barred = 0
     line = 0
     while line < len(ideal):
@@ -78,11 +95,20 @@ def main():
             values_slewed = re.match(r'\s*values\("([-0-9.eE+]+)"\);', slewed[line + 1])
             if not values or not values_slewed or ideal[line + 2].strip() != "}":
                 fail(f"line {line + 2}: unread constraint at {pin}")
-            margin = found.group(1)
-            out += [f"{margin}{found.group(2)}_constraint({TEMPLATE}) {{",
-                    f"{margin}  {index}",
-                    f'{margin}  values("{values.group(1)}, {values_slewed.group(1)}");',
-                    f"{margin}}}"]
+            first = float(values.group(1))
+            second = float(values_slewed.group(1))
+            if margins is not None:
+                key = (pin, found.group(2), timing_type.split("_")[0])
+                if key not in margins:
+                    fail(f"line {line + 1}: no derate margin for the {key[2]} arc of {key[0]}, {key[1]}")
+                first += margins[key]
+                second += margins[key]
+                derated += 1
+            indent = found.group(1)
+            out += [f"{indent}{found.group(2)}_constraint({TEMPLATE}) {{",
+                    f"{indent}  {index}",
+                    f'{indent}  values("{first:.5f}, {second:.5f}");',
+                    f"{indent}}}"]
             tables += 1
             line += 3
             continue
@@ -103,7 +129,7 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
     print(f"view_input_slew: {args.out}, {tables} constraint tables over 0 and {args.slew:.1f} ps, "
-          f"{barred} inputs barred above {args.slew:.1f} ps")
+          f"{barred} inputs barred above {args.slew:.1f} ps, {derated} arcs with their derate margin")
 
 
 if __name__ == "__main__":

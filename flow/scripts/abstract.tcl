@@ -43,5 +43,47 @@ write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN
 set view_input_slew 120
 set_input_transition $view_input_slew [all_inputs -no_clocks]
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $view.slewed
-exec python3 scripts/view_input_slew.py --ideal $view --slewed $view.slewed --slew $view_input_slew --out $view
-file delete $view.slewed
+
+# write_timing_model leaves out set_timing_derate, so the views held every
+# setup arc at nominal delays: 273.4 ps at drain_block[9] against 305.7 ps
+# derated, and flat timing of run dcu_top_22 read that path 29 ps worse than
+# the top's sign-off. Each setup and hold arc takes the slack that the
+# derates cost the worst path from its pin and edge. The port budgets count
+# from a register's clock pin, whose derated latency would enter that
+# figure, so the inputs count from the clock edge here.
+set clocks [all_clocks]
+if {[llength $clocks] != 1} {
+  error "abstract: [llength $clocks] clocks in the $abstract_mode constraints, one expected"
+}
+set_input_delay 0 -clock $clocks [all_inputs -no_clocks]
+proc worst_slacks {pin} {
+  set slacks {}
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -${edge}_from $pin -path_delay $side] 0]
+      lappend slacks [expr {$path eq "" ? "none" : [get_property $path slack]}]
+    }
+  }
+  return $slacks
+}
+set_input_transition 0 [all_inputs -no_clocks]
+set derated {}
+foreach pin [all_inputs -no_clocks] {
+  dict set derated [get_full_name $pin] [worst_slacks $pin]
+}
+unset_timing_derate
+set out [open $view.derates w]
+foreach pin [all_inputs -no_clocks] {
+  set name [get_full_name $pin]
+  foreach {edge side} {rise setup rise hold fall setup fall hold} \
+          nominal [worst_slacks $pin] slack [dict get $derated $name] {
+    if {$nominal ne "none" && $slack ne "none"} {
+      puts $out [format "%s %s %s %.5f" $name $edge $side [expr {$nominal - $slack}]]
+    }
+  }
+}
+close $out
+
+exec python3 scripts/view_input_slew.py --ideal $view --slewed $view.slewed --slew $view_input_slew \
+  --derates $view.derates --out $view
+file delete $view.slewed $view.derates
