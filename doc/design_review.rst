@@ -251,10 +251,15 @@ The findings are listed below.
        the core reset stage 59.4 ps from the mean at SS, late on a leaf of
        four wire repeaters; late ungated registers behind wire repeaters are
        now clocked from the root point, registers far from their leaf get
-       a buffer fed beside the leaf, and early leaves take delay.
+       a buffer fed beside the leaf, and early leaves take delay. Run
+       dcu_top_22, placed anew, still has a tail of late registers: the
+       balance's delay chains are legalized up to 45 um from where they are
+       inserted, and the branch of the configuration bus gate runs east to
+       x = 288 um and back. Not fixed.
      - tree figures of run dcu_top_17 at SS, TT and FF, flat core_clk skew
-       from make checks (83.0, 60.2 and 49.9 ps on run dcu_top_19), sign-off
-       clocks (port registers within 49.5 ps on run dcu_top_19)
+       from make checks (83.0, 60.2 and 49.9 ps on run dcu_top_19; 120.6,
+       89.6 and 73.7 ps on run dcu_top_22), sign-off clocks (port registers
+       within 49.5 ps on run dcu_top_19, 54.6 ps on run dcu_top_22)
    * - C2
      - Hold repair at FF alone put up to three HB4xp67 on the channel
        completion inputs, 244.7 ps short of setup at SS (run dcu_top_15).
@@ -265,7 +270,9 @@ The findings are listed below.
        steps down hold cells on any setup miss.
      - sign-off slack in func, shift and capture of runs dcu_top_17 and
        dcu_top_18; on run dcu_top_19, with the axi registers back in the FF
-       ports pass, setup +2.5 ps at SS and hold +1.5 ps at FF
+       ports pass, setup +2.5 ps at SS and hold +1.5 ps at FF; on run
+       dcu_top_22 hold -0.5 ps at FF on one port pin that its single HB4xp67
+       left short, and no hold cell on a path that misses setup
    * - C3
      - The 37 top chains were stitched by location, so nearly every link
        needed a hold buffer at FF: 8,423 buffers, 11.5% of the top's cell
@@ -289,8 +296,13 @@ The findings are listed below.
        one net of 99 loads from the placement repair: repair now splits
        nets of more than 64 loads. Registers clocked from the root point
        get a buffer beside them (clock slew 126.9 ps on run dcu_top_19).
+       Run dcu_top_22 has no data pin over the limit, and one clock pin at
+       87.5 ps at TT, the end of a delay chain whose last BUFx4 stands 45 um
+       away; the reach buffers are placed before the balance adds the
+       chains. Not fixed.
      - sign-off clocks and electrical of runs dcu_top_17, dcu_top_19 (no
-       data pin over the limit) and dcu_top_21 (every clock item passes)
+       data pin over the limit), dcu_top_21 (every clock item passes) and
+       dcu_top_22 (no data pin over the limit, one clock pin over)
    * - C5
      - Static IR on the top: VDD 1.94% at traffic power against 1.9% at the
        north-east partition, and VSS 2.82% at 1.25 times shift power
@@ -339,8 +351,13 @@ The findings are listed below.
        ideal input transitions, and the top drives that pin with 183 ps of
        slew, so the view read the path 41 ps better than the flat netlist.
        The views now carry each arc at 0 and 120 ps of input transition and
-       bar the inputs above 120 ps.
-     - flat timing from make checks on runs dcu_top_17 and dcu_top_19
+       bar the inputs above 120 ps. On run dcu_top_22, the first top built
+       with them, the view reads the same class of path at -5.4 ps and flat
+       timing at -34.6 ps, because write_timing_model leaves out the 5%
+       derates (setup arc 273.4 ps in the view, 305.7 ps derated with the
+       partition timed alone). Not fixed.
+     - flat timing from make checks on runs dcu_top_17, dcu_top_19 and
+       dcu_top_22
    * - C9
      - Partition mutant 27 was called equivalent by a proof that was not
        kept, and the partition's stream script exited 0 on failed checks.

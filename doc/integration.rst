@@ -23,8 +23,9 @@ tck             in     20.0 ns    asynchronous to core_clk
 ==============  =====  =========  ============================================================
 
 The insertion delay of ``core_clk`` from the port to the registers is about
-653 ps at SS, 486 ps at TT and 392 ps at FF, the mean arrival at the top's
-port registers in the sign-off run of the routed top of run dcu_top_19
+681 ps at SS, 506 ps at TT and 407 ps at FF, the mean arrival at the top's
+port registers in the sign-off run of the routed top of run dcu_top_22
+(release 1.0)
 (Adzen-DCU Specification, section 8.2). The clock enters on the west edge and reaches
 one root point in the spine on a trunk that every register shares.
 
@@ -176,6 +177,13 @@ the func mode only. Paths into the SRAMs rest on their typical view and are
 estimates at SS and FF. The forwarded ``axi_clk`` output has no arc from
 ``core_clk`` in the top's models, because ``write_timing_model`` relates it to
 itself and readers drop that group with a warning (STA-1212).
+
+``write_timing_model`` leaves out ``set_timing_derate``, so the partition
+views of release 1.0 hold their setup and hold arcs at nominal delays while
+their clock-to-output arcs take the top's own derate. The top then reads a
+path into a partition up to about 30 ps better than flat timing does.
+From commit ``cbcf6ca`` on, each setup and hold arc carries the slack that
+the 5% derates cost the worst path from its pin and edge.
 
 8.3 Read-back
 -------------
@@ -359,23 +367,23 @@ M8 and M9              no resistance in the kit, which stops the solver, so the
 The drops of the two levels add. At workload power the limit of section 10 is
 shared as 0.5% in the partition and 1.9% at the top, which is 0.625% and
 2.375% at 1.25 times the power. The worst cell of each map at 1.25 times the
-power is listed below for the partition of run dcu_part_12 and the top of run
-dcu_top_15, with the sum of both levels for each rail.
+power is listed below for the partition of run dcu_part_13 and the top of run
+dcu_top_22 (release 1.0), with the sum of both levels for each rail.
 
 ========  ====  ===========  =====  =====  =======
 Workload  Rail  Partition %  Top %  Sum %  Limit %
 ========  ====  ===========  =====  =====  =======
-traffic   VDD   0.477        2.425  2.902  3.0
-traffic   VSS   0.451        2.344  2.795  3.0
-shift     VDD   0.155        1.520  1.675  3.0
-shift     VSS   0.134        2.818  2.952  3.0
+traffic   VDD   0.477        2.051  2.528  3.0
+traffic   VSS   0.451        1.874  2.325  3.0
+shift     VDD   0.154        0.914  1.068  3.0
+shift     VSS   0.132        0.878  1.010  3.0
 ========  ====  ===========  =====  =====  =======
 
 Each sum adds the worst cell of each level wherever it lies, so it bounds the
-drop at any cell of a partition from above. Every sum is within 3%. The top
-exceeds its own share of 2.375% on VDD in traffic, at the north-east
-partition ``u_part3``, and on VSS in shift, in the spine's top row at
-(259.0, 159.6).
+drop at any cell of a partition from above. Every sum is within 3%, and each
+level is within its own share. The worst top cell in traffic is the
+south-east partition ``u_part7`` on VDD and ``u_part5`` on VSS, and in shift
+a clock repeater of the spine at (113.3, 132.3).
 
 12 Known weaknesses
 ===================

@@ -649,8 +649,14 @@ run dcu_top_17 it was 103.5 ps at SS, 77.8 ps at TT and 62.1 ps at FF, the
 SS figure set by the core reset stage on its buffered leaf wire. With steps
 6 and 7 (run dcu_top_19, 80.6 ps of top register spread at SS on estimates)
 it is 83.0 ps, 60.2 ps and 49.9 ps, and the port registers lie within
-49.5 ps, 34.6 ps and 25.8 ps of their mean. Step 8 brings the spread on
-estimates to 66.8 ps at SS; it has not yet been routed.
+49.5 ps, 34.6 ps and 25.8 ps of their mean. Step 8 brought the spread on
+estimates to 66.8 ps at SS from the same placement (run dcu_top_21). Run
+dcu_top_22, the top of release 1.0, placed anew, reached 86.1 ps on
+estimates and 120.6 ps, 89.6 ps and 73.7 ps flat once routed, with the
+port registers within 54.6 ps, 40.4 ps and 32.3 ps of their mean of
+681 ps, 506 ps and 407 ps. Its latest sinks sit at the end of delay
+chains that legalization spread up to 45 um from their drivers, and
+behind a gated branch that the builder routed east and back.
 
 Scan chains are stitched by location after global placement and stitched
 again once the tree is balanced. Each clock group's flops are taken root

@@ -19,14 +19,14 @@ IR_PART_SIGNOFF       ?= $(BUILD)/signoff/dcu_part
 IR_PART_SHIFT         ?= $(shift_own)
 IR_PART_SHIFT_SOURCES ?= $(POWER_INPUTS)/part_routed/sources.txt
 IR_PART_SRAM_LEF      ?= $(TOP_PLATFORM)/lef/fakeram_256x64.lef
-IR_PART_RUN           ?= dcu_part_12
+IR_PART_RUN           ?= dcu_part_13
 
 IR_TOP_RESULTS        ?= $(BUILD)/dcu_top
 IR_TOP_SIGNOFF        ?= $(BUILD)/signoff/dcu_top
 IR_TOP_SHIFT          ?= $(shift_own)
 IR_TOP_SHIFT_SOURCES  ?= $(POWER_INPUTS)/top/sources.txt
 IR_TOP_PART_LEF       ?= $(TOP_PART_LEF)
-IR_TOP_RUN            ?= dcu_top_15
+IR_TOP_RUN            ?= dcu_top_22
 
 ir_maps = $(IR_MAPS_PYTHON) scripts/ir_maps.py
 

@@ -175,3 +175,36 @@ The items below were not run or remain open.
 * An SRAM instance whose path holds no ``u_part<p>`` or ``sram<s>`` plants
   nothing. The mbist_sram run then fails on the missing fail bits, so a
   renamed instance stops the run rather than passing it.
+
+6. Release 1.0 netlists
+=======================
+
+The release 1.0 build of commit ``21085b6`` repeated the simulations on its
+own final netlists, those of runs dcu_part_13 and dcu_top_22, with the
+testbench of that commit.
+
+=========  ===========  ==================================  ==================
+Level      Run          Netlist                             SHA-256, first 16
+=========  ===========  ==================================  ==================
+dcu_part   dcu_part_13  ``build/signoff/dcu_part/layout/    565e1daa14055828
+                        final.v``
+dcu_top    dcu_top_22   ``build/signoff/dcu_top/layout/     a6b4cce116e7852e
+                        final.v``
+=========  ===========  ==================================  ==================
+
+The partition's netlist is the same file as that of run dcu_part_12. Both
+sign-off runs passed their gatesim check (22 of 22 items at each level,
+the errors run included, from every start), and ``make gatesim-both``
+passed every run from every start in 20 min, 12 min of it the build::
+
+    mbist ones pass walltime 48.384 s
+    tap ones pass walltime 32.967 s
+    mbist_sram ones pass walltime 32.373 s
+    FIGURE mbist_start_core_edges 4
+    FIGURE mbist_port_closed_cycles 2817
+    FIGURE mbist_cells_found 16
+    FIGURE mbist_srams_failed 16
+    FIGURE mbist_srams_passed 16
+
+The figures of section 4 are unchanged. Sign-off's faults check passed at
+both levels in this build.

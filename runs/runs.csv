@@ -31,3 +31,5 @@ dcu_top_17,dcu_top,signoff,-1.6,-1.6,-42.7,0,0,6776,common-root tree with matche
 dcu_top_18,dcu_top,signoff,-14.2,-104.3,-45.3,0,0,6776,run 17's flow with the restitch fixed: rtl equiv gatesim power and ir pass (traffic IR VDD 1.64% VSS 1.50% against 1.9%); SIGNOFF OPEN 27 passed with one chain link's hold 16 setup endpoints on a clock-gate enable one port register one clock pin and 9 slew pins listed
 dcu_top_19,dcu_top,signoff,2.5,0.0,1.5,0,0,7042,late and far registers re-clocked axi registers back in the FF hold pass and 100 um wire repeats: setup hold and data slew met and flat skew 83.0 ps; SIGNOFF FAIL on two clock pins at 126.9 ps (registers clocked from the root point) and the pending rows of met items
 dcu_top_21,dcu_top,signoff,-15.0,-37.3,4.6,0,0,7051,run 19 with far root-clocked registers buffered and early leaves delayed: clocks pass; SIGNOFF FAIL on one 99-load net from the placement repair (27 slew pins at 0.334 ns and 4 setup endpoints at -15.0 ps)
+dcu_part_13,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,release 1.0 build at commit 21085b6: run 12 repeated on 8 threads with the same tree and slack; SIGNOFF PASS 30 passed and signoff run --release PASS
+dcu_top_22,dcu_top,signoff,-5.4,-6.1,-0.5,0,0,7078,release 1.0 build at commit 21085b6 from synthesis with the tabled partition views and the fanout bar of 64: data slew met; SIGNOFF FAIL on setup at one partition pin (2 endpoints) a 0.5 ps hold miss one port register 54.6 ps from the mean and one clock pin at 87.5 ps

@@ -10,23 +10,21 @@ ports, the fabric manager's AXI4-Lite register port, the add and release event
 path with its release scoreboard, an IEEE 1149.1 TAP with memory BIST control,
 and the clock and reset unit for the functional, shift and capture modes.
 
-![dcu_top routed (run dcu_top_19): partitions as their abstracts with the M9 grid, top cells in the spine, keep-out a third of the way from the west edge](runs/dcu_top_19_final.png)
+![dcu_top routed (run dcu_top_22, release 1.0): partitions as their abstracts with the M9 grid, top cells in the spine, keep-out a third of the way from the west edge](runs/dcu_top_22_final.png)
 
-The partition is **signed off**: `signoff run signoff/dcu_part.toml` ends
-SIGNOFF PASS, 29 checks passed, on the layout of run dcu_part_12 with the
-testbench of commit `0a1ffdd`. The top is **not signed off**. Its run
-dcu_top_19 meets setup (+2.5 ps at SS), hold (+1.5 ps at FF) and every
-electrical item in all three modes, its port registers lie within 49.5 ps
-of their mean and the flat core_clk skew across both levels is 83.0 ps at
-SS. Its sign-off run fails only on two clock pins at 126.9 ps of slew at TT,
-whose cause is fixed in the flow but not yet routed, and flat timing across
-the partition pins misses by 38.5 ps on one path, whose cause, the scalar
-setup arcs of the partition's Liberty view, is fixed in the view but not yet
-built into a top run. Run dcu_top_21, run 19 with the clock fix, passes every
-clock item but fails on one net of 99 loads from the placement repair (27
-pins at up to 0.334 ns of slew, setup -15.0 ps on 4 endpoints through it);
-the flow now splits such nets, unrouted so far. Release 1.0 has not been
-made.
+Release 1.0 is the build of commit `21085b6`: one `make signoff` from a
+clean checkout, with `signoff run --release` at both levels (run record
+`release_1_0`). The partition is **signed off**: its layout (run
+dcu_part_13, which repeats run dcu_part_12 exactly) ends SIGNOFF PASS, 30
+checks passed, and `--release` passes as well. The top is **not signed
+off**. Its run dcu_top_22 ends SIGNOFF FAIL with 28 checks passed, in the
+full run and with `--release`, on five small misses: setup -5.4 ps at SS
+on two endpoints at one partition pin, hold -0.5 ps at FF on one port pin,
+one port register 54.6 ps from the mean arrival against 50 ps, one clock
+pin at 87.5 ps of slew at TT against 60 ps, and an emptied pending row.
+The project's flat checks fail on core_clk skew (120.6 ps at SS) and flat
+timing (-34.6 ps at SS). Every miss has a cause found on the routed layout
+and none is fixed yet; they stand in `tb/pending` and under open items below.
 
 ## RTL freeze
 
@@ -40,47 +38,43 @@ flops).
 
 ## Targets and results
 
-Every figure below names the run that made it. The partition's figures come
-from its sign-off run on the layout of run dcu_part_12 (frozen RTL of commit
-`a670cea`, flow of commit `d8723f3`) with the testbench of commit
-`0a1ffdd`, recorded at commit `c2f1435`. The top's figures come from run
-dcu_top_19, made with the flow of commit `ccd3183` from the placement of run
-dcu_top_17, its sign-off run with the testbench of commit `0a1ffdd`, and
-`make checks` on it. `runs/signoff.csv` holds the figures of run
-dcu_top_21's sign-off run, recorded at the commit that adds its record. The shift IR figures come
-from run dcu_top_17 and are marked so. Sign-off times every
-mode at SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5% OCV.
-Paths through the SRAMs rest on their typical-only model and are estimates.
+Every figure below comes from the release 1.0 build of commit `21085b6`
+(run record `release_1_0`): the partition's layout of run dcu_part_13 and
+the top's of run dcu_top_22, their sign-off runs with the testbench of that
+commit, and `make checks`, `make four-state` and `make shift-ir` on them,
+unless the source column names another run. Sign-off times every mode at SS
+(0.63 V, 100 C), TT and FF with extracted parasitics and 5% OCV. Paths
+through the SRAMs rest on their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 29 checks pass | FAIL: 27 checks pass; clocks fails on 2 clock pins (slack and electrical only on their emptied pending rows, record against run 18's figures) | dcu_part_12, dcu_top_19 sign-off |
-| Setup, every mode, SS | 0 ps | +19.2 ps | +2.5 ps (func and capture), +9.2 ps (shift) | dcu_part_12, dcu_top_19 sign-off |
-| Hold, every mode incl. shift | 0 ps | +9.8 ps | +1.5 ps at FF, +9.0 ps at TT, +9.5 ps at SS | dcu_part_12, dcu_top_19 sign-off |
-| Port registers from the mean arrival | 50 ps | pass | 49.5 / 34.6 / 25.8 ps at SS / TT / FF | dcu_top_19 sign-off clocks |
-| Clock pin slew at TT | 60 ps | pass | 126.9 ps on 2 pins (fixed in the flow at `1e8f17b`, not yet routed) | dcu_top_19 sign-off clocks |
-| Data pin slew at SS | 0.32 ns | pass | pass | dcu_top_19 sign-off electrical |
-| core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 83.0 / 60.2 / 49.9 ps at SS / TT / FF across both levels | make checks on dcu_part_12 and dcu_top_19 |
-| Flat timing across both levels | 0 ps | | setup -38.5 ps at SS on one path across the partition pins (func and capture), shift +7.2 ps; hold +0.7 ps at FF | make checks on dcu_part_12 and dcu_top_19 |
-| Hold buffers | under 8% of cell area | 7.12% | 3.22% (2,526 cells, 226.6 um2) | make checks on dcu_part_12 and dcu_top_19 |
-| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | VDD 1.64%, VSS 1.50% (149.3 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_part_12, dcu_top_19 sign-off |
-| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis) | VDD 1.51%, VSS 1.33% (own analysis, routed top); both levels 1.67% and 1.47% against 3% | make shift-ir-own on dcu_part_12 and dcu_top_17 |
-| Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | dcu_part_12, dcu_top_19 |
-| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist of run dcu_top_18 (10,038 flops); not run on dcu_top_19 | dcu_part_12, dcu_top_18 |
-| Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist, and on both netlists together | dcu_part_12 and dcu_top_15 netlists, bench of commit `4c81dca` (run record "Memory BIST and TAP on the final netlists") |
-| Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state at commit `f02fdd7` |
+| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass, `--release` PASS | FAIL: 28 checks pass; slack, clocks and electrical fail, the same with `--release` | dcu_part_13, dcu_top_22 sign-off |
+| Setup, every mode, SS | 0 ps | +19.2 ps | -5.4 ps on 2 endpoints at `u_part7/drain_block` (func and capture), +10.2 ps (shift) | dcu_part_13, dcu_top_22 sign-off |
+| Hold, every mode incl. shift | 0 ps | +9.8 ps | -0.5 ps at FF on 1 endpoint (func and capture), +4.2 ps at FF in shift, +11.6 ps at TT, +21.7 ps at SS | dcu_part_13, dcu_top_22 sign-off |
+| Port registers from the mean arrival | 50 ps | pass | 54.6 / 40.4 / 32.3 ps at SS / TT / FF (1 register over at SS) | dcu_top_22 sign-off clocks |
+| Clock pin slew at TT | 60 ps | pass | 87.5 ps on 1 pin (`mbist_start[6]`) | dcu_top_22 sign-off clocks |
+| Data pin slew at SS | 0.32 ns | pass | pass (worst 0.3154 ns) | dcu_top_22 sign-off electrical |
+| core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 120.6 / 89.6 / 73.7 ps at SS / TT / FF across both levels | make checks |
+| Flat timing across both levels | 0 ps | | setup -34.6 ps at SS on 2 endpoints (func and capture), -18.0 ps (shift); hold +0.5 ps at FF (func and capture), +4.2 ps (shift) | make checks |
+| Hold buffers | under 8% of cell area | 7.12% | 3.72% (2,999 cells, 263.1 um2) | make checks |
+| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | VDD 1.64%, VSS 1.50% (149.6 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_part_13, dcu_top_22 sign-off |
+| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.91%, VSS 0.88% (own analysis; sign-off's shift run of the top ended in an error); both levels 1.07% and 1.01% against 3% | make shift-ir, make ir-maps |
+| Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | chain checks of both levels |
+| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | make dcu_part-scan-shift, make dcu_top-chains |
+| Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist, and on both netlists together: mbist, tap and mbist_sram pass from 4 starts each (12 of 12) | dcu_part_13 sign-off gatesim, make gatesim-both |
+| Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state |
 | Line and branch coverage | 90% | 100% and 100% | 100% and 100% | sign-off coverage, both levels |
-| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (mutant 27 proved equivalent by `make mutant-proof`) | 29 of 30, 20 of 20 | sign-off runs of both levels at commit `0a1ffdd` |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (mutant 27 proved equivalent by `make mutant-proof`) | 29 of 30, 20 of 20 | sign-off mutants, both levels |
 | Latency, host pin to channel port | at most 9 cycles | 8 | | bench run latency |
 | Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (3,890 with random addresses) | | bench run workload |
 | One host alone, round trip = `OT_DEPTH` | at least 990 per 1,000 cycles | 1,000 | | bench run single_host |
-| One host holding its completions, the other seven | at least 3,900 per 1,000 cycles | 3,997 to 4,000 on RTL and the netlist, every start | | bench run errors, partition sign-off gatesim |
-| SLVT share | at most 32% of cells | 8.14% | 7.64% with the partitions | make checks on dcu_part_12 and dcu_top_19 |
-| Cells | planned 26,000 and 16,000 | 20,000 | 34,552 | synthesis of the frozen RTL |
+| One host holding its completions, the other seven | at least 3,900 per 1,000 cycles | 3,997 to 4,000 on RTL and the netlist, every start | | bench run errors, run record `gatesim_errors` |
+| SLVT share | at most 32% of cells | 8.14% | 5.48%, 7.66% with the partitions | make checks |
+| Cells | planned 26,000 and 16,000 | 20,000 synthesized, 24,561 placed | 34,552 synthesized, 43,838 placed; 240,326 placed in all | synthesis and sign-off |
 | Die area | goals 8,371 and 103,320 um2 | 8,362.9 um2 | 103,210 um2 | sign-off goals |
-| Partition utilization | 53% | 52.9% at the floorplan | | dcu_part_12 |
-| Global-route overflow | 0 | 0 | 0 | dcu_part_12, dcu_top_19 |
-| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable | dcu_part_12, dcu_top_19 sign-off |
+| Partition utilization | 53% | 52.9% at the floorplan | | dcu_part_12 floorplan |
+| Global-route overflow | 0 | 0 | 0 | dcu_part_13, dcu_top_22 |
+| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable | dcu_part_13, dcu_top_22 sign-off |
 
 ## Repository
 
@@ -145,43 +139,48 @@ The table below gives the times of a run from an empty environment.
 | whole run | with the reference model tests | 22 min 40 s | 12 min 8 s |
 
 The routed flows, the full sign-off runs and the own checks on the final
-layouts take about three hours together and are left to `make signoff`.
+layouts are left to `make signoff`, which took 3 h 23 min with
+`THREADS=12` for release 1.0.
 
 ## Open items
 
-The items below are not met. The sign-off items stand in `tb/pending` with
-their figures and causes.
+The items below are not met on release 1.0. The sign-off items stand in
+`tb/pending` with their figures and causes, and run record `release_1_0`
+gives the diagnosis of each.
 
-- Top clocks: two clock pins at 126.9 and 122.8 ps of slew at TT against
-  60 ps on run dcu_top_19, the registers that the tree clocks from the root
-  point and that lie farthest from it. The flow now gives each a buffer
-  beside it (commit `1e8f17b`), and run dcu_top_21 passes every clock item.
-- Top setup and slew on run dcu_top_21: -15.0 ps at SS on 4 endpoints and
-  27 pins at up to 0.334 ns, all on or through one net of 99 loads from the
-  placement repair. Repair now splits nets of more than 64 loads (commit
-  `933bfcd`); no routed top has it yet.
-- Flat timing across both levels on run dcu_top_19 (make checks): setup
-  -38.5 ps at SS in func and capture on one path, `drain_block[3]` at the
-  scoreboard to `u_part7/drain_busy` (-56.5 ps on run dcu_top_17). The
-  top's sign-off times the same path at +2.5 ps through the partition's
-  Liberty view, whose setup arcs were single values for ideal inputs,
-  while the top drives that pin with 183 ps of slew. The views now carry
-  each setup and hold arc at 0 and 120 ps of input transition and bar the
-  inputs above 120 ps; no top has been built with them yet.
+- Top setup at SS: -5.4 ps on `drain_block[9]` and `drain_block[11]` to
+  `u_part7`, whose launch register is clocked 36 ps after the mean behind a
+  gated branch that the tree builder runs east to x = 288 um and back.
+- Top hold at FF: -0.5 ps at `u_axi_slave.rdata_q[21]/SI` from `scan_in[128]`,
+  a pin that its one HB4xp67 from the ports pass left short.
+- Top clocks: the port register `part_credit[22]` 54.6 ps from the mean at
+  SS, and 87.5 ps of clock slew at TT on `mbist_start[6]`, whose delay
+  chain ends 45 um away in a BUFx4. Legalization spreads the balance's
+  delay chains up to 45 um from their drivers around the keep-out, and the
+  reach buffers are placed before the chains.
+- Flat core_clk skew 120.6 ps at SS against 100 ps, from the same late
+  registers.
+- Flat timing: -34.6 ps at SS across `u_part7/drain_busy`, which the top's
+  sign-off times at -5.4 ps. `write_timing_model` leaves out the 5% derates
+  of the partition's constraints, so the views held every setup and hold
+  arc at nominal delays. Commit `cbcf6ca` adds the difference that the
+  derates make on each pin's worst path (the arc at `drain_block[9]` moves
+  from 273.4 to 305.7 ps, the derated figure); no top has been built with
+  those views yet.
+- The emptied pending row of the data slew, which the fanout bar of 64
+  cleared, is removed from `tb/pending` after the release.
 - The timing ECO is kept off the path to the final layout: its route
   stopped with DRT-1231 on untouched flop pins on runs dcu_top_16 and
-  dcu_top_19 (design review, row C6). Run dcu_top_19 met setup and hold
-  without it.
-- Release 1.0 has not been made: no clean `make signoff` has run with the
-  current flow. The top's IR maps in `runs/` come from run dcu_top_15,
-  before the grid change, and the hand-off views and chain file have not
-  been written from run dcu_top_19.
+  dcu_top_19 (design review, row C6).
+- Sign-off's shift IR run of the top ends in an error on its SRAM power
+  line, and without that line it counts no partition power, so the own
+  analysis stands for the top in shift.
 
 ## Known weaknesses
 
 - The top tree is balanced at SS on placement estimates. Nothing measures
   or rebalances it after route (review row T3). The port registers of run
-  dcu_top_19 lie within 49.5 ps of their mean at SS, against 50 ps.
+  dcu_top_22 lie within 54.6 ps of their mean at SS, against 50 ps.
 - The hold passes after global route time placement estimates, because the
   resizer's edits under global-route parasitics need the incremental
   router, which stopped with GRT-0228 on this design (review row T2).
@@ -194,7 +193,8 @@ their figures and causes.
   data in every cycle. `make mutant-proof` proves it equivalent at the
   partition's pins from a start of zeros (run mutant_27). Top mutant 16
   survives and is argued equivalent in functional mode, but no proof
-  closes, since `make mutant-proof-top` gave no verdict within 1,500 s.
+  closes, since `make mutant-proof-top` gave no verdict within 1,500 s, nor
+  within 9,000 s (`PROOF_LIMIT=9000`, a miter of 191,472 flops).
   Both stand in `tb/pending` with their reasons. The runs that now catch
   the earlier survivors each hit their mutant in one partition, and one of
   them at a single timing offset.
@@ -218,12 +218,6 @@ their figures and causes.
   check is not applicable.
 - KLayout ends with exit code 0 when a script passes a message to
   `sys.exit`, so both stream scripts print the message and exit with 1.
-  The partition's script is an input of its GDS, so the next
-  `make dcu_part-views` streams run dcu_part_12 again and the top reads a
-  new GDS file. KLayout's layout comparison finds the restreamed GDS equal
-  to that of the partition's sign-off run in all 163 cells, but that run
-  has to be repeated on the new file before the top's levels check can
-  pass.
 - The top's Liberty views give the forwarded `axi_clk` output no arc from
   `core_clk`. `write_timing_model` relates it to itself, and OpenSTA drops
   those two timing groups with warning STA-1212, so the delay of that port
