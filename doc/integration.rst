@@ -179,9 +179,9 @@ estimates at SS and FF. The forwarded ``axi_clk`` output has no arc from
 itself and readers drop that group with a warning (STA-1212).
 
 ``write_timing_model`` leaves out ``set_timing_derate``, so the partition
-views of release 1.0 hold their setup and hold arcs at nominal delays while
-their clock-to-output arcs take the top's own derate. The top then reads a
-path into a partition up to about 30 ps better than flat timing does.
+views of release 1.0 hold their setup and hold arcs at nominal delays. The
+top then reads a path into a partition up to about 30 ps better than flat
+timing does (29 ps at ``u_part7/drain_busy`` on run dcu_top_22).
 From commit ``cbcf6ca`` on, each setup and hold arc carries the slack that
 the 5% derates cost the worst path from its pin and edge.
 
