@@ -622,6 +622,9 @@ below.
    other core_clk registers.
 8. A leaf whose registers' mean arrival comes more than 22 ps before the
    target takes delay ahead of its buffer or clock gate.
+9. Once the chains are legalized, step 6 is repeated for every register,
+   because a chain's last BUFx4 can stand far from the one register that it
+   drives (46 um for ``mbist_start[6]`` in run dcu_top_22).
 
 The tree is built and balanced in a session with the slow corner alone,
 because the axi clocks are generated on the tree and with two corners loaded
@@ -675,9 +678,10 @@ Pass     Corners   Paths and method
 =======  ========  =================================================================
 core     SS, FF    register to register paths of core_clk and tck, by the resizer,
                    which refuses a hold cell that would take setup at SS below zero
-ports    FF        ports, partition pins and the axi clocks, a delay cell at each
+ports    FF        ports, partition pins and the axi clocks, up to three delay cells
+                   ahead of each failing pin
+shift    FF        every path of shift mode, up to three delay cells ahead of each
                    failing pin
-shift    FF        every path of shift mode, a delay cell at each failing pin
 guard    SS        hold cells on the worst path of each setup miss step down, and go
 =======  ========  =================================================================
 

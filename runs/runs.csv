@@ -33,3 +33,4 @@ dcu_top_19,dcu_top,signoff,2.5,0.0,1.5,0,0,7042,late and far registers re-clocke
 dcu_top_21,dcu_top,signoff,-15.0,-37.3,4.6,0,0,7051,run 19 with far root-clocked registers buffered and early leaves delayed: clocks pass; SIGNOFF FAIL on one 99-load net from the placement repair (27 slew pins at 0.334 ns and 4 setup endpoints at -15.0 ps)
 dcu_part_13,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,release 1.0 build at commit 21085b6: run 12 repeated on 8 threads with the same tree and slack; SIGNOFF PASS 30 passed and signoff run --release PASS
 dcu_top_22,dcu_top,signoff,-5.4,-6.1,-0.5,0,0,7078,release 1.0 build at commit 21085b6 from synthesis with the tabled partition views and the fanout bar of 64: data slew met; SIGNOFF FAIL on setup at one partition pin (2 endpoints) a 0.5 ps hold miss one port register 54.6 ps from the mean and one clock pin at 87.5 ps
+dcu_top_23,dcu_top,hold (not routed),9.2,not measured,-3.3,not run,not run,7055,tree and hold stages from the placement of run 22: balance on legalized chains worse (skew 127.6 ps on estimates; dropped); reach pass on placed chains rebuffers mbist_start[6] and ctrl_seen[6]; ports pass with up to three cells leaves 0 pins short (from 659)

@@ -773,6 +773,27 @@ if {[llength $moved_pins]} {
     [remove_idle_buffers] idle chain buffers removed"
 }
 
+# The reach pass above ran before the chains existed, and the last BUFx4 of
+# one chain drove mbist_start[6] over 45 um, 87.5 ps of clock slew at TT in
+# run dcu_top_22. Every register gets the same test again on placed chains.
+detailed_placement
+set reached $reach_index
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $root_net} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [location $iterm] pin_x pin_y
+  lassign [location $driver] driver_x driver_y
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > $reach} {
+    reach_buffer $iterm
+  }
+}
+note "registers beyond $reach um of their placed clock driver: [expr {$reach_index - $reached}],\
+  [remove_idle_buffers] idle buffers removed"
+
 detailed_placement
 estimate_parasitics -placement
 report_tree balanced

@@ -98,32 +98,36 @@ proc repair_at_pins {hold_margin setup_margin} {
   }
   set added 0
   set short 0
+  # A pin that one HB4xp67 leaves short takes a second cell and a third,
+  # each ahead of the pin: scan_in[128] to an axi register's SI kept one cell
+  # and missed hold by 0.5 ps at FF routed (run dcu_top_22)
   foreach name [lsort -unique $pins] {
     set pin [get_pins $name]
-    if {[get_property $pin slack_min] >= $hold_margin} continue
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    if {[catch {insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -location $location \
-                  -buffer_name hold -net_name hold_net}]} {
-      estimate_parasitics -placement
-      insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -location $location \
-        -buffer_name hold -net_name hold_net
-    }
-    set cell [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-    incr added
-    if {[get_property $pin slack_max] < $setup_margin} {
-      unbuffer $cell
-      incr added -1
-      incr short
-      continue
-    }
-    foreach master [lrange $cells 1 end] {
+    for {set count 0} {$count < 3} {incr count} {
       if {[get_property $pin slack_min] >= $hold_margin} break
-      set previous [[$cell getMaster] getName]
-      replace_cell [get_cells [$cell getName]] $master
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      if {[catch {insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -location $location \
+                    -buffer_name hold -net_name hold_net}]} {
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -location $location \
+          -buffer_name hold -net_name hold_net
+      }
+      set cell [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      incr added
       if {[get_property $pin slack_max] < $setup_margin} {
-        replace_cell [get_cells [$cell getName]] $previous
+        unbuffer $cell
+        incr added -1
         break
+      }
+      foreach master [lrange $cells 1 end] {
+        if {[get_property $pin slack_min] >= $hold_margin} break
+        set previous [[$cell getMaster] getName]
+        replace_cell [get_cells [$cell getName]] $master
+        if {[get_property $pin slack_max] < $setup_margin} {
+          replace_cell [get_cells [$cell getName]] $previous
+          break
+        }
       }
     }
     if {[get_property $pin slack_min] < $hold_margin} {
