@@ -272,7 +272,9 @@ The findings are listed below.
        dcu_top_18; on run dcu_top_19, with the axi registers back in the FF
        ports pass, setup +2.5 ps at SS and hold +1.5 ps at FF; on run
        dcu_top_22 hold -0.5 ps at FF on one port pin that its single HB4xp67
-       left short, and no hold cell on a path that misses setup
+       left short, and no hold cell on a path that misses setup; with up to
+       three cells a pin, the ports pass leaves no pin short at the tree
+       stage (run dcu_top_23, not routed)
    * - C3
      - The 37 top chains were stitched by location, so nearly every link
        needed a hold buffer at FF: 8,423 buffers, 11.5% of the top's cell
@@ -299,7 +301,9 @@ The findings are listed below.
        Run dcu_top_22 has no data pin over the limit, and one clock pin at
        87.5 ps at TT, the end of a delay chain whose last BUFx4 stands 45 um
        away; the reach buffers are placed before the balance adds the
-       chains. Not fixed.
+       chains. The reach test is now repeated on the placed chains, which
+       gives that register a BUFx12 2 um away at the tree stage (run
+       dcu_top_23); not yet routed.
      - sign-off clocks and electrical of runs dcu_top_17, dcu_top_19 (no
        data pin over the limit), dcu_top_21 (every clock item passes) and
        dcu_top_22 (no data pin over the limit, one clock pin over)

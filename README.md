@@ -152,12 +152,19 @@ gives the diagnosis of each.
   `u_part7`, whose launch register is clocked 36 ps after the mean behind a
   gated branch that the tree builder runs east to x = 288 um and back.
 - Top hold at FF: -0.5 ps at `u_axi_slave.rdata_q[21]/SI` from `scan_in[128]`,
-  a pin that its one HB4xp67 from the ports pass left short.
+  a pin that its one HB4xp67 from the ports pass left short. Commit
+  `c18d033` gives such a pin up to three cells; at the tree stage of run
+  dcu_top_23 the ports pass then leaves no pin short (659 before). Not
+  routed yet.
 - Top clocks: the port register `part_credit[22]` 54.6 ps from the mean at
   SS, and 87.5 ps of clock slew at TT on `mbist_start[6]`, whose delay
   chain ends 45 um away in a BUFx4. Legalization spreads the balance's
   delay chains up to 45 um from their drivers around the keep-out, and the
-  reach buffers are placed before the chains.
+  reach buffers were placed before the chains. Commit `c18d033` repeats the
+  reach test on the placed chains, which puts a BUFx12 2 um from
+  `mbist_start[6]` at the tree stage of run dcu_top_23; not routed yet.
+  Balancing on legalized chains was tried there and made the tree worse
+  (127.6 ps of skew on estimates), so the late tail is still open.
 - Flat core_clk skew 120.6 ps at SS against 100 ps, from the same late
   registers.
 - Flat timing: -34.6 ps at SS across `u_part7/drain_busy`, which the top's
