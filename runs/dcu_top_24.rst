@@ -38,7 +38,7 @@ Ports pass after the tree, short    659 pins              0 pins
 Setup at SS after the tree          +12.8 ps              -48.1 ps
 Setup at SS after global route      +20.8 ps              +5.1 ps
 Hold after global route, worst      +3.0 ps at FF         +11.9 ps at FF
-Hold buffers                        2,999, 4.01%          3,609, 4.64%
+Hold buffers                        2,999, 3.72%          3,609, 4.59%
 ==================================  ====================  ====================
 
 After global route the worst setup endpoint at SS is a completion level
