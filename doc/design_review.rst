@@ -359,9 +359,12 @@ The findings are listed below.
        with them, the view reads the same class of path at -5.4 ps and flat
        timing at -34.6 ps, because write_timing_model leaves out the 5%
        derates (setup arc 273.4 ps in the view, 305.7 ps derated with the
-       partition timed alone). Not fixed.
+       partition timed alone). Each setup and hold arc now takes the slack
+       that the derates cost its pin's worst path; run dcu_top_24 took a top
+       with such views to global route (setup +5.1 ps at SS on estimates).
+       Not yet routed.
      - flat timing from make checks on runs dcu_top_17, dcu_top_19 and
-       dcu_top_22
+       dcu_top_22, make dcu_part-view-slew-test, run dcu_top_24
    * - C9
      - Partition mutant 27 was called equivalent by a proof that was not
        kept, and the partition's stream script exited 0 on failed checks.

@@ -172,8 +172,10 @@ gives the diagnosis of each.
   of the partition's constraints, so the views held every setup and hold
   arc at nominal delays. Commit `cbcf6ca` adds the difference that the
   derates make on each pin's worst path (the arc at `drain_block[9]` moves
-  from 273.4 to 305.7 ps, the derated figure); no top has been built with
-  those views yet.
+  from 273.4 to 305.7 ps, the derated figure). Run dcu_top_24 took a top
+  with those views to global route: setup at SS fell to -48.1 ps after the
+  tree and was repaired to +5.1 ps on estimates, with the first partition
+  pin at +21.1 ps. It was not routed.
 - The emptied pending row of the data slew, which the fanout bar of 64
   cleared, is removed from `tb/pending` after the release.
 - The timing ECO is kept off the path to the final layout: its route
