@@ -23,8 +23,11 @@ on two endpoints at one partition pin, hold -0.5 ps at FF on one port pin,
 one port register 54.6 ps from the mean arrival against 50 ps, one clock
 pin at 87.5 ps of slew at TT against 60 ps, and an emptied pending row.
 The project's flat checks fail on core_clk skew (120.6 ps at SS) and flat
-timing (-34.6 ps at SS). Every miss has a cause found on the routed layout
-and none is fixed yet; they stand in `tb/pending` and under open items below.
+timing (-34.6 ps at SS). Every miss has a cause found on the routed layout.
+Fixes for the view's missing derates, the far clock pin and the short hold
+pin came after the release and were judged at the tree stage and at global
+route only (runs dcu_top_23 and dcu_top_24); no top has been routed with
+them. The misses stand in `tb/pending` and under open items below.
 
 ## RTL freeze
 
