@@ -74,8 +74,12 @@ dcu_top_22, whose placement is new, was not traced.
 ``make ir-maps-test`` runs the partition's maps on three bad copies of its
 sign-off folder: a voltage file cut in mid-line, a missing voltage file and
 a sign-off folder whose ir check ended in an error. Each stopped the
-generator when it was last run, on the maps of runs dcu_part_12 and
-dcu_top_15. It was not run on the release build.
+generator on the release build::
+
+    ir_maps: cannot read build/ir_maps/test/missing/ir/VDD.voltage.csv (No such file or directory)
+    ir_maps: build/ir_maps/test/ir_error/report.json: check ir is error, power.macro_mw:
+      fakeram_256x64 must be a macro of the layout, with a power above zero
+    ir-maps-test: the cut line, the missing voltage file and the ir error all failed
 
 4. Not checked
 ==============

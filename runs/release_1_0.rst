@@ -169,8 +169,9 @@ database with ``scripts/top_picture.py``.
   that configuration gives the SRAMs a shift power although the top's
   layout holds them only inside the partitions. The own analysis stands in,
   as before, and ``make shift-ir`` therefore failed.
-- ``make dcu_top-views-test``, ``make ir-maps-test`` and the other bad-input
-  targets were not run on this build.
+- ``make dcu_top-views-test`` and ``make ir-maps-test`` ran on this build
+  after the release records and passed: each bad input failed its check.
+  The other bad-input targets were not run on it.
 - The timing ECO was not run: it is not on the path to the final layout
   (review row C6).
 - None of the misses of section 5 was fixed or tried on a routed top.
