@@ -547,6 +547,18 @@ proc leads_to_fixed {net} {
   return 0
 }
 
+# A load is judged by the arrival below which nine tenths of its registers
+# lie. Judged by their mean, loads whose registers spread widely took delay
+# for their early part, and the pass below them raised that part again, so
+# their late registers ended 30 to 40 ps past the target: the scoreboard's
+# FIFO entry trees at 710 to 717 ps against 678 ps on run dcu_top_24's
+# estimates, 93.9 ps of skew. Judged so, the same placement gave 68.9 ps with
+# 307 delay buffers in place of 450.
+proc late_share {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int(floor(0.9 * ([llength $sorted] - 1)))}]]
+}
+
 # Inside a subtree, loads of one net whose registers come more than 0.8 of a
 # buffer ahead of their latest sibling take delay up to that sibling.
 # The tree builder balances clock gate pins, not the registers behind them,
@@ -558,7 +570,7 @@ proc equalize {net times} {
     if {![$iterm isInputSignal]} continue
     set found [below $iterm $times]
     if {[llength $found]} {
-      lappend loads $iterm [mean $found]
+      lappend loads $iterm [late_share $found]
     }
   }
   if {![llength $loads]} {
