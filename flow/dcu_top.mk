@@ -250,8 +250,9 @@ dcu_top-route: $(TOP_RESULTS)/5_route.odb
 # pins on runs dcu_top_16 and dcu_top_19.
 top_eco_inputs   := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
                     $(TOP_FLOW)/flow.sdc constraints/dcu_top_func.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl \
-                    $(TOP_FLOW)/eco_route.tcl
+                    $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_PART_VIEWS)/dcu_part_SS.lib
 top_eco_settings := TOP_ECO_SETUP_TARGET TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER TOP_ECO_CLOCK_SLEW TOP_ECO_MAX_SLEW \
+                    TOP_ECO_SKEW_LIMIT TOP_ECO_PORT_BAR TOP_ECO_CLOCK_MARGIN TOP_DELAY_BUFFER TOP_DELAY_BUFFER_PS \
                     TOP_HOLD_SLOW_SCALE TOP_HOLD_SETUP_MARGIN \
                     TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS
 
@@ -260,6 +261,8 @@ $(TOP_HASH)/eco.sha: $(call top_made,$(top_eco_inputs)) dcu_top-force
 
 $(TOP_RESULTS)/5_3_eco.odb: $(TOP_HASH)/eco.sha
 	TOP_CORNER=TT $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_extract.log $(TOP_FLOW)/eco_extract.tcl
+	TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_clock.log $(TOP_FLOW)/eco_clock.tcl
+	@cat $(TOP_REPORTS)/eco_clock.txt | grep -v "^late: clkdelay\|^early: leaf"
 	TOP_CORNERS="SS TT FF" $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco.log $(TOP_FLOW)/eco.tcl
 	TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_hold_FF.log $(TOP_FLOW)/eco_hold.tcl
 	TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_hold_SS.log $(TOP_FLOW)/eco_hold.tcl

@@ -144,3 +144,10 @@ export TOP_ECO_HOLD_MARGIN  := 8
 export TOP_ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 export TOP_ECO_CLOCK_SLEW   := 55
 export TOP_ECO_MAX_SLEW     := 300
+
+# The clock trims on the routed tree at SS: the flat core_clk skew limit and
+# the port register bar of sign-off (ps), and the margin that each trim keeps
+# inside both
+export TOP_ECO_SKEW_LIMIT   := 100
+export TOP_ECO_PORT_BAR     := 50
+export TOP_ECO_CLOCK_MARGIN := 12

@@ -3,7 +3,9 @@
 # -----------------------------------------------------------------------------
 
 source $::env(TOP_FLOW)/load.tcl
-read_db $::env(TOP_RESULTS)/5_route.odb
+# The clock trims of eco_clock.tcl come first; their few nets keep the
+# routed parasitics of the nets they came from, or none
+read_db $::env(TOP_RESULTS)/5_3_eco_clock.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW)/flow.sdc
 set_propagated_clock [all_clocks]
