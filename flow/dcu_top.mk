@@ -245,16 +245,16 @@ dcu_top-global-route: $(TOP_RESULTS)/5_2_hold.odb
 dcu_top-route: $(TOP_RESULTS)/5_route.odb
 
 # Timing ECO on the routed database, on its own extraction, for the last
-# violations that the routed layout shows. It is not in the path to the
-# final layout, because its route stopped with DRT-1231 on untouched flop
-# pins on runs dcu_top_16 and dcu_top_19.
+# violations that the routed layout shows: clock trims at SS, electrical and
+# setup repair over three corners, hold at FF and SS, then a detailed route of
+# the edited placement from its guides. It is the path to the final layout.
 top_eco_inputs   := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
                     $(TOP_FLOW)/flow.sdc constraints/dcu_top_func.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl \
                     $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_PART_VIEWS)/dcu_part_SS.lib
 top_eco_settings := TOP_ECO_SETUP_TARGET TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER TOP_ECO_CLOCK_SLEW TOP_ECO_MAX_SLEW \
                     TOP_ECO_SKEW_LIMIT TOP_ECO_PORT_BAR TOP_ECO_CLOCK_MARGIN TOP_DELAY_BUFFER TOP_DELAY_BUFFER_PS \
                     TOP_HOLD_SLOW_SCALE TOP_HOLD_SETUP_MARGIN \
-                    TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS
+                    TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ADJUST
 
 $(TOP_HASH)/eco.sha: $(call top_made,$(top_eco_inputs)) dcu_top-force
 	$(call top_stamp,$(top_eco_inputs),$(top_eco_settings))
@@ -276,8 +276,8 @@ dcu_top-eco: $(TOP_RESULTS)/5_3_eco.odb
 # 6. Fill, final views and GDS
 # ==============================================================================
 
-# TOP_FINISH_IN=5_3_eco finishes the ECO's layout instead of the route's
-export TOP_FINISH_IN ?= 5_route
+# TOP_FINISH_IN=5_route finishes the route's layout instead of the ECO's
+export TOP_FINISH_IN ?= 5_3_eco
 
 $(TOP_HASH)/finish.sha: $(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl dcu_top-force
 	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl,TOP_FINISH_IN)

@@ -41,7 +41,13 @@ proc worst {side} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# New and resized cells are timed without wires until the route session
+# The resizer times its edits on extracted parasitics through the global
+# router's incremental mode, which needs a global route in this session: the
+# first threshold swap of run dcu_top_25's second ECO, without one, stopped
+# with a segmentation fault in GlobalRouter::addDirtyNet, three times. The
+# route session draws every guide afresh after the edits.
+set_global_routing_layer_adjustment $::env(TOP_ROUTE_LAYERS) $::env(TOP_ROUTE_ADJUST)
+global_route
 foreach corner $corners {
   read_spef -corner $corner $::env(TOP_RESULTS)/5_route.spef
 }

@@ -12,8 +12,7 @@
 #   - port registers: within the sign-off bar of the mean arrival of their
 #     clock's top registers;
 #   - setup: a register that launches a path short of the ECO's setup goal
-#     comes earlier, one that captures such a path later, as far as the
-#     paths on its other side keep the goal. This is the fix for the paths
+#     comes earlier, as far as the paths that it captures keep the goal. This is the fix for the paths
 #     from the scoreboard into the partition pins, whose capture clock is
 #     the partition's and cannot move.
 # A late register loses a chain cell above it when no register below that
@@ -158,8 +157,8 @@ proc pin_slack {cell direction} {
 
 # Each register's own window: the flat skew's, narrowed for a port register
 # to its clock's mean and the bar, and by the setup goal on both sides. A
-# register whose launched paths miss the goal must come earlier, one whose
-# captured paths miss it later, unless another bound forbids it.
+# register whose launched paths miss the goal must come earlier, unless
+# another bound forbids it.
 set low {}
 set high {}
 set goal $::env(TOP_ECO_SETUP_TARGET)
@@ -182,7 +181,12 @@ dict for {clock pins} $by_clock {
     set launched [pin_slack $cell output]
     set captured [pin_slack $cell input]
     set hi [expr {min($hi, $time + $launched - $goal)}]
-    set lo [expr {max($lo, $time - ($captured - $goal))}]
+    # A register short on the paths it captures is not delayed for them:
+    # the leaves delayed so on run dcu_top_25 lost 4.2 ps of hold at FF in
+    # shift on channel input paths, which the ECO's hold passes (func with
+    # scan_en free) do not time; setup repair takes those paths instead.
+    # Its captured paths still bound how far it may come earlier.
+    set lo [expr {max($lo, $time - max($captured - $goal, 0))}]
     incr launch_short [expr {$launched < $goal}]
     incr capture_short [expr {$captured < $goal}]
     dict set low $pin $lo

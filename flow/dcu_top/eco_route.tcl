@@ -5,6 +5,7 @@
 source $::env(TOP_FLOW)/load.tcl
 read_db $::env(TOP_RESULTS)/5_3_eco_edit.odb
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(TOP_ROUTE_LAYERS) $::env(TOP_ROUTE_ADJUST)
 
 set block [ord::get_db_block]
 set reports $::env(TOP_REPORTS)
@@ -15,7 +16,6 @@ foreach stage {eco_clock eco} {
   lappend nets {*}[split [string trim [read [open $reports/${stage}_nets.txt]]] \n]
 }
 
-global_route -start_incremental
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -40,34 +40,14 @@ check_placement -verbose
 # Routing
 # ------------------------------------------------------------------------------
 
-# Each touched net loses its wires, and a reconnection of one pin marks it for
-# the incremental global route
-set rerouted 0
-foreach name $nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr rerouted
-}
-puts "eco_route: $rerouted nets rerouted"
-
-global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt
-
-# An incremental detailed route on the routed layout visited the whole die
-# and stopped in its third iteration with DRT-1231 (a pin without access
-# point) on flop pins that the ECO had not touched, three times on run
-# dcu_top_16 and once on run dcu_top_19. Every signal wire goes, and the
-# router starts afresh from the guides, which the incremental global route
-# kept for untouched nets and redrew for touched ones: the same detailed
-# route as the flow's, on the edited placement.
+# Every signal wire goes, and the design is routed again from a full global
+# route, as the flow routes it. The incremental router of run dcu_top_25
+# left 17 of the ECO's new two-pin nets, each within one routing cell, with
+# no guide, and the detailed router skipped them without a word (sign-off
+# lvs found them open). Before that, an incremental detailed route on the
+# routed layout visited the whole die and stopped in its third iteration
+# with DRT-1231 (a pin without access point) on flop pins that the ECO had
+# not touched, three times on run dcu_top_16 and once on run dcu_top_19.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -77,7 +57,23 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco_route: wires of $destroyed nets destroyed, routed again from their guides"
+puts "eco_route: wires of $destroyed nets destroyed, [llength [lsort -unique $nets]] nets changed by the ECO"
+
+global_route -congestion_report_file $reports/route_congestion_eco.rpt -verbose
+
+# Every net with a load gets a guide, or the detailed router leaves it open
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    puts "eco_route: no guide for [$net getName]"
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "eco_route: $unguided nets have no guide"
+}
 
 detailed_route -output_drc $reports/route_drc_eco.rpt -verbose 1
 check_antennas -report_file $reports/route_antenna_eco.rpt

@@ -4,8 +4,8 @@
 
 source $::env(TOP_FLOW)/load.tcl
 
-# TOP_FINISH_IN=5_3_eco finishes the ECO's database instead of the route's
-set finish_in [expr {[info exists ::env(TOP_FINISH_IN)] ? $::env(TOP_FINISH_IN) : "5_route"}]
+# TOP_FINISH_IN names the database to finish: the ECO's (5_3_eco) or the route's (5_route)
+set finish_in [expr {[info exists ::env(TOP_FINISH_IN)] ? $::env(TOP_FINISH_IN) : "5_3_eco"}]
 read_db $::env(TOP_RESULTS)/$finish_in.odb
 
 # ------------------------------------------------------------------------------
