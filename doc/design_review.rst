@@ -322,15 +322,19 @@ The findings are listed below.
      - The timing ECO's route disturbed thousands of nets and stopped three
        times with DRT-1231 on untouched flop pins (run dcu_top_16).
      - medium
-     - Not fixed. The ECO's hold cells are now timed one corner at a time,
-       since with all three loaded the axi clocks mixed their latencies
-       and showed 1,169 hold misses on run dcu_top_19, whose sign-off met
-       hold. Its route on run dcu_top_19 (83 cells), with the nets of the
-       changed cells' row neighbours rerouted as well, stopped again with
-       DRT-1231, on the SE pin of a flop 12.5 um from the nearest change,
-       whose net a neighbour shared. The ECO stays off the path to the
-       final layout, and run dcu_top_19 met setup and hold without it.
-     - run dcu_top_16 record, run dcu_top_19 record
+     - The ECO's hold cells are timed one corner at a time, since with all
+       three loaded the axi clocks mixed their latencies and showed 1,169
+       hold misses on run dcu_top_19, whose sign-off met hold. Its route
+       no longer reroutes on the routed layout: the session destroys every
+       signal wire, draws a full global route of the edited placement and
+       routes it in detail, as the flow does (about 75 min), and stops if
+       any net of two pins or more has no guide. A first try on run
+       dcu_top_25 with an incremental global route routed clean in the
+       router's count, but left 17 new two-pin nets without a guide, which
+       the router skipped silently and sign-off's lvs found open; the full
+       global route gives every net one. The ECO is now the path to the
+       final layout.
+     - run dcu_top_16 record, run dcu_top_19 record, run dcu_top_25 record
    * - C7
      - The errors run failed in gate-level simulation from the all-ones
        start, measured over 200 cycles while host 3's table was filling,
@@ -408,8 +412,14 @@ The findings are listed below.
        leaves 12 ps of the 100 ps limit on estimates, and the old tree grew
        from 103 to 151 ps when routed.
      - medium
-     - None in this pass. Flat skew is measured on the final layout.
-     - flat core_clk skew from make checks on run dcu_top_17
+     - The ECO measures the routed tree at SS and trims it at the balance's
+       own delay chains (a chain cell out above late registers, a delay
+       cell at early leaves), within the flat skew window against the
+       partition registers, the port register bar and the setup goal. On
+       run dcu_top_22's routed layout it predicted 175 registers outside
+       their window down to 7; on run dcu_top_25 24 down to 13 (first try)
+       and 7 down to 1 (third try).
+     - flat core_clk skew from make checks; run dcu_top_25 record
    * - T4
      - Shift hold was never repaired: the flow's constraints are func with
        scan_en free, and in shift the port reference register differs

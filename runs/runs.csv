@@ -35,3 +35,4 @@ dcu_part_13,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,release 1.0 build at commit 2
 dcu_top_22,dcu_top,signoff,-5.4,-6.1,-0.5,0,0,7078,release 1.0 build at commit 21085b6 from synthesis with the tabled partition views and the fanout bar of 64: data slew met; SIGNOFF FAIL on setup at one partition pin (2 endpoints) a 0.5 ps hold miss one port register 54.6 ps from the mean and one clock pin at 87.5 ps
 dcu_top_23,dcu_top,hold (not routed),9.2,not measured,-3.3,not run,not run,7055,tree and hold stages from the placement of run 22: balance on legalized chains worse (skew 127.6 ps on estimates; dropped); reach pass on placed chains rebuffers mbist_start[6] and ctrl_seen[6]; ports pass with up to three cells leaves 0 pins short (from 659)
 dcu_top_24,dcu_top,global route (not routed),5.1,0.0,11.9,0,not run,7166,derated partition views with the reach and hold fixes from synthesis: setup +5.1 ps at SS after global route on estimates (partition pins +21.1 ps) and no hold pin short; tree skew 93.9 ps on estimates
+dcu_top_25,dcu_top,signoff,10.1,0.0,-4.2,0,0,7067,tree judged by nine tenths of each load (skew 68.9 ps on estimates) and the ECO on the path to the final layout; first ECO try: SIGNOFF FAIL on 17 open ECO nets and shift hold -4.2 ps at FF; port registers 31.7 ps and clock slew 35.2 ps pass

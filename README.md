@@ -29,6 +29,18 @@ pin came after the release and were judged at the tree stage and at global
 route only (runs dcu_top_23 and dcu_top_24); no top has been routed with
 them. The misses stand in `tb/pending` and under open items below.
 
+After the release, run dcu_top_25 (commits `99d33e8` to `494f72f`, run
+record `dcu_top_25`) built the tree anew on run dcu_top_24's placement
+with the derated views, routed it and put the timing ECO on the path to the
+final layout. The ECO's first try ended SIGNOFF FAIL on 17 new nets that
+its route left open, with every other item of the release's misses
+passing: setup +10.1 ps at SS, func hold +0.014 ps at FF, port registers
+within 31.7 ps of the mean, clock slew 35.2 ps at TT. Shift hold missed by
+4.2 ps at FF on 13 channel input paths that the ECO's clock trims had
+delayed. Both causes are fixed (commit `494f72f`). The third try's route was
+still running when the machine was shut down, and its layout was lost; no
+sign-off ran on it. The table below still gives the release's figures.
+
 ## RTL freeze
 
 The RTL is frozen at commit `a670cea` (folders `rtl/` and `designs/`). The
@@ -111,7 +123,7 @@ command counts as signed off.
 | `make dcu_top-views` | the top's hand-off views in `build/dcu_top/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, the chain file of all 165 chains), each read back |
 | `make dcu_top-views-test` | each view check on its bad input (chain file, partition netlist, SDC, Liberty, GDS), which must fail |
 | `make dcu_top-final dcu_top-chains` | the top to GDS, its chain check and the scan shift simulation of its final netlist |
-| `make dcu_top-eco` | the timing ECO on the routed top, not in the path to the final layout (runs dcu_top_16 and dcu_top_19) |
+| `make dcu_top-eco` | the timing ECO on the routed top: clock trims at SS, setup and electrical repair, hold at FF and SS, then a full route of the edited placement; the path to the final layout since run dcu_top_25 (`TOP_FINISH_IN=5_route` finishes the route's layout instead) |
 | `make ir-maps`, `make dcu_part-ir-maps`, `make dcu_top-ir-maps`, `make ir-maps-test` | the IR maps of both workloads and rails into each level's views, with the per-rail sum against 3% (run record `ir_maps`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks |
 | `make checks` | flat timing, flat core_clk skew, SLVT share and hold-buffer area on both levels' final netlists |
@@ -181,18 +193,21 @@ gives the diagnosis of each.
   pin at +21.1 ps. It was not routed.
 - The emptied pending row of the data slew, which the fanout bar of 64
   cleared, is removed from `tb/pending` after the release.
-- The timing ECO is kept off the path to the final layout: its route
-  stopped with DRT-1231 on untouched flop pins on runs dcu_top_16 and
-  dcu_top_19 (design review, row C6).
+- The timing ECO is the path to the final layout since run dcu_top_25.
+  It routes the whole edited placement again (about 75 min on 12 threads),
+  so `make signoff` now takes about 5 hours. Its first try left 17 nets
+  open; no sign-off has run on the fixed ECO yet (design review, row C6).
 - Sign-off's shift IR run of the top ends in an error on its SRAM power
   line, and without that line it counts no partition power, so the own
   analysis stands for the top in shift.
 
 ## Known weaknesses
 
-- The top tree is balanced at SS on placement estimates. Nothing measures
-  or rebalances it after route (review row T3). The port registers of run
-  dcu_top_22 lie within 54.6 ps of their mean at SS, against 50 ps.
+- The top tree is balanced at SS on placement estimates, and the ECO trims
+  it once on the routed layout at SS only, with its changes predicted from
+  the routed cell delays rather than timed again (review row T3). The
+  trims' own nets are timed on stale or estimated parasitics until
+  sign-off extracts them.
 - The hold passes after global route time placement estimates, because the
   resizer's edits under global-route parasitics need the incremental
   router, which stopped with GRT-0228 on this design (review row T2).
