@@ -255,11 +255,16 @@ The findings are listed below.
        dcu_top_22, placed anew, still has a tail of late registers: the
        balance's delay chains are legalized up to 45 um from where they are
        inserted, and the branch of the configuration bus gate runs east to
-       x = 288 um and back. Not fixed.
+       x = 288 um and back. The balance now judges each load by nine tenths
+       of its registers, and the ECO trims the routed tree at SS; run
+       dcu_top_26 meets the flat skew and the port register bar at every
+       corner.
      - tree figures of run dcu_top_17 at SS, TT and FF, flat core_clk skew
        from make checks (83.0, 60.2 and 49.9 ps on run dcu_top_19; 120.6,
-       89.6 and 73.7 ps on run dcu_top_22), sign-off clocks (port registers
-       within 49.5 ps on run dcu_top_19, 54.6 ps on run dcu_top_22)
+       89.6 and 73.7 ps on run dcu_top_22; 92.7, 73.0 and 68.1 ps, a pass,
+       on run dcu_top_26), sign-off clocks (port registers within 49.5 ps
+       on run dcu_top_19, 54.6 ps on run dcu_top_22, a pass on run
+       dcu_top_26)
    * - C2
      - Hold repair at FF alone put up to three HB4xp67 on the channel
        completion inputs, 244.7 ps short of setup at SS (run dcu_top_15).
@@ -333,8 +338,12 @@ The findings are listed below.
        router's count, but left 17 new two-pin nets without a guide, which
        the router skipped silently and sign-off's lvs found open; the full
        global route gives every net one. The ECO is now the path to the
-       final layout.
-     - run dcu_top_16 record, run dcu_top_19 record, run dcu_top_25 record
+       final layout. Run dcu_top_26 (make signoff at commit 494f72f) routed
+       it with 0 violations and passed sign-off's lvs and routing; its
+       sign-off misses hold in shift by 12.0 ps at FF on 97 scan-input
+       paths, which the ECO's hold passes do not time. Not yet fixed.
+     - run dcu_top_16 record, run dcu_top_19 record, run dcu_top_25 record,
+       run dcu_top_26 record
    * - C7
      - The errors run failed in gate-level simulation from the all-ones
        start, measured over 200 cycles while host 3's table was filling,

@@ -36,3 +36,5 @@ dcu_top_22,dcu_top,signoff,-5.4,-6.1,-0.5,0,0,7078,release 1.0 build at commit 2
 dcu_top_23,dcu_top,hold (not routed),9.2,not measured,-3.3,not run,not run,7055,tree and hold stages from the placement of run 22: balance on legalized chains worse (skew 127.6 ps on estimates; dropped); reach pass on placed chains rebuffers mbist_start[6] and ctrl_seen[6]; ports pass with up to three cells leaves 0 pins short (from 659)
 dcu_top_24,dcu_top,global route (not routed),5.1,0.0,11.9,0,not run,7166,derated partition views with the reach and hold fixes from synthesis: setup +5.1 ps at SS after global route on estimates (partition pins +21.1 ps) and no hold pin short; tree skew 93.9 ps on estimates
 dcu_top_25,dcu_top,signoff,10.1,0.0,-4.2,0,0,7067,tree judged by nine tenths of each load (skew 68.9 ps on estimates) and the ECO on the path to the final layout; first ECO try: SIGNOFF FAIL on 17 open ECO nets and shift hold -4.2 ps at FF; port registers 31.7 ps and clock slew 35.2 ps pass
+dcu_part_14,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,make signoff from a clean clone at commit 494f72f on a new machine: run 13 repeated with the same slack; SIGNOFF PASS 30 passed
+dcu_top_26,dcu_top,signoff,-1.9,-1.9,-12.0,0,0,7066,make signoff from a clean clone at commit 494f72f: the tree and route repeat run 25 and the ECO's third try routed with 0 violations; SIGNOFF FAIL on slack only (setup -1.9 ps at SS on 1 endpoint; hold -3.7 ps at FF func; shift hold -12.0 ps at FF on 97 endpoints); port registers and clock slew pass; flat core_clk skew 92.7/73.0/68.1 ps passes

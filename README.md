@@ -39,7 +39,19 @@ within 31.7 ps of the mean, clock slew 35.2 ps at TT. Shift hold missed by
 4.2 ps at FF on 13 channel input paths that the ECO's clock trims had
 delayed. Both causes are fixed (commit `494f72f`). The third try's route was
 still running when the machine was shut down, and its layout was lost; no
-sign-off ran on it. The table below still gives the release's figures.
+sign-off ran on it.
+
+On a new machine, one `make signoff THREADS=12` from a clean clone of
+commit `494f72f` took 5 h 8 min (runs dcu_part_14 and dcu_top_26, run
+record `dcu_top_26`). The partition repeats run dcu_part_13, SIGNOFF PASS.
+The top's ECO routed with 0 violations, and its sign-off ends SIGNOFF FAIL
+on slack alone (the clocks check failed only on the two pending rows it
+cleared, since removed): setup -1.9 ps at SS on 1 endpoint, hold -3.7 ps
+at FF on 5 endpoints in func and capture, and shift hold -12.0 ps at FF on
+97 scan-input paths. Port registers and clock slew now pass, the flat
+core_clk skew passes at 92.7 / 73.0 / 68.1 ps at SS / TT / FF, and flat
+timing fails on the same paths as sign-off. The table below still gives
+the release's figures.
 
 ## RTL freeze
 
@@ -196,7 +208,9 @@ gives the diagnosis of each.
 - The timing ECO is the path to the final layout since run dcu_top_25.
   It routes the whole edited placement again (about 75 min on 12 threads),
   so `make signoff` now takes about 5 hours. Its first try left 17 nets
-  open; no sign-off has run on the fixed ECO yet (design review, row C6).
+  open; the fixed ECO routed clean in run dcu_top_26, whose sign-off
+  misses hold in shift by 12.0 ps, since the ECO's hold passes do not time
+  shift (design review, row C6).
 - Sign-off's shift IR run of the top ends in an error on its SRAM power
   line, and without that line it counts no partition power, so the own
   analysis stands for the top in shift.
