@@ -246,12 +246,15 @@ dcu_top-route: $(TOP_RESULTS)/5_route.odb
 
 # Timing ECO on the routed database, on its own extraction, for the last
 # violations that the routed layout shows: clock trims at SS, electrical and
-# setup repair over three corners, hold at FF and SS, then a detailed route of
+# setup repair over three corners, hold at FF and SS in func and at FF and TT
+# in shift, each on the routed parasitics with estimates for the nets that
+# the ECO changed, then a detailed route of
 # the edited placement from its guides. It is the path to the final layout.
 top_eco_inputs   := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
                     $(TOP_FLOW)/flow.sdc constraints/dcu_top_func.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl \
-                    $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_PART_VIEWS)/dcu_part_SS.lib
-top_eco_settings := TOP_ECO_SETUP_TARGET TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER TOP_ECO_CLOCK_SLEW TOP_ECO_MAX_SLEW \
+                    $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/eco_spef.tcl scripts/spef_merge.py \
+                    constraints/dcu_top_shift.sdc $(TOP_PART_VIEWS)/dcu_part_SS.lib $(TOP_PART_VIEWS)/dcu_part_FF.lib
+top_eco_settings := TOP_CLOCK_WIRE_LAYER TOP_ECO_SETUP_TARGET TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER TOP_ECO_CLOCK_SLEW TOP_ECO_MAX_SLEW \
                     TOP_ECO_SKEW_LIMIT TOP_ECO_PORT_BAR TOP_ECO_CLOCK_MARGIN TOP_DELAY_BUFFER TOP_DELAY_BUFFER_PS \
                     TOP_HOLD_SLOW_SCALE TOP_HOLD_SETUP_MARGIN \
                     TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ADJUST
@@ -259,13 +262,30 @@ top_eco_settings := TOP_ECO_SETUP_TARGET TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFE
 $(TOP_HASH)/eco.sha: $(call top_made,$(top_eco_inputs)) dcu_top-force
 	$(call top_stamp,$(top_eco_inputs),$(top_eco_settings))
 
+# Routed parasitics of an ECO database, with placement estimates for the nets
+# whose pins the ECO changed
+define top_eco_spef
+	TOP_CORNER=TT TOP_ECO_DB=$(1) $(TOP_OPENROAD) -log $(TOP_LOGS)/$(1)_spef.log $(TOP_FLOW)/eco_spef.tcl
+	python3 scripts/spef_merge.py --routed $(TOP_RESULTS)/5_route.spef --estimate $(TOP_RESULTS)/$(1)_estimate.spef \
+	  --out $(TOP_RESULTS)/$(1).spef --report $(TOP_REPORTS)/$(1)_spef.txt
+endef
+
+# One hold pass: corner, mode
+define top_eco_hold
+	$(call top_eco_spef,5_3_eco_edit)
+	TOP_CORNER=$(1) TOP_ECO_MODE=$(2) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_hold_$(2)_$(1).log $(TOP_FLOW)/eco_hold.tcl
+endef
+
 $(TOP_RESULTS)/5_3_eco.odb: $(TOP_HASH)/eco.sha
 	TOP_CORNER=TT $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_extract.log $(TOP_FLOW)/eco_extract.tcl
 	TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_clock.log $(TOP_FLOW)/eco_clock.tcl
 	@cat $(TOP_REPORTS)/eco_clock.txt | grep -v "^late: clkdelay\|^early: leaf"
+	$(call top_eco_spef,5_3_eco_clock)
 	TOP_CORNERS="SS TT FF" $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco.log $(TOP_FLOW)/eco.tcl
-	TOP_CORNER=FF $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_hold_FF.log $(TOP_FLOW)/eco_hold.tcl
-	TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_hold_SS.log $(TOP_FLOW)/eco_hold.tcl
+	$(call top_eco_hold,FF,func)
+	$(call top_eco_hold,FF,shift)
+	$(call top_eco_hold,SS,func)
+	$(call top_eco_hold,TT,shift)
 	@cat $(TOP_REPORTS)/eco.txt
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_route.log $(TOP_FLOW)/eco_route.tcl
 	@grep -E "DRT-0199|violations|ANT-" $(TOP_LOGS)/5_3_eco_route.log | tail -3

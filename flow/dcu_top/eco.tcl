@@ -3,12 +3,8 @@
 # -----------------------------------------------------------------------------
 
 source $::env(TOP_FLOW)/load.tcl
-# The clock trims of eco_clock.tcl come first; their few nets keep the
-# routed parasitics of the nets they came from, or none
+# The clock trims of eco_clock.tcl come first
 read_db $::env(TOP_RESULTS)/5_3_eco_clock.odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW)/flow.sdc
-set_propagated_clock [all_clocks]
 set_top_rc
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
@@ -45,12 +41,20 @@ proc worst {side} {
 # router's incremental mode, which needs a global route in this session: the
 # first threshold swap of run dcu_top_25's second ECO, without one, stopped
 # with a segmentation fault in GlobalRouter::addDirtyNet, three times. The
-# route session draws every guide afresh after the edits.
+# route session draws every guide afresh after the edits. It is drawn before
+# the parasitics are read, as on run dcu_top_26, so that they stand as read.
 set_global_routing_layer_adjustment $::env(TOP_ROUTE_LAYERS) $::env(TOP_ROUTE_ADJUST)
 global_route
+# Routed parasitics, with estimates for the nets that the clock trims changed
+# (eco_spef.tcl). The constraints come after them, since each port budget is
+# taken from the register nearest the mean clock arrival when they are read,
+# and sign-off chooses it on its own extraction.
 foreach corner $corners {
-  read_spef -corner $corner $::env(TOP_RESULTS)/5_route.spef
+  read_spef -corner $corner $::env(TOP_RESULTS)/5_3_eco_clock.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW)/flow.sdc
+set_propagated_clock [all_clocks]
 note [format "start  setup %.1f ps  hold %.1f ps over %s" [worst max] [worst min] $corners]
 
 # Nets whose wires must be rerouted, and cells that may move

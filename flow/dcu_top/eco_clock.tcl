@@ -22,11 +22,13 @@
 
 source $::env(TOP_FLOW)/load.tcl
 read_db $::env(TOP_RESULTS)/5_route.odb
+set_top_rc
+# The constraints come after the parasitics, so that each port budget hangs
+# on the register nearest the routed mean arrival, as in sign-off
+read_spef $::env(TOP_RESULTS)/5_route.spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW)/flow.sdc
 set_propagated_clock [all_clocks]
-set_top_rc
-read_spef $::env(TOP_RESULTS)/5_route.spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

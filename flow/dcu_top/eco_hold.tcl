@@ -1,17 +1,15 @@
 # -----------------------------------------------------------------------------
-# eco_hold.tcl : dcu_top ECO hold cells at one corner
+# eco_hold.tcl : dcu_top ECO hold cells at one corner in one mode
 # -----------------------------------------------------------------------------
 
 source $::env(TOP_FLOW)/load.tcl
 read_db $::env(TOP_RESULTS)/5_3_eco_edit.odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW)/flow.sdc
-set_propagated_clock [all_clocks]
 set_top_rc
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 
 set block [ord::get_db_block]
 set corner $::env(TOP_CORNER)
+set mode $::env(TOP_ECO_MODE)
 set report $::env(TOP_REPORTS)/eco.txt
 set setup_target $::env(TOP_ECO_SETUP_TARGET)
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
@@ -56,14 +54,30 @@ proc touch_cell {name} {
 # sign-off times it. At FF the late data delays are scaled to the slow
 # corner's, and the setup margin covers the clock latencies that the scale
 # leaves at FF, as in the hold passes of the flow.
-read_spef $::env(TOP_RESULTS)/5_route.spef
+#
+# The parasitics are the routed ones, with estimates for the nets that the ECO
+# changed (eco_spef.tcl). The constraints are read after them: each port
+# budget is taken from the register nearest the mean clock arrival, which the
+# constraints choose when they are read, as sign-off chooses it on its own
+# extraction. Shift is timed with its own constraints, whose port budgets
+# hang on the few core_clk registers that run in shift: run dcu_top_26,
+# whose ECO timed func alone, missed shift hold at FF by 12.0 ps from
+# scan_in to the chain heads.
+read_spef $::env(TOP_RESULTS)/5_3_eco_edit.spef
+set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  read_sdc constraints/dcu_top_shift.sdc
+} else {
+  read_sdc $::env(TOP_FLOW)/flow.sdc
+}
+set_propagated_clock [all_clocks]
 if {$corner eq "FF"} {
   set_timing_derate -late -data -cell_delay [expr {1.05 * $::env(TOP_HOLD_SLOW_SCALE)}]
   set setup_margin $::env(TOP_HOLD_SETUP_MARGIN)
 } else {
   set setup_margin $setup_target
 }
-note [format "hold at %s  setup %.1f ps  hold %.1f ps" $corner [worst max] [worst min]]
+note [format "hold at %s in %s  setup %.1f ps  hold %.1f ps" $corner $mode [worst max] [worst min]]
 
 # ------------------------------------------------------------------------------
 # Hold at register inputs
@@ -90,7 +104,7 @@ foreach pin_name $short_pins {
   if {[get_property $pin slack_min] >= $hold_margin} continue
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]
-  set name eco_hold_${corner}_$inserted
+  set name eco_hold_${mode}_${corner}_$inserted
   insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name eco_hold_net
   set name [driver_of $pin_name]
