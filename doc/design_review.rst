@@ -341,9 +341,21 @@ The findings are listed below.
        final layout. Run dcu_top_26 (make signoff at commit 494f72f) routed
        it with 0 violations and passed sign-off's lvs and routing; its
        sign-off misses hold in shift by 12.0 ps at FF on 97 scan-input
-       paths, which the ECO's hold passes do not time. Not yet fixed.
+       paths, which the ECO's hold passes do not time, and hold -3.7 ps at
+       FF in func from request_id (axi_clk) to response_id (core_clk),
+       which its FF pass read at +8.2 ps or better. Its timing gave the
+       nets that its clock trims changed no parasitics at all: a register
+       handed to the net ahead of a removed chain cell, or behind a new
+       delay cell, was read with no wire to it. Commit e17edd8 times every
+       ECO session on the routed parasitics with placement estimates for
+       each net whose pins the ECO changed, reads the constraints after the
+       parasitics, so that each port budget hangs on the register nearest
+       the routed mean as in sign-off, and adds hold passes in shift at FF
+       and TT with the shift constraints. The merge was tried on the
+       partition's routed layout (one net changed and one new, each
+       estimated, every other net as routed). Not yet run on a routed top.
      - run dcu_top_16 record, run dcu_top_19 record, run dcu_top_25 record,
-       run dcu_top_26 record
+       run dcu_top_26 record, run dcu_top_27 record
    * - C7
      - The errors run failed in gate-level simulation from the all-ones
        start, measured over 200 cycles while host 3's table was filling,

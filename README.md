@@ -53,6 +53,17 @@ core_clk skew passes at 92.7 / 73.0 / 68.1 ps at SS / TT / FF, and flat
 timing fails on the same paths as sign-off. The table below still gives
 the release's figures.
 
+Commit `e17edd8` changes the ECO's timing at the causes that run
+dcu_top_26's misses point to: every ECO session now reads the routed
+parasitics with placement estimates for each net whose pins the ECO
+changed (the clock trims' nets had none), reads its constraints after the
+parasitics, so that each port budget hangs on the register nearest the
+routed mean as in sign-off, and the hold passes run in shift at FF and TT
+as well as in func. It has not yet run on a routed top: on the next new
+machine the partition was rebuilt (run dcu_part_15, SIGNOFF PASS, which
+repeats run dcu_part_14) and the top's flow was still in its detailed route
+when this session stopped (run record `dcu_top_27`).
+
 ## RTL freeze
 
 The RTL is frozen at commit `a670cea` (folders `rtl/` and `designs/`). The
@@ -209,8 +220,12 @@ gives the diagnosis of each.
   It routes the whole edited placement again (about 75 min on 12 threads),
   so `make signoff` now takes about 5 hours. Its first try left 17 nets
   open; the fixed ECO routed clean in run dcu_top_26, whose sign-off
-  misses hold in shift by 12.0 ps, since the ECO's hold passes do not time
-  shift (design review, row C6).
+  misses hold in shift by 12.0 ps, since the ECO's hold passes did not time
+  shift (design review, row C6). Commit `e17edd8` adds the shift passes and
+  estimates for the ECO's changed nets; not yet run on a routed top. On
+  this machine the top's detailed route took over 100 minutes on 12
+  threads (run dcu_top_27), against about 65 on the machine of run
+  dcu_top_26, so `make signoff` now needs more than 5 hours.
 - Sign-off's shift IR run of the top ends in an error on its SRAM power
   line, and without that line it counts no partition power, so the own
   analysis stands for the top in shift.
