@@ -353,7 +353,10 @@ The findings are listed below.
        the routed mean as in sign-off, and adds hold passes in shift at FF
        and TT with the shift constraints. The merge was tried on the
        partition's routed layout (one net changed and one new, each
-       estimated, every other net as routed). Not yet run on a routed top.
+       estimated, every other net as routed). On run dcu_top_27's routed
+       layout the ECO's edits predict hold +1.5 ps at FF in func and
+       +8.0 ps in shift with sign-off's constraints; their route and
+       sign-off have not run.
      - run dcu_top_16 record, run dcu_top_19 record, run dcu_top_25 record,
        run dcu_top_26 record, run dcu_top_27 record
    * - C7

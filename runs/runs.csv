@@ -39,4 +39,4 @@ dcu_top_25,dcu_top,signoff,10.1,0.0,-4.2,0,0,7067,tree judged by nine tenths of 
 dcu_part_14,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,make signoff from a clean clone at commit 494f72f on a new machine: run 13 repeated with the same slack; SIGNOFF PASS 30 passed
 dcu_top_26,dcu_top,signoff,-1.9,-1.9,-12.0,0,0,7066,make signoff from a clean clone at commit 494f72f: the tree and route repeat run 25 and the ECO's third try routed with 0 violations; SIGNOFF FAIL on slack only (setup -1.9 ps at SS on 1 endpoint; hold -3.7 ps at FF func; shift hold -12.0 ps at FF on 97 endpoints); port registers and clock slew pass; flat core_clk skew 92.7/73.0/68.1 ps passes
 dcu_part_15,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,rebuilt on a new machine from commit 39da492: repeats runs 13 and 14; SIGNOFF PASS 30 passed; shift power run 6.44 mW with drop 0.117% VDD
-dcu_top_27,dcu_top,detailed route (not finished),not measured,not measured,not measured,not measured,not run,not measured,rebuilt on a new machine from commit 39da492 with the ECO timing of commit e17edd8 waiting; the detailed route had 1310 violations after three iterations at 2 h 22 min and the ECO was not reached in the session
+dcu_top_27,dcu_top,detailed route,not measured,not measured,not measured,not measured,0,not measured,rebuilt on a new machine from commit 39da492; the detailed route ended with 0 violations after 2 h 28 min; the ECO with the timing of commit e17edd8 started but its route and sign-off were not reached in the session

@@ -59,10 +59,14 @@ parasitics with placement estimates for each net whose pins the ECO
 changed (the clock trims' nets had none), reads its constraints after the
 parasitics, so that each port budget hangs on the register nearest the
 routed mean as in sign-off, and the hold passes run in shift at FF and TT
-as well as in func. It has not yet run on a routed top: on the next new
-machine the partition was rebuilt (run dcu_part_15, SIGNOFF PASS, which
-repeats run dcu_part_14) and the top's flow was still in its detailed route
-when this session stopped (run record `dcu_top_27`).
+as well as in func. Its route and sign-off have not yet run: on the next
+new machine the partition was rebuilt (run dcu_part_15, SIGNOFF PASS, which
+repeats run dcu_part_14) and the top was routed again with 0 violations,
+but the ECO's route and the top's sign-off were not reached before the
+session's stop (run record `dcu_top_27`). The ECO's edit sessions on that
+layout predict, on their own parasitics, setup +14.3 ps at SS and hold
++1.5 ps at FF in func (channel completion inputs) and +8.0 ps in shift;
+sign-off has not judged them.
 
 ## RTL freeze
 
@@ -222,9 +226,10 @@ gives the diagnosis of each.
   open; the fixed ECO routed clean in run dcu_top_26, whose sign-off
   misses hold in shift by 12.0 ps, since the ECO's hold passes did not time
   shift (design review, row C6). Commit `e17edd8` adds the shift passes and
-  estimates for the ECO's changed nets; not yet run on a routed top. On
-  this machine the top's detailed route took over 100 minutes on 12
-  threads (run dcu_top_27), against about 65 on the machine of run
+  estimates for the ECO's changed nets; its edits ran on run dcu_top_27,
+  its route and sign-off not yet. On
+  this machine the top's detailed route took 2 h 28 min on 12 threads
+  (run dcu_top_27), against about 65 on the machine of run
   dcu_top_26, so `make signoff` now needs more than 5 hours.
 - Sign-off's shift IR run of the top ends in an error on its SRAM power
   line, and without that line it counts no partition power, so the own
