@@ -22,7 +22,7 @@ TOP_SDC_COMMON := constraints/dcu_top_gates.sdc constraints/dcu_top_ports.sdc /o
 TOP_MODES      := func shift capture
 
 .PHONY: dcu_top dcu_top-estimate dcu_top-synth dcu_top-floorplan dcu_top-bumps dcu_top-global-place dcu_top-place \
-        dcu_top-cts dcu_top-global-route dcu_top-route dcu_top-eco dcu_top-final dcu_top-scan-check dcu_top-scan-check-test \
+        dcu_top-cts dcu_top-global-route dcu_top-route dcu_top-eco dcu_top-vt dcu_top-final dcu_top-scan-check dcu_top-scan-check-test \
         dcu_top-scan-shift dcu_top-scan-shift-test dcu_top-chains dcu_top-cts-timing dcu_top-final-timing \
         dcu_top-timing dcu_top-congestion dcu_top-picture dcu_top-check dcu_top-check-test \
         dcu_top-early dcu_top-early-floorplan dcu_top-ci dcu_top-bump-sources dcu_top-bump-check \
@@ -293,11 +293,80 @@ $(TOP_RESULTS)/5_3_eco.odb: $(TOP_HASH)/eco.sha
 dcu_top-eco: $(TOP_RESULTS)/5_3_eco.odb
 
 # ==============================================================================
+# 5.4 Threshold swaps on the routed layout
+# ==============================================================================
+
+# The last hold misses at FF and setup misses at SS, fixed by swapping cells
+# on their data paths to another threshold flavour of the same footprint, so
+# that no wire changes (eco_vt.tcl). Each session times one corner in one mode
+# with the sign-off constraints on the routed parasitics. The slow corner's
+# setup slack in every mode guards the hold passes, which come one mode after
+# another, each on the swaps before it; then the fast corner's hold slack in
+# every mode guards the setup passes; the reports time every corner that
+# sign-off times, in every mode.
+top_vt_inputs   := $(TOP_RESULTS)/5_3_eco.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
+                   $(foreach mode,$(TOP_MODES),constraints/dcu_top_$(mode).sdc) $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_vt.tcl
+top_vt_settings := TOP_VT_HOLD_MARGIN TOP_VT_SETUP_TARGET TOP_VT_GUARD_MARGIN TOP_VT_GUARD_RANGE \
+                   TOP_HOLD_SLOW_SCALE TOP_HOLD_SETUP_MARGIN TOP_ECO_SETUP_TARGET
+
+$(TOP_HASH)/vt.sha: $(call top_made,$(top_vt_inputs)) dcu_top-force
+	$(call top_stamp,$(top_vt_inputs),$(top_vt_settings))
+
+top_vt      = TOP_VT_IN=5_3_eco $(TOP_OPENROAD)
+top_vt_list = $(TOP_REPORTS)/eco_vt_$(1)_$(2)_$(3).txt
+top_vt_hold_modes   := func capture shift
+top_vt_hold_lists   := $(foreach mode,$(top_vt_hold_modes),$(call top_vt_list,hold,FF,$(mode)))
+top_vt_setup_modes  := func capture shift
+top_vt_setup_lists  := $(foreach mode,$(top_vt_setup_modes),$(call top_vt_list,setup,SS,$(mode)))
+top_vt_setup_guards := $(foreach mode,$(TOP_MODES),$(call top_vt_list,guard,SS,$(mode)))
+top_vt_hold_guards  := $(foreach mode,$(TOP_MODES),$(call top_vt_list,guard,FF,$(mode)))
+top_vt_reports      := SS:func SS:shift SS:capture FF:func FF:shift FF:capture TT:func TT:shift TT:capture
+
+# One swap pass: action, corner, mode, lists to apply first
+define top_vt_pass
+	TOP_VT_ACTION=$(1) TOP_CORNER=$(2) TOP_VT_MODE=$(3) TOP_VT_APPLY="$(4)" TOP_VT_LIST=$(call top_vt_list,$(1),$(2),$(3)) \
+	  TOP_VT_MARGIN=$(if $(filter hold,$(1)),$(TOP_VT_HOLD_MARGIN),$(TOP_VT_SETUP_TARGET)) \
+	  TOP_VT_SETUP_GUARD="$(top_vt_setup_guards)" TOP_VT_HOLD_GUARD="$(top_vt_hold_guards)" \
+	  $(top_vt) -log $(TOP_LOGS)/5_4_vt_$(1)_$(2)_$(3).log $(TOP_FLOW)/eco_vt.tcl
+endef
+
+# The guards of one corner in every mode side by side: corner, lists to apply first
+define top_vt_guards
+	pids=; for mode in $(TOP_MODES); do \
+	  TOP_VT_ACTION=guard TOP_CORNER=$(1) TOP_VT_MODE=$$mode TOP_VT_APPLY="$(2)" \
+	    TOP_VT_GUARD=$(TOP_REPORTS)/eco_vt_guard_$(1)_$$mode.txt \
+	    $(top_vt) -log $(TOP_LOGS)/5_4_vt_guard_$(1)_$$mode.log $(TOP_FLOW)/eco_vt.tcl & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+endef
+
+$(TOP_RESULTS)/5_4_vt.odb: $(TOP_HASH)/vt.sha
+	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
+	rm -f $(TOP_REPORTS)/eco_vt.txt $(TOP_REPORTS)/eco_vt_*.txt
+	TOP_VT_ACTION=extract TOP_CORNER=TT $(top_vt) -log $(TOP_LOGS)/5_4_vt_extract.log $(TOP_FLOW)/eco_vt.tcl
+	$(call top_vt_guards,SS,)
+	$(call top_vt_pass,hold,FF,func,)
+	$(call top_vt_pass,hold,FF,capture,$(wordlist 1,1,$(top_vt_hold_lists)))
+	$(call top_vt_pass,hold,FF,shift,$(wordlist 1,2,$(top_vt_hold_lists)))
+	$(call top_vt_guards,FF,$(top_vt_hold_lists))
+	$(call top_vt_pass,setup,SS,func,$(top_vt_hold_lists))
+	$(call top_vt_pass,setup,SS,capture,$(top_vt_hold_lists) $(wordlist 1,1,$(top_vt_setup_lists)))
+	$(call top_vt_pass,setup,SS,shift,$(top_vt_hold_lists) $(wordlist 1,2,$(top_vt_setup_lists)))
+	TOP_VT_ACTION=write TOP_VT_OUT=5_4_vt TOP_VT_APPLY="$(top_vt_hold_lists) $(top_vt_setup_lists)" \
+	  $(top_vt) -log $(TOP_LOGS)/5_4_vt_write.log $(TOP_FLOW)/eco_vt.tcl
+	printf '%s\n' $(top_vt_reports) | tr : ' ' | xargs -P 3 -n 2 sh -c \
+	  'TOP_VT_ACTION=report TOP_VT_IN=5_4_vt TOP_VT_PARASITICS=5_3_eco TOP_CORNER=$$0 TOP_VT_MODE=$$1 $(TOP_OPENROAD) \
+	   -log $(TOP_LOGS)/5_4_vt_report_$$0_$$1.log $(TOP_FLOW)/eco_vt.tcl'
+	@cat $(TOP_REPORTS)/eco_vt.txt
+
+dcu_top-vt: $(TOP_RESULTS)/5_4_vt.odb
+
+# ==============================================================================
 # 6. Fill, final views and GDS
 # ==============================================================================
 
-# TOP_FINISH_IN=5_route finishes the route's layout instead of the ECO's
-export TOP_FINISH_IN ?= 5_3_eco
+# TOP_FINISH_IN=5_route finishes the route's layout instead of the ECO's, and
+# 5_3_eco the ECO's without its threshold swaps
+export TOP_FINISH_IN ?= 5_4_vt
 
 $(TOP_HASH)/finish.sha: $(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl dcu_top-force
 	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl,TOP_FINISH_IN)

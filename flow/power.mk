@@ -112,12 +112,15 @@ top_inputs     := $(POWER_INPUTS)/top
 # A run empties its --out folder, so each has its own. Its exit status is left
 # to the report, which fails on a missing or failed check.
 # $(1) configuration, $(2) output folder, $(3) settings
-shift_ir_signoff = signoff run $(1) --only power,ir -j $(POWER_THREADS) -v --out $(2) $(3) > $(2).log 2>&1; \
+shift_ir_signoff = signoff run $(1) --only power,ir,levels -j $(POWER_THREADS) -v --out $(2) $(3) > $(2).log 2>&1; \
                    tail -n 12 $(2).log
 
+# The partition's run is whole, since the top counts a partition's power only
+# from a run of it that says PASS
 shift-ir-part: power-inputs-part
 	@mkdir -p $(shift_ir_out)
-	-$(call shift_ir_signoff,signoff/dcu_part_shift.toml,$(shift_ir_part),-D part_out=$(part_routed))
+	-signoff run signoff/dcu_part_shift.toml -j $(POWER_THREADS) -v --out $(shift_ir_part) -D part_out=$(part_routed) \
+	  > $(shift_ir_part).log 2>&1; tail -n 12 $(shift_ir_part).log
 	python3 scripts/shift_ir_report.py --run dcu_part $(shift_ir_part) --out $(shift_ir_part).txt
 
 # The partitions count with the power of the partition's own shift run, so
@@ -230,4 +233,10 @@ shift-ir-run-test:
 	! python3 scripts/shift_ir_report.py --run dcu_part $(shift_test)/early_window \
 	    --out $(shift_test)/early_window.txt > /dev/null
 	grep -q "^FAIL  dcu_part: window .* leaves the shift" $(shift_test)/early_window.txt
-	@echo "shift-ir-run-test: the early window failed"
+	@rm -rf $(shift_test)/no_levels && mkdir -p $(shift_test)/no_levels
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r['checks'].pop('levels'); \
+	  json.dump(r, open(sys.argv[2], 'w'))" $(shift_ir_top)/report.json $(shift_test)/no_levels/report.json
+	! python3 scripts/shift_ir_report.py --run dcu_top $(shift_test)/no_levels \
+	    --out $(shift_test)/no_levels.txt > /dev/null
+	grep -q "^FAIL  dcu_top: check levels is missing" $(shift_test)/no_levels.txt
+	@echo "shift-ir-run-test: the early window and the top run without its levels check failed"

@@ -75,7 +75,9 @@ for level, folder in args.run:
         continue
 
     checks = report.get("checks", {})
-    for check in ("power", "ir"):
+    # At the top, each partition counts with its own shift run's power only
+    # where that run says PASS, which the check levels judges
+    for check in ("power", "ir") + (("levels",) if level == "dcu_top" else ()):
         status = checks.get(check, {}).get("status")
         if status != "pass":
             causes = [item["text"][:160] for item in checks.get(check, {}).get("items", []) if item["status"] != "pass"]

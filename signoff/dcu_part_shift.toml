@@ -2,8 +2,8 @@
 # dcu_part_shift.toml : host partition power and drop in scan shift
 # ------------------------------------------------------------------------------
 
-# Only the power and ir checks are run from this file, and every other check
-# stays with the functional configuration
+# Run whole, this file judges the partition's layout as the functional
+# configuration does, with the shift workload for power and ir
 include = "signoff/dcu_part.limits.toml"
 design  = "designs/dcu_part.json"
 name    = "dcu_part-shift"
@@ -35,6 +35,26 @@ sdc  = ["constraints/dcu_part_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/dcu_part_capture.sdc"]
+
+# The ports and the allowances are those of the functional configuration, so
+# that this run, whole, judges the same layout as that one and can say PASS:
+# the top counts a partition's power only from a run that says PASS
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]"]
+reason = "no window register field holds bits 30 to 27, so they read as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no window register field holds write data bits 30 to 27"
 
 [[inserted]]
 hold   = { scan_en = 0 }

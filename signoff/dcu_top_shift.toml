@@ -61,6 +61,9 @@ reason = "the top's own chains and the partition chain ends are stitched after p
 # ------------------------------------------------------------------------------
 
 # The window and mode are those of the partition's shift configuration. The
+# SRAMs sit inside the partitions, whose shift run counts them at 0.2 mW, so
+# they take no power line here: the top's layout has no SRAM instance, and
+# sign-off stopped with an error on such a line. The
 # feed points must equal those of the functional configuration, which make
 # shift-ir-top checks before every run.
 [power]
@@ -68,7 +71,6 @@ workload = "test=shift +shift_cycles=2000"
 mode     = "func"
 from_ns  = 3965
 to_ns    = 4305
-macro_mw.fakeram_256x64 = 0.2
 sources.VDD = [
   ["M9",  17.000,  21.988], ["M9",  17.000,  28.655], ["M9",  17.000,  35.322],
   ["M9",  27.000,  21.988], ["M9",  27.000,  28.655], ["M9",  27.000,  35.322],

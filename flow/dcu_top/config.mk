@@ -151,3 +151,16 @@ export TOP_ECO_MAX_SLEW     := 300
 export TOP_ECO_SKEW_LIMIT   := 100
 export TOP_ECO_PORT_BAR     := 50
 export TOP_ECO_CLOCK_MARGIN := 12
+
+# Threshold swaps on the routed layout (ps): the hold margin at FF and the
+# setup target at SS that the swaps restore, the fast corner's hold slack that
+# a setup swap must leave, and the range of hold slack within which the guard
+# lists a pin. Hold swaps of two steps on two cells of one path took 56.6 ps
+# of setup at SS in shift on the routed layout of run dcu_top_27 (from 53.6
+# to -3.0 ps at a clock gate enable, which sign-off read as -2.976 ps), so
+# the guard reaches 60 ps. Sign-off extracts the layout itself, and the
+# margins cover the difference between its parasitics and the stage's.
+export TOP_VT_HOLD_MARGIN   := 5
+export TOP_VT_SETUP_TARGET  := 5
+export TOP_VT_GUARD_MARGIN  := 5
+export TOP_VT_GUARD_RANGE   := 60
