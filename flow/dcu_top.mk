@@ -302,8 +302,12 @@ dcu_top-eco: $(TOP_RESULTS)/5_3_eco.odb
 # with the sign-off constraints on the routed parasitics. The slow corner's
 # setup slack in every mode guards the hold passes, which come one mode after
 # another, each on the swaps before it; then the fast corner's hold slack in
-# every mode guards the setup passes; the reports time every corner that
-# sign-off times, in every mode.
+# every mode guards the setup passes. The setup passes run a second time, on
+# a new reading of the layout and of the guards: on the routed layout of run
+# dcu_top_27 the first setup pass at SS in func read -808 ps at its end where
+# a new session on the same swaps read -4.3 ps, so a pass's timing after its
+# own swaps is not trusted for the next end. The reports time every corner
+# that sign-off times, in every mode, each in a new session.
 top_vt_inputs   := $(TOP_RESULTS)/5_3_eco.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
                    $(foreach mode,$(TOP_MODES),constraints/dcu_top_$(mode).sdc) $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_vt.tcl
 top_vt_settings := TOP_VT_HOLD_MARGIN TOP_VT_SETUP_TARGET TOP_VT_GUARD_MARGIN TOP_VT_GUARD_RANGE \
@@ -318,16 +322,19 @@ top_vt_hold_modes   := func capture shift
 top_vt_hold_lists   := $(foreach mode,$(top_vt_hold_modes),$(call top_vt_list,hold,FF,$(mode)))
 top_vt_setup_modes  := func capture shift
 top_vt_setup_lists  := $(foreach mode,$(top_vt_setup_modes),$(call top_vt_list,setup,SS,$(mode)))
+top_vt_again_lists  := $(foreach mode,$(top_vt_setup_modes),$(call top_vt_list,again,SS,$(mode)))
 top_vt_setup_guards := $(foreach mode,$(TOP_MODES),$(call top_vt_list,guard,SS,$(mode)))
 top_vt_hold_guards  := $(foreach mode,$(TOP_MODES),$(call top_vt_list,guard,FF,$(mode)))
 top_vt_reports      := SS:func SS:shift SS:capture FF:func FF:shift FF:capture TT:func TT:shift TT:capture
 
-# One swap pass: action, corner, mode, lists to apply first
+# One swap pass: action, corner, mode, lists to apply first, and the list's
+# name where it is not the action's
 define top_vt_pass
-	TOP_VT_ACTION=$(1) TOP_CORNER=$(2) TOP_VT_MODE=$(3) TOP_VT_APPLY="$(4)" TOP_VT_LIST=$(call top_vt_list,$(1),$(2),$(3)) \
+	TOP_VT_ACTION=$(1) TOP_CORNER=$(2) TOP_VT_MODE=$(3) TOP_VT_APPLY="$(4)" \
+	  TOP_VT_LIST=$(call top_vt_list,$(if $(5),$(5),$(1)),$(2),$(3)) \
 	  TOP_VT_MARGIN=$(if $(filter hold,$(1)),$(TOP_VT_HOLD_MARGIN),$(TOP_VT_SETUP_TARGET)) \
 	  TOP_VT_SETUP_GUARD="$(top_vt_setup_guards)" TOP_VT_HOLD_GUARD="$(top_vt_hold_guards)" \
-	  $(top_vt) -log $(TOP_LOGS)/5_4_vt_$(1)_$(2)_$(3).log $(TOP_FLOW)/eco_vt.tcl
+	  $(top_vt) -log $(TOP_LOGS)/5_4_vt_$(if $(5),$(5),$(1))_$(2)_$(3).log $(TOP_FLOW)/eco_vt.tcl
 endef
 
 # The guards of one corner in every mode side by side: corner, lists to apply first
@@ -351,7 +358,11 @@ $(TOP_RESULTS)/5_4_vt.odb: $(TOP_HASH)/vt.sha
 	$(call top_vt_pass,setup,SS,func,$(top_vt_hold_lists))
 	$(call top_vt_pass,setup,SS,capture,$(top_vt_hold_lists) $(wordlist 1,1,$(top_vt_setup_lists)))
 	$(call top_vt_pass,setup,SS,shift,$(top_vt_hold_lists) $(wordlist 1,2,$(top_vt_setup_lists)))
-	TOP_VT_ACTION=write TOP_VT_OUT=5_4_vt TOP_VT_APPLY="$(top_vt_hold_lists) $(top_vt_setup_lists)" \
+	$(call top_vt_guards,FF,$(top_vt_hold_lists) $(top_vt_setup_lists))
+	$(call top_vt_pass,setup,SS,func,$(top_vt_hold_lists) $(top_vt_setup_lists),again)
+	$(call top_vt_pass,setup,SS,capture,$(top_vt_hold_lists) $(top_vt_setup_lists) $(wordlist 1,1,$(top_vt_again_lists)),again)
+	$(call top_vt_pass,setup,SS,shift,$(top_vt_hold_lists) $(top_vt_setup_lists) $(wordlist 1,2,$(top_vt_again_lists)),again)
+	TOP_VT_ACTION=write TOP_VT_OUT=5_4_vt TOP_VT_APPLY="$(top_vt_hold_lists) $(top_vt_setup_lists) $(top_vt_again_lists)" \
 	  $(top_vt) -log $(TOP_LOGS)/5_4_vt_write.log $(TOP_FLOW)/eco_vt.tcl
 	printf '%s\n' $(top_vt_reports) | tr : ' ' | xargs -P 3 -n 2 sh -c \
 	  'TOP_VT_ACTION=report TOP_VT_IN=5_4_vt TOP_VT_PARASITICS=5_3_eco TOP_CORNER=$$0 TOP_VT_MODE=$$1 $(TOP_OPENROAD) \

@@ -288,16 +288,20 @@ foreach end_name $ends {
   # are shared by the fewest other paths
   set path_end [find_timing_paths -path_delay $side -to $end -group_path_count 1 -endpoint_path_count 1]
   set cells {}
+  # The walk ends at the startpoint, a register's output or an input port,
+  # so the launch clock's tree stays as built
+  set start [get_full_name [get_property $path_end startpoint]]
+  set at_start 0
   foreach point [lreverse [get_property $path_end points]] {
+    if {$at_start} break
     set pin [get_property $point pin]
+    set at_start [expr {[get_full_name $pin] eq $start}]
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
     set cell [get_full_name [get_cells -of_objects $pin]]
-    # Registers, latches and clock gates keep their flavour: after a swap of
-    # one register on the routed layout of run dcu_top_27, the setup pass at
-    # SS read -808 ps where a new session on the same swaps read +10.3 ps,
-    # so the timer's update after a new master on a clock pin is not trusted
+    # Clock gates and latches keep their flavour: they sit in the clock
+    # network, where a swap would move the tree's balance
     set master [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} continue
+    if {[regexp {^(ICG|DHL|DLL)} $master]} continue
     if {$cell ni $cells} {
       lappend cells $cell
     }
