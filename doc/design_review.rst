@@ -322,7 +322,10 @@ The findings are listed below.
        M8 and M9 mesh of 2.0 um straps at 10 um (1.56 times the metal).
      - sign-off ir on traffic of run dcu_top_18 (VDD 1.64%, VSS 1.50% at
        workload power) and make shift-ir-own on run dcu_top_17 (VSS 1.33%,
-       VDD 1.51% at 1.25 times)
+       VDD 1.51% at 1.25 times); sign-off's own shift run of the top on run
+       dcu_top_28 (make shift-ir-top: VDD 0.733%, VSS 0.569% at workload
+       power with each partition counted from its own shift run, which
+       says PASS)
    * - C6
      - The timing ECO's route disturbed thousands of nets and stopped three
        times with DRT-1231 on untouched flop pins (run dcu_top_16).
@@ -355,10 +358,22 @@ The findings are listed below.
        partition's routed layout (one net changed and one new, each
        estimated, every other net as routed). On run dcu_top_27's routed
        layout the ECO's edits predict hold +1.5 ps at FF in func and
-       +8.0 ps in shift with sign-off's constraints; their route and
-       sign-off have not run.
+       +8.0 ps in shift with sign-off's constraints. Run dcu_top_28 routed
+       them with 0 violations (2 h 58 min in the detailed router here);
+       its hold at FF in func read -3.8 ps and one path from
+       ``drain_block[12]`` to ``u_part7`` -27.0 ps of setup at SS, each
+       off the predictions on the nets that the route drew anew. For the
+       last misses after the route, a scripted stage (``make
+       dcu_top-vt``) swaps cells on their data paths to another threshold
+       flavour of the same footprint, so no wire changes, with each swap
+       guarded by the other corner's slack in every mode: hold at FF in
+       func +5.0 ps with 61 swaps, setup at SS -11.5 ps with no faster
+       flavour left. Sign-off of that layout failed on those -11.5 ps and
+       on hold -5.3 ps at FF in shift at scan flops' D pins, which it
+       times in shift and the stage did not; the stage now times them.
+       The ECO itself is still a full route of the die.
      - run dcu_top_16 record, run dcu_top_19 record, run dcu_top_25 record,
-       run dcu_top_26 record, run dcu_top_27 record
+       run dcu_top_26 record, run dcu_top_27 record, run dcu_top_28 record
    * - C7
      - The errors run failed in gate-level simulation from the all-ones
        start, measured over 200 cycles while host 3's table was filling,

@@ -40,3 +40,4 @@ dcu_part_14,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,make signoff from a clean clo
 dcu_top_26,dcu_top,signoff,-1.9,-1.9,-12.0,0,0,7066,make signoff from a clean clone at commit 494f72f: the tree and route repeat run 25 and the ECO's third try routed with 0 violations; SIGNOFF FAIL on slack only (setup -1.9 ps at SS on 1 endpoint; hold -3.7 ps at FF func; shift hold -12.0 ps at FF on 97 endpoints); port registers and clock slew pass; flat core_clk skew 92.7/73.0/68.1 ps passes
 dcu_part_15,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,rebuilt on a new machine from commit 39da492: repeats runs 13 and 14; SIGNOFF PASS 30 passed; shift power run 6.44 mW with drop 0.117% VDD
 dcu_top_27,dcu_top,detailed route,not measured,not measured,not measured,not measured,0,not measured,rebuilt on a new machine from commit 39da492; the detailed route ended with 0 violations after 2 h 28 min; the ECO with the timing of commit e17edd8 started but its route and sign-off were not reached in the session
+dcu_top_28,dcu_top,signoff,-11.5,-11.5,-5.3,0,not measured,7075,ECO of commit e17edd8 routed on run dcu_top_27 with 0 violations (2 h 58 min) and 61 threshold swaps (commit d676ef7); SIGNOFF FAIL on slack (setup -11.5 ps at SS func and capture on drain_block[12] to u_part7; hold -5.3 ps at FF in shift on 37 scan flop D pins which the swap stage did not time); clocks pass; flat core_clk skew 100.2/79.1/67.8 ps fails at SS by 0.2 ps

@@ -68,6 +68,35 @@ layout predict, on their own parasitics, setup +14.3 ps at SS and hold
 +1.5 ps at FF in func (channel completion inputs) and +8.0 ps in shift;
 sign-off has not judged them.
 
+Run dcu_top_28 (run record `dcu_top_28`, commits `125c610` to `d676ef7`)
+routed that ECO on run dcu_top_27's layout with 0 violations (2 h 58 min
+in the detailed router) and ran a new stage after it, `make dcu_top-vt`:
+cells on the data paths of the last hold misses at FF are swapped to a
+slower threshold flavour and of the last setup misses at SS to a faster
+one, which keeps every wire, since the kit's flavours share one footprint,
+and each swap is guarded by the other corner's slack in every mode. On a
+copy of run dcu_top_27's layout its timing agreed with sign-off to the
+picosecond. On the ECO's routed layout it took hold at FF in func from
+-3.8 ps (the ECO had predicted +1.5 ps) to +5.0 ps with 61 swaps. Sign-off
+of the result fails on slack (`signoff run -j 8`; its drc check was still
+running when this was written, every other check passed): setup
+-11.5 ps at SS in func and capture on one endpoint, `drain_block[12]` to
+`u_part7/drain_block[12]`, a path across the spine that read -27.0 ps on
+the ECO's route before any swap and has no faster flavour left; and hold
+-5.3 ps at FF in shift on 37 channel completion inputs at the D pins of
+scan flops, which sign-off times in shift while the kit's Liberty leaves
+them untimed with scan_en high, so the stage did not see them. The stage
+now frees scan_en in its shift sessions and then reads -5.3 ps as
+sign-off does; run again on the ECO's layout it takes that hold to +3.4 ps with
+102 swaps, and that layout was not finished or signed off. Hold at TT,
+the port registers and clock slew (sign-off's clocks check), lvs, routing,
+mutants, the chains, the scan shift simulation and four-state reset pass;
+the flat core_clk skew misses at SS by 0.2 ps (100.2 ps; 79.1 and 67.8
+ps at TT and FF).
+Sign-off's shift power run of the top now works: 64.29 mW with each
+partition counted from its own shift run (which now runs whole and says
+PASS), drop VDD 0.733% and VSS 0.569% at workload power against 1.9%.
+
 ## RTL freeze
 
 The RTL is frozen at commit `a670cea` (folders `rtl/` and `designs/`). The
@@ -100,7 +129,7 @@ through the SRAMs rest on their typical-only model and are estimates.
 | Flat timing across both levels | 0 ps | | setup -34.6 ps at SS on 2 endpoints (func and capture), -18.0 ps (shift); hold +0.5 ps at FF (func and capture), +4.2 ps (shift) | make checks |
 | Hold buffers | under 8% of cell area | 7.12% | 3.72% (2,999 cells, 263.1 um2) | make checks |
 | Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | VDD 1.64%, VSS 1.50% (149.6 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_part_13, dcu_top_22 sign-off |
-| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.91%, VSS 0.88% (own analysis; sign-off's shift run of the top ended in an error); both levels 1.07% and 1.01% against 3% | make shift-ir, make ir-maps |
+| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.91%, VSS 0.88% (own analysis; sign-off's shift run of the top ended in an error on release 1.0, and on run dcu_top_28 reads 0.92% and 0.71% at 1.25 times); both levels 1.07% and 1.01% against 3% | make shift-ir, make ir-maps |
 | Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | chain checks of both levels |
 | Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | make dcu_part-scan-shift, make dcu_top-chains |
 | Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist, and on both netlists together: mbist, tap and mbist_sram pass from 4 starts each (12 of 12) | dcu_part_13 sign-off gatesim, make gatesim-both |
@@ -228,15 +257,29 @@ gives the diagnosis of each.
   misses hold in shift by 12.0 ps, since the ECO's hold passes did not time
   shift (design review, row C6). Commit `e17edd8` adds the shift passes and
   estimates for the ECO's changed nets; its edits ran on run dcu_top_27,
-  its route and sign-off not yet. On
+  routed in run dcu_top_28 with 0 violations, and its predictions missed
+  by 5.3 ps of hold at FF in func and by 41 ps of setup at SS on the path
+  above, which the threshold swap stage after it closes or narrows. On
   this machine the top's detailed route took 2 h 28 min on 12 threads
-  (run dcu_top_27), against about 65 on the machine of run
-  dcu_top_26, so `make signoff` now needs more than 5 hours.
-- Sign-off's shift IR run of the top ends in an error on its SRAM power
-  line, and without that line it counts no partition power, so the own
-  analysis stands for the top in shift.
+  (run dcu_top_27) and the ECO's 2 h 58 min (run dcu_top_28), against
+  about 65 on the machine of run dcu_top_26, so `make signoff` now needs
+  more than 6 hours.
+- Top setup at SS, run dcu_top_28: -11.5 ps from `drain_block[12]` to
+  `u_part7/drain_block[12]`, across the spine on six SLVT repeaters; the
+  threshold swaps cannot reach it, so it needs the register placed by its
+  partition pin or a stronger repeater chain before the route.
+- Top hold at FF in shift, run dcu_top_28: -5.3 ps on 37 channel
+  completion inputs at scan flops' D pins; the threshold swap stage now
+  times them (scan_en free in its shift sessions) but has not run again.
 
 ## Known weaknesses
+
+- The threshold swap stage's own sessions can read a wrong worst slack
+  after their swaps: -808, -953 and -3,512 ps at the end of some passes
+  on runs dcu_top_27 and dcu_top_28, where new sessions on the same swaps
+  read between -11.5 and +40 ps. The cause was not found, so a pass's
+  later choices may rest on a wrong reading; every figure the stage
+  reports comes from a new session, and its setup passes run twice.
 
 - The top tree is balanced at SS on placement estimates, and the ECO trims
   it once on the routed layout at SS only, with its changes predicted from
