@@ -130,9 +130,9 @@ check, as it came::
           lvs, grid, macros, parasitics, electrical, power, corners, exceptions, constrained, sdc,
           routing, mutants
 
-Its drc check was still running when this record was written, so the run
-has no verdict line here; with slack failed it cannot end better than
-SIGNOFF FAIL.
+    PASS  drc, goals, faults, record
+
+    SIGNOFF FAIL dcu_top (not signed off): 30 passed; failed: slack; not applicable: frozen, antenna, rebuilt
 
 The setup miss is the stage's own figure (section 3). The hold miss in
 shift is not: the stage read +3.4 ps at FF in shift. Sign-off times the D
@@ -166,9 +166,12 @@ Own checks on this layout (``make checks``, ``make four-state``,
 - flat core_clk skew 100.2 / 79.1 / 67.8 ps at SS / TT / FF against 100 ps:
   FAIL at SS by 0.2 ps (92.7 ps on run dcu_top_26, whose ECO route was
   another full route of the same kind);
-- flat timing: setup -7.9 ps at SS in func on 1 endpoint, the path of the setup
-  miss into ``u_part7`` (FAIL); the other sessions were still running when
-  this record was written.
+- flat timing: FAIL; setup -7.9 ps at SS in func on 1 endpoint (the path of the
+  setup miss into ``u_part7``), hold -1.1 ps at FF in func on 1 endpoint
+  (a path that the top's sign-off, timing the partition by its view, does
+  not fail), setup +30.4 ps at SS in shift, hold -5.3 ps at FF in shift on
+  37 endpoints (sign-off's shift miss); the capture sessions were still
+  running when this record was written.
 
 5. Shift power and drop at both levels
 ======================================

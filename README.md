@@ -78,8 +78,8 @@ and each swap is guarded by the other corner's slack in every mode. On a
 copy of run dcu_top_27's layout its timing agreed with sign-off to the
 picosecond. On the ECO's routed layout it took hold at FF in func from
 -3.8 ps (the ECO had predicted +1.5 ps) to +5.0 ps with 61 swaps. Sign-off
-of the result fails on slack (`signoff run -j 8`; its drc check was still
-running when this was written, every other check passed): setup
+of the result ends SIGNOFF FAIL on slack alone (`signoff run -j 8`, 30
+checks passed): setup
 -11.5 ps at SS in func and capture on one endpoint, `drain_block[12]` to
 `u_part7/drain_block[12]`, a path across the spine that read -27.0 ps on
 the ECO's route before any swap and has no faster flavour left; and hold
