@@ -162,8 +162,9 @@ dcu_part-stream-test:
 	test ! -e $(part_stream_test)/unknown_cell.gds
 	@echo "dcu_part-stream-test: the unknown cell stopped the stream, the kit cells streamed"
 
-# The view merge must keep both points of an arc and bar the data inputs, and
-# must stop on views that differ anywhere else
+# The view merge must keep both points of an arc, bar the data inputs and give
+# each output its latest and earliest clock-to-output arcs, and must stop on
+# views that differ anywhere else or on arrivals that do not fit the view
 part_view_test := $(PART_OUT)/view_slew_test
 part_view_case := tests/cases/view_input_slew/ideal.lib
 part_view_merge = python3 scripts/view_input_slew.py --ideal $(part_view_case) --slew 80
@@ -190,8 +191,30 @@ dcu_part-view-slew-test:
 	    --out $(part_view_test)/rise_only.lib > $(part_view_test)/rise_only.log 2>&1
 	grep -q "no derate margin for the setup arc of data_in, fall" $(part_view_test)/rise_only.log
 	test ! -e $(part_view_test)/rise_only.lib
-	@echo "dcu_part-view-slew-test: the arcs got both points and their derate margins, the view with another arc" \
-	  "changed and the margins without the fall arc stopped the merge"
+	printf 'data_out rise 300.0 290.0 280.5\n' > $(part_view_test)/arrivals.txt
+	$(part_view_merge) --slewed $(part_view_test)/slewed.lib --outputs $(part_view_test)/arrivals.txt \
+	    --out $(part_view_test)/outputs.lib
+	test "$$(grep -c 'timing_type : rising_edge' $(part_view_test)/outputs.lib)" = 2
+	grep -q 'values("290.00000,300.00000")' $(part_view_test)/outputs.lib
+	grep -A6 'sdf_cond : "earliest_path"' $(part_view_test)/outputs.lib | grep -q 'values("280.50000,290.50000")'
+	printf 'data_out rise 300.0 270.0 280.0\n' > $(part_view_test)/disorder.txt
+	! $(part_view_merge) --slewed $(part_view_test)/slewed.lib --outputs $(part_view_test)/disorder.txt \
+	    --out $(part_view_test)/disorder.lib > $(part_view_test)/disorder.log 2>&1
+	grep -q "arrivals out of order at data_out rise" $(part_view_test)/disorder.log
+	test ! -e $(part_view_test)/disorder.lib
+	printf 'data_out rise 300.0 290.0 280.0\nspare_out rise 300.0 290.0 280.0\n' > $(part_view_test)/spare.txt
+	! $(part_view_merge) --slewed $(part_view_test)/slewed.lib --outputs $(part_view_test)/spare.txt \
+	    --out $(part_view_test)/spare.lib > $(part_view_test)/spare.log 2>&1
+	grep -q "arrivals for outputs without a clock-to-output arc: spare_out" $(part_view_test)/spare.log
+	test ! -e $(part_view_test)/spare.lib
+	printf 'data_out fall 300.0 290.0 280.0\n' > $(part_view_test)/fall_only.txt
+	! $(part_view_merge) --slewed $(part_view_test)/slewed.lib --outputs $(part_view_test)/fall_only.txt \
+	    --out $(part_view_test)/fall_only.lib > $(part_view_test)/fall_only.log 2>&1
+	grep -q "no arrival for the rise clock-to-output arc of data_out" $(part_view_test)/fall_only.log
+	test ! -e $(part_view_test)/fall_only.lib
+	@echo "dcu_part-view-slew-test: the arcs got both points and their derate margins, the output its latest and" \
+	  "earliest arcs; the view with another arc changed, the margins without the fall arc, arrivals out of order," \
+	  "for a missing output or without the arc's edge stopped the merge"
 
 dcu_part-final-image: $(PART_OUT)/final.odb
 	$(part_env) QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(PART_OUT) \

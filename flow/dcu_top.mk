@@ -384,16 +384,24 @@ dcu_top-vt: $(TOP_RESULTS)/5_4_vt.odb
 # every mode, each in a new session.
 top_path_inputs   := $(TOP_RESULTS)/5_4_vt.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
                      $(foreach mode,$(TOP_MODES),constraints/dcu_top_$(mode).sdc) $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_path.tcl
-top_path_settings := TOP_PATH_SETUP_TARGET TOP_PATH_SKEW_TARGET TOP_PATH_HOLD_FLOOR
+top_path_settings := TOP_PATH_SETUP_TARGET TOP_PATH_SKEW_TARGET TOP_PATH_HOLD_FLOOR TOP_PATH_HOLD_SINKS
 
 $(TOP_HASH)/path.sha: $(call top_made,$(top_path_inputs)) dcu_top-force
 	$(call top_stamp,$(top_path_inputs),$(top_path_settings))
 
-top_path = TOP_PATH_OUT=5_5_path TOP_PATH_PARASITICS=5_3_eco $(TOP_OPENROAD)
+top_path = TOP_PATH_OUT=5_5_path TOP_PATH_PARASITICS=5_3_eco TOP_PATH_HOLD_LIST=$(TOP_REPORTS)/eco_path_hold.txt \
+           $(TOP_OPENROAD)
 
 $(TOP_RESULTS)/5_5_path.odb: $(TOP_HASH)/path.sha
 	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
-	rm -f $(TOP_REPORTS)/eco_path.txt $@
+	rm -f $(TOP_REPORTS)/eco_path.txt $(TOP_REPORTS)/eco_path_hold*.txt $@
+	printf '%s\n' $(TOP_MODES) | xargs -P 3 -n 1 sh -c \
+	  'TOP_PATH_ACTION=guard TOP_CORNER=FF TOP_PATH_MODE=$$0 TOP_PATH_IN=5_4_vt \
+	   TOP_PATH_GUARD=$(TOP_REPORTS)/eco_path_hold_guard_$$0.txt $(top_path) \
+	   -log $(TOP_LOGS)/5_5_path_guard_FF_$$0.log $(TOP_FLOW)/eco_path.tcl'
+	TOP_PATH_ACTION=hold TOP_CORNER=FF TOP_PATH_MODE=func TOP_PATH_IN=5_4_vt \
+	  TOP_PATH_HOLD_GUARDS="$(foreach mode,$(TOP_MODES),$(TOP_REPORTS)/eco_path_hold_guard_$(mode).txt)" \
+	  $(top_path) -log $(TOP_LOGS)/5_5_path_hold.log $(TOP_FLOW)/eco_path.tcl
 	TOP_PATH_ACTION=edit TOP_CORNER=SS TOP_PATH_MODE=func TOP_PATH_IN=5_4_vt \
 	  $(top_path) -log $(TOP_LOGS)/5_5_path_edit.log $(TOP_FLOW)/eco_path.tcl
 	printf '%s\n' $(TOP_MODES) | xargs -P 3 -n 1 sh -c \

@@ -4,7 +4,9 @@
 """Merge two timing views of one corner, written with ideal inputs and with
 a set input transition, into one whose setup and hold arcs are tables over
 the constrained pin's transition, and bar every data input at that
-transition. Each setup and hold arc can take a margin by pin and edge."""
+transition. Each setup and hold arc can take a margin by pin and edge.
+Each clock-to-output arc can become two, from the output's latest and its
+earliest path at nominal delay."""
 
 import argparse
 import re
@@ -45,6 +47,110 @@ def read_margins(path):
     return margins
 
 
+# Lines of "pin edge late latest earliest": the arrival that the view's
+# clock-to-output arc was written from (latest path, late derate), then the
+# latest and the earliest path's arrival at nominal delay, in the view's time
+# unit
+def read_arrivals(path):
+    arrivals = {}
+    for number, text in enumerate(open(path), 1):
+        words = text.split()
+        if len(words) != 5 or words[1] not in ("rise", "fall") \
+                or not all(NUMBER.fullmatch(word) for word in words[2:]):
+            fail(f"{path}:{number}: unread line '{text.strip()}'")
+        late, latest, earliest = (float(word) for word in words[2:])
+        if not earliest <= latest <= late + 1e-3:
+            fail(f"{path}:{number}: arrivals out of order at {words[0]} {words[1]}: "
+                 f"late {late}, latest {latest}, earliest {earliest}")
+        arrivals[(words[0], words[1])] = (late, latest, earliest)
+    if not arrivals:
+        fail(f"{path}: no arrival")
+    return arrivals
+
+
+# write_timing_model writes one clock-to-output arc an edge, from the
+# latest path with the late derate, and OpenSTA keeps only one of two arcs
+# that differ in their tables alone. The arc is moved to the latest path's
+# nominal arrival, and a copy at the earliest path's nominal arrival follows
+# it, told apart by an SDF condition label only; no 'when' goes with it, so
+# both arcs hold in every mode and the top takes the later for setup and
+# the earlier for hold, each with its own derate.
+EARLY_LABEL = "earliest_path"
+
+
+def shifted_group(group, pin, arrivals, which):
+    out = []
+    table = None
+    shifted = 0
+    for text in group:
+        found = re.match(r"\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(", text)
+        if found:
+            table = found.group(1)
+        values = re.match(r'(\s*values\(")([^"]*)("\);)\s*$', text)
+        if table in ("cell_rise", "cell_fall") and values:
+            edge = table.split("_")[1]
+            if (pin, edge) not in arrivals:
+                fail(f"no arrival for the {edge} clock-to-output arc of {pin}")
+            late, latest, earliest = arrivals[(pin, edge)]
+            delta = late - (latest if which == "latest" else earliest)
+            numbers = values.group(2).split(",")
+            if not all(NUMBER.fullmatch(number.strip()) for number in numbers):
+                fail(f"unread table of the {edge} clock-to-output arc of {pin}: {text.strip()}")
+            text = values.group(1) + ",".join(f"{float(number) - delta:.5f}" for number in numbers) \
+                + values.group(3)
+            shifted += 1
+        elif "values(" in text and table in ("cell_rise", "cell_fall"):
+            fail(f"unread table of the clock-to-output arc of {pin}: {text.strip()}")
+        out.append(text)
+    if not shifted:
+        fail(f"the clock-to-output arc of {pin} has no delay table")
+    if which == "earliest":
+        indent = re.match(r"\s*", out[1]).group(0)
+        out.insert(1, f'{indent}sdf_cond : "{EARLY_LABEL}";')
+    return out
+
+
+def clock_to_output(lines, arrivals, clock):
+    out = []
+    pin = None
+    done = set()
+    line = 0
+    while line < len(lines):
+        text = lines[line]
+        found = re.match(r'\s*pin\("([^"]+)"\)', text)
+        if found:
+            pin = found.group(1)
+        if text.strip() != "timing() {":
+            out.append(text)
+            line += 1
+            continue
+        end = line
+        depth = 0
+        while True:
+            if end >= len(lines):
+                fail(f"unclosed timing group at {pin}")
+            depth += lines[end].count("{") - lines[end].count("}")
+            end += 1
+            if depth == 0:
+                break
+        group = lines[line:end]
+        if any(member.strip() == "timing_type : rising_edge;" for member in group):
+            if not any(member.strip() == f'related_pin : "{clock}";' for member in group):
+                fail(f"the clock-to-output arc of {pin} is not from {clock}")
+            if any(EARLY_LABEL in member for member in group):
+                fail(f"the view has an earliest-path arc at {pin} already")
+            out += shifted_group(group, pin, arrivals, "latest")
+            out += shifted_group(group, pin, arrivals, "earliest")
+            done.add(pin)
+        else:
+            out += group
+        line = end
+    unused = sorted({pin for pin, _ in arrivals} - done)
+    if unused:
+        fail(f"arrivals for outputs without a clock-to-output arc: {', '.join(unused[:5])}")
+    return out, len(done)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ideal", required=True)
@@ -52,9 +158,11 @@ def main():
     parser.add_argument("--slew", type=float, required=True)
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--derates")
+    parser.add_argument("--outputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     margins = read_margins(args.derates) if args.derates else None
+    arrivals = read_arrivals(args.outputs) if args.outputs else None
 
     ideal = open(args.ideal).read().split("\n")
     slewed = open(args.slewed).read().split("\n")
@@ -126,10 +234,14 @@ def main():
 
     if not tables or not barred:
         fail(f"{tables} constraint tables and {barred} barred inputs in {args.ideal}")
+    outputs = 0
+    if arrivals is not None:
+        out, outputs = clock_to_output(out, arrivals, args.clock)
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
     print(f"view_input_slew: {args.out}, {tables} constraint tables over 0 and {args.slew:.1f} ps, "
-          f"{barred} inputs barred above {args.slew:.1f} ps, {derated} arcs with their derate margin")
+          f"{barred} inputs barred above {args.slew:.1f} ps, {derated} arcs with their derate margin, "
+          f"{outputs} outputs with latest and earliest clock-to-output arcs")
 
 
 if __name__ == "__main__":

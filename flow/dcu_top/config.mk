@@ -173,6 +173,11 @@ export TOP_VT_GUARD_RANGE   := 60
 # 728.8 ps) equalled the own check's on sign-off's extraction, and the swap
 # stage's own reports equalled sign-off's slack to 0.1 ps; the floor of 3 ps
 # is the least hold that the swap stage left (3.4 ps at FF in shift).
+# A hold miss at FF may bring its capture register's clock earlier through
+# clock cells that clock at most TOP_PATH_HOLD_SINKS registers, so that the
+# swap moves a leaf or a small branch whose captured setup the edit session
+# checks register by register (run dcu_top_29's queue entry leaf: 14).
 export TOP_PATH_SETUP_TARGET := 5
 export TOP_PATH_HOLD_FLOOR   := 3
+export TOP_PATH_HOLD_SINKS   := 64
 export TOP_PATH_SKEW_TARGET  := 96

@@ -35,6 +35,37 @@ report_worst_slack -min
 set view $view_dir/$::env(DESIGN)_$corner.lib
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $view
 
+# write_timing_model gives each output one clock-to-output arc an edge, from
+# its latest path with the late derate, and the top derates that arc again
+# and reads it for hold as well. Run dcu_top_29's sign-off so read hold from
+# u_part7/xbar_req_addr[15] to a top queue register at +13.2 ps at FF where
+# flat timing read -1.1 ps: the partition's earliest path to that output is
+# 28 ps shorter than its latest derated one. Each output gets the arrivals
+# of its latest path as written here and, once the derates are unset below,
+# of its latest and earliest paths at nominal delay; the merge turns its arc
+# into a nominal latest arc and adds a nominal earliest one, and the top's
+# own derates then apply to both as to any cell.
+proc output_arrivals {side} {
+  set arrivals {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set path [lindex [find_timing_paths -${edge}_to $port -path_delay $side] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set start [get_full_name [get_property $path startpoint]]
+      if {[llength [get_ports -quiet $start]]} {
+        error "abstract: $name ($edge) is reached from the input $start; only clocked outputs are modelled"
+      }
+      set point [lindex [get_property $path points] end]
+      dict set arrivals "$name $edge" [get_property $point arrival]
+    }
+  }
+  return $arrivals
+}
+set late_arrivals [output_arrivals max]
+
 # The view's setup and hold arcs are single values for the transition that
 # its inputs see here, none. The top drove one input of run dcu_top_19 over
 # a long wire with 183 ps of slew, and the view read that path 41 ps better
@@ -84,6 +115,17 @@ foreach pin [all_inputs -no_clocks] {
 }
 close $out
 
+set nominal_max [output_arrivals max]
+set nominal_min [output_arrivals min]
+set out [open $view.outputs w]
+dict for {key late} $late_arrivals {
+  if {![dict exists $nominal_max $key] || ![dict exists $nominal_min $key]} {
+    error "abstract: no nominal arrival at $key"
+  }
+  puts $out [format "%s %.5f %.5f %.5f" $key $late [dict get $nominal_max $key] [dict get $nominal_min $key]]
+}
+close $out
+
 exec python3 scripts/view_input_slew.py --ideal $view --slewed $view.slewed --slew $view_input_slew \
-  --derates $view.derates --out $view
-file delete $view.slewed $view.derates
+  --derates $view.derates --outputs $view.outputs --out $view
+file delete $view.slewed $view.derates $view.outputs
