@@ -424,10 +424,21 @@ The findings are listed below.
        queue register, which the view reads at +13.2 ps, since its
        clock-to-output arc at FF (182.9 ps) is 15.2 ps longer than the flat
        netlist's path from the partition's clock pin to that output
-       (167.7 ps). The 5% early derate of that path gives about 8 ps of the
-       difference; the rest was not traced. Not yet fixed.
-     - flat timing from make checks on runs dcu_top_17, dcu_top_19 and
-       dcu_top_22, make dcu_part-view-slew-test, run dcu_top_24
+       (167.7 ps). Traced on run dcu_top_30: ``write_timing_model``
+       writes one clock-to-output arc an edge, from the output's latest
+       path with the late derate, and the top derates it again and reads
+       it for hold too; that output's earliest path is 28 ps shorter. The
+       views now carry each output's latest and earliest arcs at nominal
+       delay (commit ``48a9f0c``), and read the path at -3.9 ps on run
+       dcu_top_29's layout. The clock flavour stage's new hold pass at FF
+       brings the capture registers' clocks earlier by 13 swaps, with no
+       wire changed: sign-off reads +3.1 ps with the new views and flat
+       timing passes, hold +3.2 ps at FF (run dcu_top_30). That layout's stages up to the ECO route were built
+       on the old views; a top built from synthesis on the new ones has
+       not run yet.
+     - flat timing from make checks on runs dcu_top_17, dcu_top_19,
+       dcu_top_22 and dcu_top_30, make dcu_part-view-slew-test, runs
+       dcu_top_24 and dcu_top_30
    * - C9
      - Partition mutant 27 was called equivalent by a proof that was not
        kept, and the partition's stream script exited 0 on failed checks.

@@ -185,6 +185,22 @@ timing does (29 ps at ``u_part7/drain_busy`` on run dcu_top_22).
 From commit ``cbcf6ca`` on, each setup and hold arc carries the slack that
 the 5% derates cost the worst path from its pin and edge.
 
+Its clock-to-output arcs come from the output's latest path with the late
+derate, one arc an edge, and a reader derates them again and reads the same
+arc for hold: the partition views before commit ``48a9f0c`` read every
+partition output about 15 ps too late for hold at FF (182.9 ps against a
+flat 167.7 ps at ``u_part7/xbar_req_addr[15]``, run dcu_top_30). From that
+commit on, each partition output has two clock-to-output arcs at nominal
+delay, from its latest and its earliest path, so that the reader's own
+derates apply to both. The second arc carries ``sdf_cond :
+"earliest_path"`` and no ``when`` condition: OpenSTA keeps only one of two
+arcs that differ in their tables alone, and the label keeps both, which
+then hold in every mode. A reader that merges or drops arcs with an SDF
+condition must be told. The top's own views (``dcu_top_<corner>.lib``) are
+still written as one arc an edge from the latest derated path, so a reader
+above the top gets the same fault on the top's outputs; they have not been
+changed.
+
 8.3 Read-back
 -------------
 

@@ -76,11 +76,11 @@ dcu_top,core_area_um2,102994
 dcu_top,die_area_um2,103210
 dcu_top,excepted_endpoints,250
 dcu_top,exceptions,14
-dcu_top,hold_slack_ns,0.003164
+dcu_top,hold_slack_ns,0.003058
 dcu_top,max_delays_ns,1
 dcu_top,period_ns,1
-dcu_top,power_mw,149.597
-dcu_top,setup_slack_ns,0.006348
+dcu_top,power_mw,149.599
+dcu_top,setup_slack_ns,0.005801
 dcu_top,synth_cells,34552
 dcu_top,timed_endpoints,67746
 dcu_top,wire_length_um,527652

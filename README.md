@@ -119,6 +119,27 @@ the routed layout was tried first and stopped: the detailed router
 visited the whole die at over an hour a pass. `--release` was not run on
 this layout, and the shift IR run of the top was not repeated on it.
 
+`signoff run --release` then passed at both levels on those layouts
+(SIGNOFF PASS dcu_part, 30 passed; SIGNOFF PASS dcu_top, 31 passed). But
+the flat hold miss came from a fault of the partition's views that those
+runs share: `write_timing_model` gives each output one clock-to-output arc
+from its latest path with the late derate, and the top derates it again
+and reads it for hold too, so every partition output was read about 15 ps
+too late for hold. Commit `48a9f0c` gives each output a latest and an
+earliest arc at nominal delay, and with them run dcu_top_29's layout
+reads hold -3.9 ps at FF on that path. **Run dcu_top_30** (run record
+`dcu_top_30`; its figures come from the layout of commit `48a9f0c`) ran
+the stages after the ECO again on run dcu_top_29's routed ECO layout with
+the new views. The clock flavour stage now starts with a hold pass at FF,
+which brings the capture registers' clocks earlier by 13 swaps in queue
+entry leaves and gates, with no wire changed. `signoff run
+signoff/dcu_top.toml -j 11 --record` ends SIGNOFF PASS dcu_top, 30 checks passed, with setup
++5.8 ps at SS and hold +3.1 ps at FF in every mode. Every own check passes on it: flat timing (setup +9.7 ps at SS; hold +3.2 ps at FF in func and capture, +1.5 ps in shift), flat core_clk skew 93.1 / 74.1 / 64.7 ps, SLVT share 5.63%, hold buffers 3.58%, the chains and the scan shift simulation. That layout is
+not one that `make` rebuilds: its placement, tree and wires were built on
+the old views, and at commit `48a9f0c` `make` builds the whole top again
+on the new ones, a run of about 8 hours on this machine that has not been
+made yet.
+
 ## RTL freeze
 
 The RTL is frozen at commit `a670cea` (folders `rtl/` and `designs/`). The
@@ -131,43 +152,44 @@ flops).
 
 ## Targets and results
 
-Every figure below comes from the release 1.0 build of commit `21085b6`
-(run record `release_1_0`): the partition's layout of run dcu_part_13 and
-the top's of run dcu_top_22, their sign-off runs with the testbench of that
-commit, and `make checks`, `make four-state` and `make shift-ir` on them,
-unless the source column names another run. Sign-off times every mode at SS
-(0.63 V, 100 C), TT and FF with extracted parasitics and 5% OCV. Paths
+Unless the source column names another run, every figure below comes from
+the top's run dcu_top_30 (layout of commit `48a9f0c`, whose stages up to
+the ECO route are run dcu_top_28's; see above) and the partition's run
+dcu_part_15 (commit `39da492`, its views written again at `48a9f0c`):
+their `signoff run` and `make checks` on them. Figures of release 1.0
+(commit `21085b6`, run record `release_1_0`, runs dcu_part_13 and
+dcu_top_22) stand where a check was not run again. Sign-off times every mode
+at SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5% OCV. Paths
 through the SRAMs rest on their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass, `--release` PASS | FAIL: 28 checks pass; slack, clocks and electrical fail, the same with `--release` | dcu_part_13, dcu_top_22 sign-off |
-| Setup, every mode, SS | 0 ps | +19.2 ps | -5.4 ps on 2 endpoints at `u_part7/drain_block` (func and capture), +10.2 ps (shift) | dcu_part_13, dcu_top_22 sign-off |
-| Hold, every mode incl. shift | 0 ps | +9.8 ps | -0.5 ps at FF on 1 endpoint (func and capture), +4.2 ps at FF in shift, +11.6 ps at TT, +21.7 ps at SS | dcu_part_13, dcu_top_22 sign-off |
-| Port registers from the mean arrival | 50 ps | pass | 54.6 / 40.4 / 32.3 ps at SS / TT / FF (1 register over at SS) | dcu_top_22 sign-off clocks |
-| Clock pin slew at TT | 60 ps | pass | 87.5 ps on 1 pin (`mbist_start[6]`) | dcu_top_22 sign-off clocks |
-| Data pin slew at SS | 0.32 ns | pass | pass (worst 0.3154 ns) | dcu_top_22 sign-off electrical |
-| core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 120.6 / 89.6 / 73.7 ps at SS / TT / FF across both levels | make checks |
-| Flat timing across both levels | 0 ps | | setup -34.6 ps at SS on 2 endpoints (func and capture), -18.0 ps (shift); hold +0.5 ps at FF (func and capture), +4.2 ps (shift) | make checks |
-| Hold buffers | under 8% of cell area | 7.12% | 3.72% (2,999 cells, 263.1 um2) | make checks |
-| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | VDD 1.64%, VSS 1.50% (149.6 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_part_13, dcu_top_22 sign-off |
-| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.91%, VSS 0.88% (own analysis; sign-off's shift run of the top ended in an error on release 1.0, and on run dcu_top_28 reads 0.92% and 0.71% at 1.25 times); both levels 1.07% and 1.01% against 3% | make shift-ir, make ir-maps |
+| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass; `--release` PASS | PASS: 30 checks pass; `--release` not run on this layout (PASS, 31 checks, on run dcu_top_29 with the old views) | dcu_part_15, dcu_top_30 sign-off |
+| Setup, every mode, SS | 0 ps | +19.2 ps | +5.8 ps (func and capture), +40.3 ps (shift) | dcu_part_15, dcu_top_30 sign-off |
+| Hold, every mode incl. shift | 0 ps | +9.8 ps | +3.1 ps at FF (func and capture), +3.2 ps at FF in shift, +8.3 ps at TT, +9.7 ps at SS | dcu_part_15, dcu_top_30 sign-off |
+| Port registers from the mean arrival, clock pin slew at TT | 50 ps, 60 ps | pass | pass (clocks, 42 of 42 items) | dcu_top_30 sign-off clocks |
+| Data pin slew at SS | 0.32 ns | pass | pass (electrical, 19 of 19 items) | dcu_top_30 sign-off electrical |
+| core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 93.1 / 74.1 / 64.7 ps at SS / TT / FF across both levels | make checks on dcu_top_30 |
+| Flat timing across both levels | 0 ps | | setup +9.7 ps at SS (func and capture), +40.3 ps (shift); hold +3.2 ps at FF (func and capture), +1.5 ps (shift): PASS | make checks on dcu_top_30 |
+| Hold buffers | under 8% of cell area | 7.12% | 3.58% (2,986 cells, 253.1 um2) | make checks on dcu_top_30 |
+| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | pass at sign-off (ir); release 1.0 figures: VDD 1.64%, VSS 1.50% (149.6 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_top_30 sign-off, dcu_part_13 and dcu_top_22 |
+| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.91%, VSS 0.88% (own analysis, release 1.0); sign-off's shift run of run dcu_top_28 reads 0.92% and 0.71% at 1.25 times; both levels 1.07% and 1.01% against 3%; not run again on runs dcu_top_29 and dcu_top_30 | make shift-ir, make ir-maps |
 | Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | chain checks of both levels |
-| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | make dcu_part-scan-shift, make dcu_top-chains |
-| Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist, and on both netlists together: mbist, tap and mbist_sram pass from 4 starts each (12 of 12) | dcu_part_13 sign-off gatesim, make gatesim-both |
-| Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state |
+| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | make dcu_part-scan-shift, make dcu_top-chains on dcu_top_30 |
+| Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist (gatesim, 22 of 22 items); on both netlists together (release 1.0): mbist, tap and mbist_sram pass from 4 starts each (12 of 12) | dcu_part_15 and dcu_top_30 sign-off gatesim, make gatesim-both |
+| Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state (synthesis netlists, unchanged since run dcu_top_28) |
 | Line and branch coverage | 90% | 100% and 100% | 100% and 100% | sign-off coverage, both levels |
 | Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (mutant 27 proved equivalent by `make mutant-proof`) | 29 of 30, 20 of 20 | sign-off mutants, both levels |
 | Latency, host pin to channel port | at most 9 cycles | 8 | | bench run latency |
 | Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (3,890 with random addresses) | | bench run workload |
 | One host alone, round trip = `OT_DEPTH` | at least 990 per 1,000 cycles | 1,000 | | bench run single_host |
 | One host holding its completions, the other seven | at least 3,900 per 1,000 cycles | 3,997 to 4,000 on RTL and the netlist, every start | | bench run errors, run record `gatesim_errors` |
-| SLVT share | at most 32% of cells | 8.14% | 5.48%, 7.66% with the partitions | make checks |
-| Cells | planned 26,000 and 16,000 | 20,000 synthesized, 24,561 placed | 34,552 synthesized, 43,838 placed; 240,326 placed in all | synthesis and sign-off |
+| SLVT share | at most 32% of cells | 8.14% | 5.63%, 7.68% with the partitions | make checks on dcu_top_30 |
+| Cells | planned 26,000 and 16,000 | 20,000 synthesized, 24,561 placed | 34,552 synthesized, 44,001 placed; 240,489 placed in all | synthesis and make checks on dcu_top_30 |
 | Die area | goals 8,371 and 103,320 um2 | 8,362.9 um2 | 103,210 um2 | sign-off goals |
 | Partition utilization | 53% | 52.9% at the floorplan | | dcu_part_12 floorplan |
-| Global-route overflow | 0 | 0 | 0 | dcu_part_13, dcu_top_22 |
-| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable | dcu_part_13, dcu_top_22 sign-off |
+| Global-route overflow | 0 | 0 | 0 | dcu_part_13, the ECO's global route of dcu_top_28 |
+| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable | dcu_part_15, dcu_top_30 sign-off |
 
 ## Repository
 
@@ -203,7 +225,7 @@ command counts as signed off.
 | `make dcu_top-final dcu_top-chains` | the top to GDS, its chain check and the scan shift simulation of its final netlist |
 | `make dcu_top-eco` | the timing ECO on the routed top: clock trims at SS, setup and electrical repair, hold at FF and SS, then a full route of the edited placement; the path to the final layout since run dcu_top_25 (`TOP_FINISH_IN=5_route` finishes the route's layout instead) |
 | `make dcu_top-vt` | the last timing fixes on the ECO's routed layout: cells on the data paths of the hold misses at FF swapped to a slower threshold flavour, and of the setup misses at SS to a faster one, each swap guarded by the other corner's slack; the flavours share one footprint, so no wire changes and the routed parasitics stay exact. `TOP_FINISH_IN=5_4_vt` finishes this stage's layout without the wire splits after it, `TOP_FINISH_IN=5_3_eco` the ECO's without either |
-| `make dcu_top-path` | clock flavour trims after the swaps, with no wire changed: the clock buffer of a lone register at either end of the flat core_clk spread takes another flavour while the spread exceeds 96 ps, and the launch register of a setup miss at SS comes earlier by faster flavours of the clock buffers and gates above it (or a partition's clock later, by the buffers that clock it alone) while every register below keeps its captured setup at SS; sessions at FF in every mode stop the stage if hold falls under 3 ps; reports at every corner in every mode. `make dcu_top-final` finishes this stage's layout |
+| `make dcu_top-path` | clock flavour trims after the swaps, with no wire changed: first a hold pass at FF, in which the capture register of a hold miss under 3 ps comes earlier by faster flavours of its leaf buffer and the clock cells above it that clock at most 64 registers (or a partition that launches the miss comes later, while its inputs keep their hold in every mode), each swap checked at SS for the captured and launched setup; then the clock buffer of a lone register at either end of the flat core_clk spread takes another flavour while the spread exceeds 96 ps, and the launch register of a setup miss at SS comes earlier by faster flavours of the clock buffers and gates above it (or a partition's clock later, by the buffers that clock it alone) while every register below keeps its captured setup at SS; sessions at FF in every mode stop the stage if hold falls under 3 ps; reports at every corner in every mode. `make dcu_top-final` finishes this stage's layout |
 | `make ir-maps`, `make dcu_part-ir-maps`, `make dcu_top-ir-maps`, `make ir-maps-test` | the IR maps of both workloads and rails into each level's views, with the per-rail sum against 3% (run record `ir_maps`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks |
 | `make checks` | flat timing, flat core_clk skew, SLVT share and hold-buffer area on both levels' final netlists |
@@ -290,15 +312,29 @@ gives the diagnosis of each.
 - Top setup at SS and hold at FF in shift, run dcu_top_28: closed on
   run dcu_top_29 (SIGNOFF PASS dcu_top) by the swap stage with scan_en
   freed and the clock flavour stage.
-- Flat timing, run dcu_top_29: hold -1.1 ps at FF in func and capture from
-  `u_part7/xbar_req_addr[15]` to a top queue register. The partition's views
-  give the derates' cost to their input arcs only (commit `cbcf6ca`); the
-  clock-to-output arc at FF is 15.2 ps longer than the flat path, about 8 ps
-  of it the 5% early derate. It needs the views' output arcs to take that
-  cost and the top built again on them.
+- Flat timing, run dcu_top_29: hold -1.1 ps at FF from
+  `u_part7/xbar_req_addr[15]`, which the partition's views read about
+  15 ps too late. Fixed at the views (commit `48a9f0c`) and closed on run
+  dcu_top_30 by the clock flavour stage's hold pass (flat hold +3.2 ps at FF, flat timing PASS).
+- The top built from synthesis on the new views: the signed-off layout
+  of run dcu_top_30 keeps the placement, tree and wires of run
+  dcu_top_28, which were built on the old views, so `make` at commit
+  `48a9f0c` or later builds a different top. That full run (about 8 hours
+  here: detailed route 2.5 h, the ECO's route 3 h) has to be made and
+  signed off before a release.
 - Mutant 16's proof at the top has no verdict (tb/pending).
 
 ## Known weaknesses
+
+- The top's own Liberty views (`make dcu_top-views`) are still written by
+  `write_timing_model` alone: one clock-to-output arc an edge from the
+  latest derated path, which a reader above the top would derate again and
+  read for hold as well. The partition's views have carried latest and
+  earliest arcs at nominal delay since commit `48a9f0c`; the top's have
+  not been changed.
+- Flat timing reads shift hold at FF 1.7 ps worse than sign-off does
+  through the partition views (+1.5 against +3.2 ps, runs dcu_top_29 and
+  dcu_top_30). The cause was not traced.
 
 - The threshold swap stage's own sessions can read a wrong worst slack
   after their swaps: -808, -953 and -3,512 ps at the end of some passes
