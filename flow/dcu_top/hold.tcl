@@ -150,7 +150,16 @@ proc guard_setup {} {
   set removed 0
   foreach name $ends {
     for {set round 0} {$round < 8} {incr round} {
-      set path_end [lindex [find_timing_paths -path_delay max -to [get_pins -quiet $name] -slack_max 0] 0]
+      # An end may be an output port: run dcu_top_31's first guard pass
+      # stopped on one (STA-0511) when it was looked up as a pin
+      set to [get_pins -quiet $name]
+      if {![llength $to]} {
+        set to [get_ports -quiet $name]
+      }
+      if {![llength $to]} {
+        error "hold: setup guard end $name is neither a pin nor a port"
+      }
+      set path_end [lindex [find_timing_paths -path_delay max -to $to -slack_max 0] 0]
       if {$path_end eq ""} break
       set cells {}
       foreach point [get_property $path_end points] {
