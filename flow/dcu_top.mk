@@ -22,7 +22,7 @@ TOP_SDC_COMMON := constraints/dcu_top_gates.sdc constraints/dcu_top_ports.sdc /o
 TOP_MODES      := func shift capture
 
 .PHONY: dcu_top dcu_top-estimate dcu_top-synth dcu_top-floorplan dcu_top-bumps dcu_top-global-place dcu_top-place \
-        dcu_top-cts dcu_top-global-route dcu_top-route dcu_top-eco dcu_top-vt dcu_top-path dcu_top-final dcu_top-scan-check dcu_top-scan-check-test \
+        dcu_top-cts dcu_top-global-route dcu_top-route dcu_top-eco-edit dcu_top-eco dcu_top-vt dcu_top-path dcu_top-final dcu_top-scan-check dcu_top-scan-check-test \
         dcu_top-scan-shift dcu_top-scan-shift-test dcu_top-chains dcu_top-cts-timing dcu_top-final-timing \
         dcu_top-timing dcu_top-congestion dcu_top-picture dcu_top-check dcu_top-check-test \
         dcu_top-early dcu_top-early-floorplan dcu_top-ci dcu_top-bump-sources dcu_top-bump-check \
@@ -252,12 +252,11 @@ dcu_top-route: $(TOP_RESULTS)/5_route.odb
 # the edited placement from its guides. It is the path to the final layout.
 top_eco_inputs   := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
                     $(TOP_FLOW)/flow.sdc constraints/dcu_top_func.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl \
-                    $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/eco_spef.tcl scripts/spef_merge.py \
+                    $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/eco_spef.tcl scripts/spef_merge.py \
                     constraints/dcu_top_shift.sdc $(TOP_PART_VIEWS)/dcu_part_SS.lib $(TOP_PART_VIEWS)/dcu_part_FF.lib
 top_eco_settings := TOP_CLOCK_WIRE_LAYER TOP_ECO_SETUP_TARGET TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER TOP_ECO_CLOCK_SLEW TOP_ECO_MAX_SLEW \
                     TOP_ECO_SKEW_LIMIT TOP_ECO_PORT_BAR TOP_ECO_CLOCK_MARGIN TOP_DELAY_BUFFER TOP_DELAY_BUFFER_PS \
-                    TOP_HOLD_SLOW_SCALE TOP_HOLD_SETUP_MARGIN \
-                    TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ADJUST
+                    TOP_HOLD_SLOW_SCALE TOP_HOLD_SETUP_MARGIN
 
 $(TOP_HASH)/eco.sha: $(call top_made,$(top_eco_inputs)) dcu_top-force
 	$(call top_stamp,$(top_eco_inputs),$(top_eco_settings))
@@ -276,7 +275,16 @@ define top_eco_hold
 	TOP_CORNER=$(1) TOP_ECO_MODE=$(2) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_hold_$(2)_$(1).log $(TOP_FLOW)/eco_hold.tcl
 endef
 
-$(TOP_RESULTS)/5_3_eco.odb: $(TOP_HASH)/eco.sha
+# The edits and the route are separate targets, so that a route that is
+# stopped starts again from the edited database. The edits end in a marker
+# that holds the hash of what they hand to the route, written last, because
+# a recipe that fails after writing its own target leaves make taking that
+# target as made.
+top_eco_edit := $(TOP_RESULTS)/5_3_eco_edit.odb $(TOP_REPORTS)/eco_clock_cells.txt $(TOP_REPORTS)/eco_clock_nets.txt \
+                $(TOP_REPORTS)/eco_cells.txt $(TOP_REPORTS)/eco_nets.txt
+
+$(TOP_HASH)/eco_edit.done: $(TOP_HASH)/eco.sha
+	@rm -f $@
 	TOP_CORNER=TT $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_extract.log $(TOP_FLOW)/eco_extract.tcl
 	TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_clock.log $(TOP_FLOW)/eco_clock.tcl
 	@cat $(TOP_REPORTS)/eco_clock.txt | grep -v "^late: clkdelay\|^early: leaf"
@@ -287,6 +295,18 @@ $(TOP_RESULTS)/5_3_eco.odb: $(TOP_HASH)/eco.sha
 	$(call top_eco_hold,SS,func)
 	$(call top_eco_hold,TT,shift)
 	@cat $(TOP_REPORTS)/eco.txt
+	sha256sum $(top_eco_edit) > $@.new && mv $@.new $@
+
+dcu_top-eco-edit: $(TOP_HASH)/eco_edit.done
+
+top_eco_route_inputs   := $(TOP_HASH)/eco_edit.done $(TOP_FLOW)/load.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/flow.sdc
+top_eco_route_settings := TOP_ROUTE_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ADJUST
+
+$(TOP_HASH)/eco_route.sha: $(top_eco_route_inputs) dcu_top-force
+	$(call top_stamp,$(top_eco_route_inputs),$(top_eco_route_settings))
+
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_HASH)/eco_route.sha
+	@rm -f $@
 	$(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_route.log $(TOP_FLOW)/eco_route.tcl
 	@grep -E "DRT-0199|violations|ANT-" $(TOP_LOGS)/5_3_eco_route.log | tail -3
 

@@ -4,6 +4,15 @@
 
 source $::env(TOP_FLOW)/load.tcl
 read_db $::env(TOP_RESULTS)/5_3_eco_edit.odb
+
+# The clock is defined as in the flow's global route, so that the router
+# keeps the clock nets on the clock layers with their spacing rule. Without
+# it the global route of run dcu_top_29's ECO found no clock net, routed the
+# tree as signal wires on M2 to M7 and dropped the rule of four clock branch
+# nets (GRT-0273).
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW)/flow.sdc
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(TOP_ROUTE_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(TOP_ROUTE_LAYERS) $::env(TOP_ROUTE_ADJUST)
 
