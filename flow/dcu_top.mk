@@ -250,8 +250,21 @@ dcu_top-route: $(TOP_RESULTS)/5_route.odb
 # in shift, each on the routed parasitics with estimates for the nets that
 # the ECO changed, then a detailed route of
 # the edited placement from its guides. It is the path to the final layout.
-top_eco_inputs   := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
-                    $(TOP_FLOW)/flow.sdc constraints/dcu_top_func.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl \
+# The extraction is a target of its own, since it takes over an hour on one
+# thread and a stopped ECO starts again after it
+top_eco_extract_inputs := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib \
+                          $(TOP_FLOW)/flow.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl
+
+$(TOP_HASH)/eco_extract.sha: $(call top_made,$(top_eco_extract_inputs)) dcu_top-force
+	$(call top_stamp,$(top_eco_extract_inputs),TOP_ECO_CLOCK_SLEW)
+
+$(TOP_HASH)/eco_extract.done: $(TOP_HASH)/eco_extract.sha
+	@rm -f $@
+	TOP_CORNER=TT $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_extract.log $(TOP_FLOW)/eco_extract.tcl
+	sha256sum $(TOP_RESULTS)/5_route.spef $(TOP_REPORTS)/eco_clock_pins.txt > $@.new && mv $@.new $@
+
+top_eco_inputs   := $(TOP_RESULTS)/5_route.odb $(TOP_HASH)/eco_extract.done $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
+                    $(TOP_FLOW)/flow.sdc constraints/dcu_top_func.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_hold.tcl \
                     $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/eco_spef.tcl scripts/spef_merge.py \
                     constraints/dcu_top_shift.sdc $(TOP_PART_VIEWS)/dcu_part_SS.lib $(TOP_PART_VIEWS)/dcu_part_FF.lib
 top_eco_settings := TOP_CLOCK_WIRE_LAYER TOP_ECO_SETUP_TARGET TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_BUFFER TOP_ECO_CLOCK_SLEW TOP_ECO_MAX_SLEW \
@@ -285,7 +298,6 @@ top_eco_edit := $(TOP_RESULTS)/5_3_eco_edit.odb $(TOP_REPORTS)/eco_clock_cells.t
 
 $(TOP_HASH)/eco_edit.done: $(TOP_HASH)/eco.sha
 	@rm -f $@
-	TOP_CORNER=TT $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_extract.log $(TOP_FLOW)/eco_extract.tcl
 	TOP_CORNER=SS $(TOP_OPENROAD) -log $(TOP_LOGS)/5_3_eco_clock.log $(TOP_FLOW)/eco_clock.tcl
 	@cat $(TOP_REPORTS)/eco_clock.txt | grep -v "^late: clkdelay\|^early: leaf"
 	$(call top_eco_spef,5_3_eco_clock)
