@@ -92,7 +92,7 @@ latch model (``tests/mutants/clock_gate.v``), and Yosys ``clk2fflogic``
 turns ``core_clk`` and ``tck`` into inputs that may rise in any step. The
 attempt used the mutants folder of the top's last full sign-off run::
 
-    make mutant-proof-top PROOF_RUN_dcu_top=build/signoff/dcu_top PROOF_LIMIT=1500
+    make mutant-proof-top-whole PROOF_RUN_dcu_top=build/signoff/dcu_top PROOF_LIMIT=1500
 
 Its figures are listed below.
 
@@ -114,6 +114,6 @@ partition, and ``dprove`` gave no verdict before the limit::
     Reached limit on the number of timeframes (8).
     dcu_top_16: prover failed or ran out of time
 
-No proof closes for mutant 16, so its claim rests on the argument in
-``tb/pending`` alone. The target is kept outside ``mutant-proof`` as the
-attempt that was made.
+This whole-top attempt is kept as ``make mutant-proof-top-whole``. The
+proof that closes takes only the register port region of the top (run
+record ``mutant_16``), and ``make mutant-proof-top`` now runs that one.

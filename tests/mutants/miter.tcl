@@ -49,9 +49,24 @@ close $netlist
 # Original and mutant
 # ==============================================================================
 
-read_json $mutants/rtl.json
-setattr -mod -unset top $top
-yosys rename $top original
+set cut_in  [expr {[info exists ::env(PROOF_CUT_IN)] ? $::env(PROOF_CUT_IN) : ""}]
+set cut_out [expr {[info exists ::env(PROOF_CUT_OUT)] ? $::env(PROOF_CUT_OUT) : ""}]
+
+if {$cut_in eq ""} {
+    read_json $mutants/rtl.json
+    setattr -mod -unset top $top
+    yosys rename $top original
+} else {
+    # The original passes the same writer as the mutated netlist, so that
+    # both read back cell for cell alike
+    read_json $mutants/rtl.json
+    pmuxtree
+    bwmuxmap
+    write_verilog -noattr $out_dir/original.v
+    design -reset
+    read_verilog -sv $out_dir/original.v
+    yosys rename $top original
+}
 
 read_verilog -sv $mutant_file
 yosys rename $top mutant
@@ -63,6 +78,29 @@ foreach model $::env(PROOF_MODELS) {
 }
 hierarchy -check
 yosys proc
+
+# ==============================================================================
+# Region
+# ==============================================================================
+
+# Both copies are cut at the same nets. Cut inputs become free inputs that
+# both copies share, and every net that leaves the region is compared.
+if {$cut_in ne ""} {
+    write_json $out_dir/copies.json
+    set summary [exec python3 tests/mutants/region.py $out_dir/copies.json $mutant_file $number \
+                     $cut_in $cut_out $out_dir/region.json]
+    foreach line [split $summary "\n"] {
+        yosys log "proof: $line"
+    }
+    design -reset
+    read_json $out_dir/region.json
+    foreach model $::env(PROOF_MODELS) {
+        read_verilog -sv $model
+    }
+    hierarchy -check
+    yosys proc
+}
+
 flatten original mutant
 expose -evert original/t:sram_pins mutant/t:sram_pins
 

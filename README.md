@@ -179,7 +179,7 @@ through the SRAMs rest on their typical-only model and are estimates.
 | Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist (gatesim, 22 of 22 items); on both netlists together (release 1.0): mbist, tap and mbist_sram pass from 4 starts each (12 of 12) | dcu_part_15 and dcu_top_30 sign-off gatesim, make gatesim-both |
 | Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state (synthesis netlists, unchanged since run dcu_top_28) |
 | Line and branch coverage | 90% | 100% and 100% | 100% and 100% | sign-off coverage, both levels |
-| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (mutant 27 proved equivalent by `make mutant-proof`) | 29 of 30, 20 of 20 | sign-off mutants, both levels |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (partition mutant 27 and top mutant 16 proved equivalent by `make mutant-proof` and `make mutant-proof-top`) | 29 of 30, 20 of 20 | sign-off mutants, both levels |
 | Latency, host pin to channel port | at most 9 cycles | 8 | | bench run latency |
 | Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (3,890 with random addresses) | | bench run workload |
 | One host alone, round trip = `OT_DEPTH` | at least 990 per 1,000 cycles | 1,000 | | bench run single_host |
@@ -234,7 +234,7 @@ command counts as signed off.
 | `make checks-test`, `make four-state-test`, `make shift-ir-test`, `make dcu_part-scan-shift-test`, `make dcu_top-scan-shift-test`, `make dcu_part-stream-test`, `make dcu_part-view-slew-test`, `make gatesim-both-test` | each own check on its bad inputs, which must fail |
 | `make model` | the release protocol models (outside CI) |
 | `make mutant-proof`, `make mutant-proof-test` | the equivalence proof of partition mutant 27, and the same proof on caught mutant 1, which must fail (outside CI) |
-| `make mutant-proof-top` | the same proof on top mutant 16 in func mode, which has no verdict within its time limit (outside CI) |
+| `make mutant-proof-top`, `make mutant-proof-top-test` | the equivalence proof of top mutant 16 in func mode on the register port region (slave, configuration bus, clock and reset unit), and the same proof on caught mutant 0, which must fail; `make mutant-proof-top-whole` is the earlier whole-top miter, which has no verdict within its time limit (outside CI) |
 
 Stages rerun when the content of their inputs changes.
 
@@ -359,9 +359,12 @@ gives the diagnosis of each.
 - Partition mutant 27 survives sign-off, whose prover compares SRAM write
   data in every cycle. `make mutant-proof` proves it equivalent at the
   partition's pins from a start of zeros (run mutant_27). Top mutant 16
-  survives and is argued equivalent in functional mode, but no proof
-  closes, since `make mutant-proof-top` gave no verdict within 1,500 s, nor
-  within 9,000 s (`PROOF_LIMIT=9000`, a miter of 191,472 flops).
+  survives too, and `make mutant-proof-top` proves it equivalent in
+  functional mode on the region of the top that holds it (AXI4-Lite slave,
+  configuration bus, clock and reset unit), with every net from the rest
+  of the top a free input and every net that leaves the region compared
+  (run mutant_16, 10.0 s; the whole-top miter of 191,472 flops had no
+  verdict within 9,000 s).
   Both stand in `tb/pending` with their reasons. The runs that now catch
   the earlier survivors each hit their mutant in one partition, and one of
   them at a single timing offset.
