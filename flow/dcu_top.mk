@@ -340,7 +340,19 @@ dcu_top-eco: $(TOP_RESULTS)/5_3_eco.odb
 # a new session on the same swaps read -4.3 ps, so a pass's timing after its
 # own swaps is not trusted for the next end. The reports time every corner
 # that sign-off times, in every mode, each in a new session.
-top_vt_inputs   := $(TOP_RESULTS)/5_3_eco.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
+# The extraction of the ECO's layout is a target of its own, as the ECO's is
+top_vt_extract_inputs := $(TOP_RESULTS)/5_3_eco.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(TOP_FLOW)/eco_vt.tcl
+
+$(TOP_HASH)/vt_extract.sha: $(call top_made,$(top_vt_extract_inputs)) dcu_top-force
+	$(call top_stamp,$(top_vt_extract_inputs),)
+
+$(TOP_HASH)/vt_extract.done: $(TOP_HASH)/vt_extract.sha
+	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
+	@rm -f $@
+	TOP_VT_ACTION=extract TOP_CORNER=TT TOP_VT_IN=5_3_eco $(TOP_OPENROAD) -log $(TOP_LOGS)/5_4_vt_extract.log $(TOP_FLOW)/eco_vt.tcl
+	sha256sum $(TOP_RESULTS)/5_3_eco.spef > $@.new && mv $@.new $@
+
+top_vt_inputs   := $(TOP_RESULTS)/5_3_eco.odb $(TOP_HASH)/vt_extract.done $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib $(top_repair_views) \
                    $(foreach mode,$(TOP_MODES),constraints/dcu_top_$(mode).sdc) $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_vt.tcl
 top_vt_settings := TOP_VT_HOLD_MARGIN TOP_VT_SETUP_TARGET TOP_VT_GUARD_MARGIN TOP_VT_GUARD_RANGE \
                    TOP_HOLD_SLOW_SCALE TOP_HOLD_SETUP_MARGIN TOP_ECO_SETUP_TARGET
@@ -381,7 +393,6 @@ endef
 $(TOP_RESULTS)/5_4_vt.odb: $(TOP_HASH)/vt.sha
 	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
 	rm -f $(TOP_REPORTS)/eco_vt.txt $(TOP_REPORTS)/eco_vt_*.txt
-	TOP_VT_ACTION=extract TOP_CORNER=TT $(top_vt) -log $(TOP_LOGS)/5_4_vt_extract.log $(TOP_FLOW)/eco_vt.tcl
 	$(call top_vt_guards,SS,)
 	$(call top_vt_pass,hold,FF,func,)
 	$(call top_vt_pass,hold,FF,capture,$(wordlist 1,1,$(top_vt_hold_lists)))
