@@ -383,11 +383,23 @@ The findings are listed below.
        every mode in sessions of their own (3.2 ps). A buffer in the path's
        74.7 ps wire, routed on the routed layout, was tried first: the
        detailed router visited the whole die, read 2,417 spacing violations
-       on M1 and M2 after a first pass of 68 minutes, and was stopped. The
-       ECO itself is still a full route of the die.
+       on M1 and M2 after a first pass of 68 minutes, and was stopped. A
+       full global route of the routed layout ran 199 extra iterations
+       against overflow (38 min) and dropped the spacing rule of four clock
+       branch nets in run dcu_top_31, where the same nets before the
+       detailed route took under a minute. Since commit 4ec493b the ECO's
+       route takes the flow's own guides, which the routed database keeps,
+       and the incremental global router routes only the nets that the ECO
+       changed (35 nets in 6 s on run dcu_top_31); nets inside one routing
+       cell get the full router's guides by script, and every signal wire
+       is then routed again in detail from the guides. The detailed route
+       is still a full one, because on the routed layout the router visits
+       the whole die and reads hundreds of violations from the wires it
+       reads back (a test of forty delay cells on run dcu_top_31: 895 after
+       40% of its first pass), whose cause is not found.
      - run dcu_top_16 record, run dcu_top_19 record, run dcu_top_25 record,
        run dcu_top_26 record, run dcu_top_27 record, run dcu_top_28 record,
-       run dcu_top_29 record
+       run dcu_top_29 record, run dcu_top_31 record
    * - C7
      - The errors run failed in gate-level simulation from the all-ones
        start, measured over 200 cycles while host 3's table was filling,

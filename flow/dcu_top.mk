@@ -250,8 +250,8 @@ dcu_top-route: $(TOP_RESULTS)/5_route.odb
 # in shift, each on the routed parasitics with estimates for the nets that
 # the ECO changed, then a detailed route of
 # the edited placement from its guides. It is the path to the final layout.
-# The extraction is a target of its own, since it takes over an hour on one
-# thread and a stopped ECO starts again after it
+# The extraction is a target of its own, so that a stopped ECO starts again
+# after it
 top_eco_extract_inputs := $(TOP_RESULTS)/5_route.odb $(top_common) $(TOP_PART_VIEWS)/dcu_part_TT.lib \
                           $(TOP_FLOW)/flow.sdc $(TOP_SDC_COMMON) $(TOP_FLOW)/eco_extract.tcl
 

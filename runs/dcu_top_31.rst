@@ -1,0 +1,138 @@
+=====================================================================
+dcu_top run 31 and dcu_part run 16: the top from synthesis on new views
+=====================================================================
+
+1. Run
+======
+
+The machine was replaced, and the build folder of runs dcu_top_29 and
+dcu_top_30 was lost with the old one. On the new machine (15 cores, 47 GB),
+from commit ``bb37d05`` with an empty build folder:
+
+- ``make dcu_part-views dcu_part-scan-shift PART_THREADS=8`` from 19:27 UTC,
+  then ``signoff run signoff/dcu_part.toml -j 3`` beside
+  ``make dcu_top-final dcu_top-chains TOP_THREADS=12`` from 20:16 UTC.
+- At the detailed route the make was restarted on commit ``032a52a``, whose
+  ECO and swap stages have targets of their own for their extractions and
+  edits, so that a stopped stage starts again after its last finished step
+  (the route itself ran on in the meantime and was kept).
+- At the ECO's route the make was stopped and started again on commit
+  ``4ec493b``, whose ECO route takes the flow's own guides (section 5).
+
+This is the first top built from synthesis on the partition views of
+commit ``48a9f0c`` (a latest and an earliest clock-to-output arc for each
+output). The machine is faster than the last one: the partition took about
+50 min to its views (1 h 32 min before) and the top's detailed route
+1 h 23 min (2 h 28 min), on the same thread counts.
+
+2. Partition (run dcu_part_16)
+==============================
+
+The partition repeats runs dcu_part_13 to dcu_part_15 exactly::
+
+    SIGNOFF PASS dcu_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    setup_slack_ns=0.019156 hold_slack_ns=0.009815 cell_area_um2=3679.5 power_mw=17.408
+
+3. Top to the detailed route
+============================
+
+Synthesis to global route took from 20:16 to 20:38 UTC. The figures of the
+stages are listed below, from the stage reports.
+
+==============================  =============================================
+Stage                           Figure
+==============================  =============================================
+Synthesis                       34,560 cells, 5,138 um2
+Tree, hold passes               3,297 hold cells, 4.28% of 7,068 um2
+Global route                    0 overflow, 17.76% of the resources
+Global route, hold passes       127 hold cells; ports pass hold 7.3 to
+                                8.6 ps at FF, setup +19.7 ps at SS (guard)
+Detailed route                  0 violations, 0 antenna violations,
+                                530,145 um, 481,872 vias, 1 h 23 min
+==============================  =============================================
+
+The detailed router read 17,154, 2,026, 1,242 and 60 violations after its
+first four passes and 0 after its eighth (20:38 to 22:02 UTC).
+
+4. The ECO's edits
+==================
+
+The extraction and the edit sessions took from 22:02 to 22:11 UTC (the
+extraction about a minute, where it took about 70 minutes in runs dcu_top_28 and dcu_top_29 on
+the old machine). From the ECO's reports::
+
+    clock core_clk: 9950 registers, mean 667.4 ps, 31 port registers beyond 38.0 ps
+    registers outside their window: 32
+    late: 4 chain cells removed
+    predicted: top registers 624.1 / 663.1 / 703.1 ps, 1 outside their window (from 32)
+    start  setup 8.2 ps  hold -238.2 ps over SS TT FF
+    setup repair: 0 cells added  setup 17.8 ps
+    hold at FF in func   setup 39.8 ps  hold -11.8 ps -> 11 delay cells, hold 8.7 ps
+    hold at FF in shift  setup 34.3 ps  hold 11.9 ps  -> no cell
+    hold at SS in func   setup 17.0 ps  hold 21.1 ps  -> no cell
+    hold at TT in shift  setup 163.8 ps hold 22.3 ps  -> no cell
+
+The ECO changes 14 cells and 35 nets, against 487 nets in run dcu_top_27.
+
+5. The ECO's route
+==================
+
+The first ECO route (commit ``032a52a``) ran the full global route of the
+routed layout, now with the flow's clock definitions read::
+
+    [INFO GRT-0019] Found 2385 clock nets.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clkbranch_0_1_net9945
+    ... three more clock branch nets
+    [INFO GRT-0303] Global routing runtime = 00:37:51
+
+It ran 199 extra iterations against overflow, where the flow's own global
+route of the same nets took 3 (under a minute) and dropped no rule. The
+SDC made the router see the clock nets but did not change that. The cause
+was sought with global routes of the same layouts in sessions of their own
+(4 threads):
+
+==========================================================  ====================================
+Database                                                    Global route
+==========================================================  ====================================
+``5_2_hold.odb``, before the detailed route                 35 s, 3 extra iterations
+``5_route.odb``, every signal wire destroyed                39 extra iterations after 8 min,
+                                                            stopped
+the same, with the router's preferred access points         22 extra iterations after 3 min,
+destroyed                                                   stopped
+==========================================================  ====================================
+
+Both databases have the same nets, clock nets, blockages, resources and
+422,975 guides, so the detailed route leaves something in the database that
+the global router reads; it was not found.
+
+The routed database keeps the guides of the flow's own global route, and
+the incremental router starts from them in a new session: on
+``5_route.odb`` ``global_route -start_incremental`` took 4 to 8 s, and
+forty delay cells put at register inputs in the same session were routed
+in under a second, all with guides. Edits made in an earlier session must
+be shown to the router: taking each changed net's pins off and on again
+marks it, and then 24 of 80 such nets (the new two-pin nets whose pins lie
+in one routing cell, as in run dcu_top_25) got no guide, in a second round
+too. The full router gives such a net guides on M1, M2 and M3 over its
+routing cell, and the ECO's route now draws those by script. On this run's
+ECO the new route session gave all 35 changed nets their guides in 30 s
+from the start of the session::
+
+    eco_route: 35 nets routed again, 6 of them given guides within their routing cells
+    eco_route: wires of 45513 nets destroyed
+
+The detailed route is still a full one. A detailed route of the forty delay
+cells on the routed layout, wires kept, visited the whole die, as in run
+dcu_top_29, and read 305 violations after 20% and 895 after 40% of its first
+pass (19 min on 4 threads); it was stopped.
+
+6. Not reached
+==============
+
+The ECO's route on commit ``4ec493b`` started at 23:01 UTC. Its result,
+the threshold swap and clock flavour stages, the final layout, the top's
+sign-off and the own checks were not reached in this session; the table
+of targets still gives run dcu_top_30's figures. The stages already made
+(``5_route.odb``, the ECO's extraction and edits) are kept in the build
+folder, and their done markers let the next ``make`` start at the first
+stage that was not finished.

@@ -140,6 +140,21 @@ the old views, and at commit `48a9f0c` `make` builds the whole top again
 on the new ones, a run of about 8 hours on this machine that has not been
 made yet.
 
+**Run dcu_top_31** (run record `dcu_top_31`) is that full run, started on a
+new machine from an empty build folder at commit `bb37d05`. The partition
+was rebuilt first and repeats its signed-off layout exactly (run
+dcu_part_16, SIGNOFF PASS, 30 passed). The top, from synthesis on the new
+views, routed with 0 violations and no antenna violation (1 h 23 min on 12
+threads), and its ECO changes 14 cells and 35 nets, with hold at FF in
+func predicted at +8.7 ps. The ECO's route now reroutes only the changed
+nets globally, from the guides of the flow's own global route (commit
+`4ec493b`), because a full global route of the routed layout took 38 min
+and dropped the spacing rule of four clock branch nets; its detailed route
+is still a full one. That route, the swap stages, the top's sign-off and
+the own checks on this layout were not reached in the session, so the
+figures below are still run dcu_top_30's, and the top that `make` builds
+is not yet signed off.
+
 ## RTL freeze
 
 The RTL is frozen at commit `a670cea` (folders `rtl/` and `designs/`). The
