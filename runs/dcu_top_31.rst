@@ -54,6 +54,10 @@ Detailed route                  0 violations, 0 antenna violations,
 The detailed router read 17,154, 2,026, 1,242 and 60 violations after its
 first four passes and 0 after its eighth (20:38 to 22:02 UTC).
 
+The routed layout (``runs/dcu_top_31_route.png``, drawn from ``5_route.odb``
+by ``scripts/top_picture.py``) shows the partitions, the M7 straps, the
+top's cells in the spine and the keep-out, as in the runs before.
+
 4. The ECO's edits
 ==================
 
