@@ -121,6 +121,21 @@ set_top_rc
 set parasitics [expr {[info exists ::env(TOP_VT_PARASITICS)] ? $::env(TOP_VT_PARASITICS) : $::env(TOP_VT_IN)}]
 set spef $::env(TOP_RESULTS)/$parasitics.spef
 if {$action eq "extract"} {
+  # The detailed router skips a net without a guide silently, so every net
+  # of two pins or more must come out of the ECO's route with a wire
+  set open_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      puts "eco_vt: no wire on [$net getName]"
+      incr open_nets
+    }
+  }
+  if {$open_nets} {
+    error "eco_vt: $open_nets nets of $::env(TOP_VT_IN) have no wire"
+  }
+
   # One extraction serves every corner, since the kit has one set of RC rules
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
