@@ -125,6 +125,12 @@ from the start of the session::
     eco_route: 35 nets routed again, 6 of them given guides within their routing cells
     eco_route: wires of 45513 nets destroyed
 
+The router skips a net without a guide without a word (run dcu_top_25),
+so the swap stage's extraction now first stops if any net of two pins or
+more has no wire (commit ``dc82b9f``). Run on the ECO's unrouted edit
+database it stopped as it should (``15 nets of 5_3_eco have no wire``), and
+on the routed ``5_route.odb`` it passed.
+
 The detailed route is still a full one. A detailed route of the forty delay
 cells on the routed layout, wires kept, visited the whole die, as in run
 dcu_top_29, and read 305 violations after 20% and 895 after 40% of its first
