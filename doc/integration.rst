@@ -196,10 +196,15 @@ derates apply to both. The second arc carries ``sdf_cond :
 "earliest_path"`` and no ``when`` condition: OpenSTA keeps only one of two
 arcs that differ in their tables alone, and the label keeps both, which
 then hold in every mode. A reader that merges or drops arcs with an SDF
-condition must be told. The top's own views (``dcu_top_<corner>.lib``) are
-still written as one arc an edge from the latest derated path, so a reader
-above the top gets the same fault on the top's outputs; they have not been
-changed.
+condition must be told. The top's own views (``dcu_top_<corner>.lib``) get
+the same two arcs on every output launched on core_clk or tck, from the
+commit after ``dc82b9f`` on (544 outputs on core_clk and ``tdo`` on tck, in
+a trial on run dcu_top_31's routed layout at FF). The AXI4-Lite outputs,
+launched on axi_clk and constrained against the forwarded ``axi_clk``, have
+no arc in the top's views at all, because ``write_timing_model`` does not
+express the forwarded clock; they must be timed from the netlist and the
+hand-off SDC. The setup and hold arcs of the top's inputs carry no derate
+margin, unlike the partition's.
 
 8.3 Read-back
 -------------

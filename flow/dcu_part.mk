@@ -212,9 +212,18 @@ dcu_part-view-slew-test:
 	    --out $(part_view_test)/fall_only.lib > $(part_view_test)/fall_only.log 2>&1
 	grep -q "no arrival for the rise clock-to-output arc of data_out" $(part_view_test)/fall_only.log
 	test ! -e $(part_view_test)/fall_only.lib
+	python3 scripts/view_input_slew.py --ideal $(part_view_case) --outputs $(part_view_test)/arrivals.txt \
+	    --out $(part_view_test)/outputs_only.lib
+	test "$$(grep -c 'timing_type : rising_edge' $(part_view_test)/outputs_only.lib)" = 2
+	grep -A6 'sdf_cond : "earliest_path"' $(part_view_test)/outputs_only.lib | grep -q 'values("280.50000,290.50000")'
+	! python3 scripts/view_input_slew.py --ideal $(part_view_case) --outputs $(part_view_test)/arrivals.txt \
+	    --clock core_clk,tck --out $(part_view_test)/other_clock.lib > $(part_view_test)/other_clock.log 2>&1
+	grep -q "the clock-to-output arc of data_out is not from core_clk, tck" $(part_view_test)/other_clock.log
+	test ! -e $(part_view_test)/other_clock.lib
 	@echo "dcu_part-view-slew-test: the arcs got both points and their derate margins, the output its latest and" \
-	  "earliest arcs; the view with another arc changed, the margins without the fall arc, arrivals out of order," \
-	  "for a missing output or without the arc's edge stopped the merge"
+	  "earliest arcs, also without a second view; the view with another arc changed, the margins without the" \
+	  "fall arc, arrivals out of order, for a missing output, without the arc's edge or from an unlisted clock" \
+	  "stopped the merge"
 
 dcu_part-final-image: $(PART_OUT)/final.odb
 	$(part_env) QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(PART_OUT) \

@@ -110,7 +110,7 @@ def shifted_group(group, pin, arrivals, which):
     return out
 
 
-def clock_to_output(lines, arrivals, clock):
+def clock_to_output(lines, arrivals, clocks):
     out = []
     pin = None
     done = set()
@@ -134,9 +134,15 @@ def clock_to_output(lines, arrivals, clock):
             if depth == 0:
                 break
         group = lines[line:end]
-        if any(member.strip() == "timing_type : rising_edge;" for member in group):
-            if not any(member.strip() == f'related_pin : "{clock}";' for member in group):
-                fail(f"the clock-to-output arc of {pin} is not from {clock}")
+        related = [re.match(r'\s*related_pin : "([^"]+)";', member) for member in group]
+        related = [found.group(1) for found in related if found]
+        edge_types = ("timing_type : rising_edge;", "timing_type : falling_edge;")
+        # A forwarded clock's own arcs, from a pin that is not a listed clock,
+        # are kept as written
+        if any(member.strip() in edge_types for member in group) \
+                and (pin in {name for name, _ in arrivals} or any(name in clocks for name in related)):
+            if not any(name in clocks for name in related):
+                fail(f"the clock-to-output arc of {pin} is not from {', '.join(clocks)}")
             if any(EARLY_LABEL in member for member in group):
                 fail(f"the view has an earliest-path arc at {pin} already")
             out += shifted_group(group, pin, arrivals, "latest")
@@ -154,17 +160,31 @@ def clock_to_output(lines, arrivals, clock):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ideal", required=True)
-    parser.add_argument("--slewed", required=True)
-    parser.add_argument("--slew", type=float, required=True)
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--slewed")
+    parser.add_argument("--slew", type=float)
+    parser.add_argument("--clock", default="clk", help="clock pins, separated by commas")
     parser.add_argument("--derates")
     parser.add_argument("--outputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     margins = read_margins(args.derates) if args.derates else None
     arrivals = read_arrivals(args.outputs) if args.outputs else None
+    clocks = args.clock.split(",")
 
     ideal = open(args.ideal).read().split("\n")
+
+    # Without a second view only the clock-to-output arcs change
+    if args.slewed is None:
+        if arrivals is None or margins is not None or args.slew is not None:
+            fail("without --slewed, give --outputs alone")
+        out, outputs = clock_to_output(ideal, arrivals, clocks)
+        with open(args.out, "w") as handle:
+            handle.write("\n".join(out))
+        print(f"view_input_slew: {args.out}, {outputs} outputs with latest and earliest clock-to-output arcs")
+        return
+    if args.slew is None:
+        fail("--slewed needs --slew")
+
     slewed = open(args.slewed).read().split("\n")
     if len(ideal) != len(slewed):
         fail(f"{args.ideal} has {len(ideal)} lines, {args.slewed} {len(slewed)}")
@@ -227,7 +247,7 @@ def main():
         out.append(text)
 
         # Data inputs are barred at the transition of the second view
-        if text.strip() == "direction : input;" and pin is not None and pin != args.clock:
+        if text.strip() == "direction : input;" and pin is not None and pin not in clocks:
             out.append(re.sub(r"direction.*", f"max_transition : {args.slew:.1f};", text))
             barred += 1
         line += 1
@@ -236,7 +256,7 @@ def main():
         fail(f"{tables} constraint tables and {barred} barred inputs in {args.ideal}")
     outputs = 0
     if arrivals is not None:
-        out, outputs = clock_to_output(out, arrivals, args.clock)
+        out, outputs = clock_to_output(out, arrivals, clocks)
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
     print(f"view_input_slew: {args.out}, {tables} constraint tables over 0 and {args.slew:.1f} ps, "
