@@ -197,8 +197,8 @@ derates apply to both. The second arc carries ``sdf_cond :
 arcs that differ in their tables alone, and the label keeps both, which
 then hold in every mode. A reader that merges or drops arcs with an SDF
 condition must be told. The top's own views (``dcu_top_<corner>.lib``) get
-the same two arcs on every output launched on core_clk or tck, from the
-commit after ``dc82b9f`` on (544 outputs on core_clk and ``tdo`` on tck, in
+the same two arcs on every output launched on core_clk or tck, from
+commit ``7c7ea51`` on (544 outputs on core_clk and ``tdo`` on tck, in
 a trial on run dcu_top_31's routed layout at FF). The AXI4-Lite outputs,
 launched on axi_clk and constrained against the forwarded ``axi_clk``, have
 no arc in the top's views at all, because ``write_timing_model`` does not
