@@ -334,19 +334,22 @@ gives the diagnosis of each.
 - The top built from synthesis on the new views: the signed-off layout
   of run dcu_top_30 keeps the placement, tree and wires of run
   dcu_top_28, which were built on the old views, so `make` at commit
-  `48a9f0c` or later builds a different top. That full run (about 8 hours
-  here: detailed route 2.5 h, the ECO's route 3 h) has to be made and
+  `48a9f0c` or later builds a different top. That full run is run
+  dcu_top_31: routed with 0 violations, its ECO's route, the swap stages,
+  sign-off and the own checks were not reached in its session. It has to be
   signed off before a release.
-- Mutant 16's proof at the top has no verdict (tb/pending).
+- Mutant 16's proof at the top: closed on the register port region (run
+  mutant_16), the row in `tb/pending` keeps the survivor with its proof.
 
 ## Known weaknesses
 
-- The top's own Liberty views (`make dcu_top-views`) are still written by
-  `write_timing_model` alone: one clock-to-output arc an edge from the
-  latest derated path, which a reader above the top would derate again and
-  read for hold as well. The partition's views have carried latest and
-  earliest arcs at nominal delay since commit `48a9f0c`; the top's have
-  not been changed.
+- The top's own Liberty views (`make dcu_top-views`) carry latest and
+  earliest clock-to-output arcs at nominal delay on the outputs launched on
+  core_clk and tck since commit `7c7ea51`, as the partition's do. The
+  AXI4-Lite outputs have no arc in them, since `write_timing_model` does
+  not express the forwarded clock, and the top's input arcs carry no
+  derate margin. The change was tried on run dcu_top_31's routed layout at
+  FF only; no final top has had its views written with it.
 - Flat timing reads shift hold at FF 1.7 ps worse than sign-off does
   through the partition views (+1.5 against +3.2 ps, runs dcu_top_29 and
   dcu_top_30). The cause was not traced.
