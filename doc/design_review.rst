@@ -387,16 +387,17 @@ The findings are listed below.
        full global route of the routed layout ran 199 extra iterations
        against overflow (38 min) and dropped the spacing rule of four clock
        branch nets in run dcu_top_31, where the same nets before the
-       detailed route took under a minute. Since commit 4ec493b the ECO's
-       route takes the flow's own guides, which the routed database keeps,
-       and the incremental global router routes only the nets that the ECO
-       changed (35 nets in 6 s on run dcu_top_31); nets inside one routing
-       cell get the full router's guides by script, and every signal wire
-       is then routed again in detail from the guides. The detailed route
-       is still a full one, because on the routed layout the router visits
-       the whole die and reads hundreds of violations from the wires it
-       reads back (a test of forty delay cells on run dcu_top_31: 895 after
-       40% of its first pass), whose cause is not found.
+       detailed route took under a minute. A route of only the changed
+       nets by the incremental global router, started from the flow's
+       guides that the routed database keeps (commit 4ec493b), left several
+       changed nets with their old guides, since a fresh session's router
+       does not see edits made in earlier sessions, and its detailed route
+       ended with three shorts; the full global route was put back. On the
+       routed layout the detailed router visits the whole die and reads
+       hundreds of violations from the wires it reads back (a test of forty
+       delay cells on run dcu_top_31: 895 after 40% of its first pass), so
+       the ECO's detailed route stays a full one. The causes of both are
+       not found.
      - run dcu_top_16 record, run dcu_top_19 record, run dcu_top_25 record,
        run dcu_top_26 record, run dcu_top_27 record, run dcu_top_28 record,
        run dcu_top_29 record, run dcu_top_31 record

@@ -113,17 +113,29 @@ The routed database keeps the guides of the flow's own global route, and
 the incremental router starts from them in a new session: on
 ``5_route.odb`` ``global_route -start_incremental`` took 4 to 8 s, and
 forty delay cells put at register inputs in the same session were routed
-in under a second, all with guides. Edits made in an earlier session must
-be shown to the router: taking each changed net's pins off and on again
-marks it, and then 24 of 80 such nets (the new two-pin nets whose pins lie
-in one routing cell, as in run dcu_top_25) got no guide, in a second round
-too. The full router gives such a net guides on M1, M2 and M3 over its
-routing cell, and the ECO's route now draws those by script. On this run's
-ECO the new route session gave all 35 changed nets their guides in 30 s
-from the start of the session::
+in under a second, all with guides. Commit ``4ec493b`` used that for the
+ECO: the edits of the earlier sessions were shown to the router by taking
+each changed net's pins off and on again, and the nets whose pins lie in
+one routing cell, which got no guide (6 of the 35), got the full router's
+guides on M1, M2 and M3 by script. The route session reached the detailed
+route in 30 s::
 
     eco_route: 35 nets routed again, 6 of them given guides within their routing cells
     eco_route: wires of 45513 nets destroyed
+
+Its detailed route (23:01 to 00:36 UTC) ended with 3 violations, shorts
+of ``clknet_1_0_1_u_cfg_bus.clk`` against obstructions on M3, V3 and M4
+near (146.9, 144.6) um, after 50 passes that read 17,597, 2,102, 1,228, 65 and
+45 violations first and 3 to 45 in the last 45. That net is one of the clock
+trim's: it now drives ``wire9945`` at (142.1, 148.9) um, but its guides in
+the routed ECO were still the old ones, around (154, 144.5) um. Read
+again, the incremental router had kept the old guides of most changed nets
+(``clknet_1_0_1_u_cfg_bus.clk`` 7 before and after), and with their guides
+cleared first it gave 24 of the 35 no guide at all: a fresh session's
+router does not take the pin changes of earlier sessions for edits. The
+full global route is back in the ECO's route (the commit after
+``9bd0f08``), and the threshold swap stage, which had started on the
+layout with the shorts, was stopped.
 
 The router skips a net without a guide without a word (run dcu_top_25),
 so the swap stage's extraction now first stops if any net of two pins or
@@ -139,10 +151,9 @@ pass (19 min on 4 threads); it was stopped.
 6. Not reached
 ==============
 
-The ECO's route on commit ``4ec493b`` started at 23:01 UTC. Its result,
-the threshold swap and clock flavour stages, the final layout, the top's
-sign-off and the own checks were not reached in this session; the table
-of targets still gives run dcu_top_30's figures. The stages already made
-(``5_route.odb``, the ECO's extraction and edits) are kept in the build
-folder, and their done markers let the next ``make`` start at the first
-stage that was not finished.
+The ECO's route with the full global route, the threshold swap and clock
+flavour stages, the final layout, the top's sign-off and the own checks
+were not reached in this session; the table of targets still gives run
+dcu_top_30's figures. The stages already made (``5_route.odb``, the ECO's
+extraction and edits) are kept in the build folder, and their done markers
+let the next ``make`` start at the ECO's route.

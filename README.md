@@ -146,14 +146,15 @@ was rebuilt first and repeats its signed-off layout exactly (run
 dcu_part_16, SIGNOFF PASS, 30 passed). The top, from synthesis on the new
 views, routed with 0 violations and no antenna violation (1 h 23 min on 12
 threads), and its ECO changes 14 cells and 35 nets, with hold at FF in
-func predicted at +8.7 ps. The ECO's route now reroutes only the changed
-nets globally, from the guides of the flow's own global route (commit
-`4ec493b`), because a full global route of the routed layout took 38 min
-and dropped the spacing rule of four clock branch nets; its detailed route
-is still a full one. That route, the swap stages, the top's sign-off and
-the own checks on this layout were not reached in the session, so the
-figures below are still run dcu_top_30's, and the top that `make` builds
-is not yet signed off.
+func predicted at +8.7 ps. The ECO's full global route of the routed layout
+took 38 min and dropped the spacing rule of four clock branch nets. A
+route of only the changed nets from the flow's own guides (commit
+`4ec493b`) left several of them with their old guides and ended with 3
+shorts, so the full global route is back (commit after `9bd0f08`). The
+ECO's route, the swap stages, the top's sign-off and the own checks on a
+clean layout were not reached in the session, so the figures below are
+still run dcu_top_30's, and the top that `make` builds is not yet signed
+off.
 
 ## RTL freeze
 
@@ -238,7 +239,7 @@ command counts as signed off.
 | `make dcu_top-views` | the top's hand-off views in `build/dcu_top/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, the chain file of all 165 chains), each read back |
 | `make dcu_top-views-test` | each view check on its bad input (chain file, partition netlist, SDC, Liberty, GDS), which must fail |
 | `make dcu_top-final dcu_top-chains` | the top to GDS, its chain check and the scan shift simulation of its final netlist |
-| `make dcu_top-eco` | the timing ECO on the routed top: clock trims at SS, setup and electrical repair, hold at FF and SS, then a global route of the changed nets from the flow's own guides and a full detailed route of the edited placement; the path to the final layout since run dcu_top_25 (`TOP_FINISH_IN=5_route` finishes the route's layout instead). `make dcu_top-eco-edit` stops before the route, and a route that was stopped starts again from the edited database |
+| `make dcu_top-eco` | the timing ECO on the routed top: clock trims at SS, setup and electrical repair, hold at FF and SS, then a full route of the edited placement; the path to the final layout since run dcu_top_25 (`TOP_FINISH_IN=5_route` finishes the route's layout instead). `make dcu_top-eco-edit` stops before the route, and a route that was stopped starts again from the edited database |
 | `make dcu_top-vt` | the last timing fixes on the ECO's routed layout: cells on the data paths of the hold misses at FF swapped to a slower threshold flavour, and of the setup misses at SS to a faster one, each swap guarded by the other corner's slack; the flavours share one footprint, so no wire changes and the routed parasitics stay exact. `TOP_FINISH_IN=5_4_vt` finishes this stage's layout without the wire splits after it, `TOP_FINISH_IN=5_3_eco` the ECO's without either |
 | `make dcu_top-path` | clock flavour trims after the swaps, with no wire changed: first a hold pass at FF, in which the capture register of a hold miss under 3 ps comes earlier by faster flavours of its leaf buffer and the clock cells above it that clock at most 64 registers (or a partition that launches the miss comes later, while its inputs keep their hold in every mode), each swap checked at SS for the captured and launched setup; then the clock buffer of a lone register at either end of the flat core_clk spread takes another flavour while the spread exceeds 96 ps, and the launch register of a setup miss at SS comes earlier by faster flavours of the clock buffers and gates above it (or a partition's clock later, by the buffers that clock it alone) while every register below keeps its captured setup at SS; sessions at FF in every mode stop the stage if hold falls under 3 ps; reports at every corner in every mode. `make dcu_top-final` finishes this stage's layout |
 | `make ir-maps`, `make dcu_part-ir-maps`, `make dcu_top-ir-maps`, `make ir-maps-test` | the IR maps of both workloads and rails into each level's views, with the per-rail sum against 3% (run record `ir_maps`) |
