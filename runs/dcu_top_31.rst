@@ -133,8 +133,8 @@ again, the incremental router had kept the old guides of most changed nets
 (``clknet_1_0_1_u_cfg_bus.clk`` 7 before and after), and with their guides
 cleared first it gave 24 of the 35 no guide at all: a fresh session's
 router does not take the pin changes of earlier sessions for edits. The
-full global route is back in the ECO's route (the commit after
-``9bd0f08``), and the threshold swap stage, which had started on the
+full global route is back in the ECO's route (commit
+``ea23b14``), and the threshold swap stage, which had started on the
 layout with the shorts, was stopped.
 
 The router skips a net without a guide without a word (run dcu_top_25),

@@ -150,7 +150,7 @@ func predicted at +8.7 ps. The ECO's full global route of the routed layout
 took 38 min and dropped the spacing rule of four clock branch nets. A
 route of only the changed nets from the flow's own guides (commit
 `4ec493b`) left several of them with their old guides and ended with 3
-shorts, so the full global route is back (commit after `9bd0f08`). The
+shorts, so the full global route is back (commit `ea23b14`). The
 ECO's route, the swap stages, the top's sign-off and the own checks on a
 clean layout were not reached in the session, so the figures below are
 still run dcu_top_30's, and the top that `make` builds is not yet signed
