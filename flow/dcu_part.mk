@@ -164,10 +164,13 @@ dcu_part-stream-test:
 
 # The view merge must keep both points of an arc, bar the data inputs and give
 # each output its latest and earliest clock-to-output arcs, and must stop on
-# views that differ anywhere else or on arrivals that do not fit the view
-part_view_test := $(PART_OUT)/view_slew_test
-part_view_case := tests/cases/view_input_slew/ideal.lib
-part_view_merge = python3 scripts/view_input_slew.py --ideal $(part_view_case) --slew 80
+# views that differ anywhere else or on arrivals or margins that do not fit
+# the view. The two-clock case is merged as the top's views are, without a
+# second view.
+part_view_test   := $(PART_OUT)/view_slew_test
+part_view_case   := tests/cases/view_input_slew/ideal.lib
+part_view_merge   = python3 scripts/view_input_slew.py --ideal $(part_view_case) --slew 80
+part_view_clocks  = python3 scripts/view_input_slew.py --ideal tests/cases/view_input_slew/clocks.lib --clock core_clk,tck
 
 dcu_part-view-slew-test:
 	@rm -rf $(part_view_test) && mkdir -p $(part_view_test)
@@ -220,10 +223,34 @@ dcu_part-view-slew-test:
 	    --clock core_clk,tck --out $(part_view_test)/other_clock.lib > $(part_view_test)/other_clock.log 2>&1
 	grep -q "the clock-to-output arc of data_out is not from core_clk, tck" $(part_view_test)/other_clock.log
 	test ! -e $(part_view_test)/other_clock.lib
+	printf '%s\n' 'data_in rise hold 2.5' 'data_in fall hold 2.0' 'data_in rise setup 5.0' 'data_in fall setup 4.25' \
+	    'tdi rise setup 1.5' > $(part_view_test)/clock_derates.txt
+	$(part_view_clocks) --derates $(part_view_test)/clock_derates.txt --outputs $(part_view_test)/arrivals.txt \
+	    --out $(part_view_test)/clocks.lib
+	for value in 22.50000 24.00000 -95.00000 -85.75000 41.50000; do \
+	  grep -q "values(\"$$value\");" $(part_view_test)/clocks.lib || exit 1; \
+	done
+	test "$$(grep -c 'timing_type : rising_edge' $(part_view_test)/clocks.lib)" = 2
+	{ cat $(part_view_test)/clock_derates.txt; echo 'bus_in rise setup 3.0'; } > $(part_view_test)/no_arc.txt
+	! $(part_view_clocks) --derates $(part_view_test)/no_arc.txt --out $(part_view_test)/no_arc.lib \
+	    > $(part_view_test)/no_arc.log 2>&1
+	grep -q "derate margins for arcs that the view does not have: bus_in rise setup" $(part_view_test)/no_arc.log
+	test ! -e $(part_view_test)/no_arc.lib
+	{ cat $(part_view_test)/clock_derates.txt; echo 'tdi fall setup 1.5'; } > $(part_view_test)/no_edge.txt
+	! $(part_view_clocks) --derates $(part_view_test)/no_edge.txt --out $(part_view_test)/no_edge.lib \
+	    > $(part_view_test)/no_edge.log 2>&1
+	grep -q "derate margins for arcs that the view does not have: tdi fall setup" $(part_view_test)/no_edge.log
+	test ! -e $(part_view_test)/no_edge.lib
+	grep -v '^tdi ' $(part_view_test)/clock_derates.txt > $(part_view_test)/no_tck.txt
+	! $(part_view_clocks) --derates $(part_view_test)/no_tck.txt --out $(part_view_test)/no_tck.lib \
+	    > $(part_view_test)/no_tck.log 2>&1
+	grep -q "no derate margin for the setup arc of tdi, rise" $(part_view_test)/no_tck.log
+	test ! -e $(part_view_test)/no_tck.lib
 	@echo "dcu_part-view-slew-test: the arcs got both points and their derate margins, the output its latest and" \
-	  "earliest arcs, also without a second view; the view with another arc changed, the margins without the" \
-	  "fall arc, arrivals out of order, for a missing output, without the arc's edge or from an unlisted clock" \
-	  "stopped the merge"
+	  "earliest arcs, also without a second view, and the two-clock view its margins on either clock; the view" \
+	  "with another arc changed, the margins without the fall arc, arrivals out of order, for a missing output," \
+	  "without the arc's edge or from an unlisted clock, and margins for an input or edge without an arc or" \
+	  "without the second clock's arc stopped the merge"
 
 dcu_part-final-image: $(PART_OUT)/final.odb
 	$(part_env) QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(PART_OUT) \

@@ -4,9 +4,9 @@
 """Merge two timing views of one corner, written with ideal inputs and with
 a set input transition, into one whose setup and hold arcs are tables over
 the constrained pin's transition, and bar every data input at that
-transition. Each setup and hold arc can take a margin by pin and edge.
-Each clock-to-output arc can become two, from the output's latest and its
-earliest path at nominal delay."""
+transition. Each setup and hold arc can take a margin by pin and edge, also
+in a single view. Each clock-to-output arc can become two, from the output's
+latest and its earliest path at nominal delay."""
 
 import argparse
 import re
@@ -157,6 +157,51 @@ def clock_to_output(lines, arrivals, clocks):
     return out, len(done)
 
 
+# A view of several clocks has setup and hold arcs on either clock edge, each
+# a scalar that takes its margin in place
+CHECK = re.compile(r"(setup|hold)_(rising|falling)")
+
+
+def derated_constraints(lines, margins):
+    out = []
+    pin = None
+    timing_type = None
+    used = set()
+    derated = 0
+    line = 0
+    while line < len(lines):
+        text = lines[line]
+        found = re.match(r'\s*pin\("([^"]+)"\)', text)
+        if found:
+            pin = found.group(1)
+        found = re.match(r"\s*timing_type : (\w+);", text)
+        if found:
+            timing_type = found.group(1)
+        found = re.match(r"(\s*)(rise|fall)_constraint\(scalar\) \{", text)
+        if found and timing_type and CHECK.fullmatch(timing_type):
+            values = re.match(r'(\s*values\(")([-0-9.eE+]+)("\);)$', lines[line + 1])
+            if not values or lines[line + 2].strip() != "}":
+                fail(f"line {line + 2}: unread constraint at {pin}")
+            key = (pin, found.group(2), timing_type.split("_")[0])
+            if key not in margins:
+                fail(f"line {line + 1}: no derate margin for the {key[2]} arc of {key[0]}, {key[1]}")
+            used.add(key)
+            derated += 1
+            out += [text, f"{values.group(1)}{float(values.group(2)) + margins[key]:.5f}{values.group(3)}"]
+            line += 2
+            continue
+        out.append(text)
+        line += 1
+    return out, used, derated
+
+
+def unused_margins(margins, used):
+    unused = sorted(set(margins) - used)
+    if unused:
+        fail("derate margins for arcs that the view does not have: "
+             + ", ".join(" ".join(key) for key in unused[:5]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ideal", required=True)
@@ -173,14 +218,22 @@ def main():
 
     ideal = open(args.ideal).read().split("\n")
 
-    # Without a second view only the clock-to-output arcs change
+    # Without a second view the arcs keep their scalars
     if args.slewed is None:
-        if arrivals is None or margins is not None or args.slew is not None:
-            fail("without --slewed, give --outputs alone")
-        out, outputs = clock_to_output(ideal, arrivals, clocks)
+        if (arrivals is None and margins is None) or args.slew is not None:
+            fail("without --slewed, give --derates, --outputs or both")
+        out = ideal
+        derated = 0
+        outputs = 0
+        if margins is not None:
+            out, used, derated = derated_constraints(out, margins)
+            unused_margins(margins, used)
+        if arrivals is not None:
+            out, outputs = clock_to_output(out, arrivals, clocks)
         with open(args.out, "w") as handle:
             handle.write("\n".join(out))
-        print(f"view_input_slew: {args.out}, {outputs} outputs with latest and earliest clock-to-output arcs")
+        print(f"view_input_slew: {args.out}, {derated} arcs with their derate margin, "
+              f"{outputs} outputs with latest and earliest clock-to-output arcs")
         return
     if args.slew is None:
         fail("--slewed needs --slew")
@@ -195,6 +248,7 @@ def main():
     timing_type = None
     tables = 0
     derated = 0
+    used = set()
     barred = 0
     line = 0
     while line < len(ideal):
@@ -231,6 +285,7 @@ def main():
                     fail(f"line {line + 1}: no derate margin for the {key[2]} arc of {key[0]}, {key[1]}")
                 first += margins[key]
                 second += margins[key]
+                used.add(key)
                 derated += 1
             indent = found.group(1)
             out += [f"{indent}{found.group(2)}_constraint({TEMPLATE}) {{",
@@ -254,6 +309,8 @@ def main():
 
     if not tables or not barred:
         fail(f"{tables} constraint tables and {barred} barred inputs in {args.ideal}")
+    if margins is not None:
+        unused_margins(margins, used)
     outputs = 0
     if arrivals is not None:
         out, outputs = clock_to_output(out, arrivals, clocks)
