@@ -90,7 +90,96 @@ set late_arrivals [output_arrivals max]
 set view $view_dir/dcu_top_$corner.lib
 write_timing_model -library_name dcu_top_$corner -cell_name dcu_top $view.single
 
+# write_timing_model leaves out set_timing_derate, so each setup and hold arc
+# takes the slack that the derates cost the worst path from its pin and edge,
+# as in the partition's views. The port budgets count from a register's clock
+# pin, whose derated latency would enter that figure, so each input counts
+# from the edges of the clocks that its own input delays name instead.
+set reader [interp create -safe]
+$reader eval {
+  proc get_clocks {names} {return $names}
+  proc get_ports {names} {return $names}
+  proc get_pins {names} {return $names}
+  set edges {}
+  proc set_input_delay {args} {
+    global edges
+    set at [lsearch -exact $args -clock]
+    if {$at >= 0} {
+      set edge [expr {"-clock_fall" in $args ? "fall" : "rise"}]
+      foreach port [lindex $args end] {
+        dict lappend edges $port [list [lindex $args $at+1] $edge]
+      }
+    }
+  }
+}
+foreach line [lsearch -all -inline -regexp $kept {^\s*set_input_delay\s}] {
+  $reader eval $line
+}
+set input_edges [$reader eval {set edges}]
+interp delete $reader
+
+# A clock that no input port carries (the forwarded axi_clk_out) has no pin
+# in the model, and write_timing_model gives its inputs no arc, so they get
+# no margin either. Inputs without an input delay keep their own constraints.
+proc model_clock {clock} {
+  foreach source [get_property [get_clocks $clock] sources] {
+    if {[get_property $source direction] eq "input"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each delay is set again on its own clock edge and never removed: OpenSTA
+# keeps a removed input delay in the index of its reference pin, and the
+# next timing update crashed on it (signal 11). An input on two clock edges
+# would need one removed, so it stops the view.
+set timed_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {![dict exists $input_edges $name]} {
+    lappend timed_inputs $port
+    continue
+  }
+  set pairs [lsort -unique [dict get $input_edges $name]]
+  if {[llength $pairs] != 1} {
+    error "views: $name has input delays on [llength $pairs] clock edges ([join $pairs {, }]), one expected"
+  }
+  lassign [lindex $pairs 0] clock edge
+  if {[model_clock $clock]} {
+    set_input_delay 0 -clock [get_clocks $clock] {*}[expr {$edge eq "fall" ? "-clock_fall" : ""}] $port
+    lappend timed_inputs $port
+  }
+}
+
+proc worst_slacks {pin} {
+  set slacks {}
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -${edge}_from $pin -path_delay $side] 0]
+      lappend slacks [expr {$path eq "" ? "none" : [get_property $path slack]}]
+    }
+  }
+  return $slacks
+}
+set derated {}
+foreach port $timed_inputs {
+  dict set derated [get_full_name $port] [worst_slacks $port]
+}
+
 unset_timing_derate
+set out [open $view.derates w]
+foreach port $timed_inputs {
+  set name [get_full_name $port]
+  foreach {edge side} {rise setup rise hold fall setup fall hold} \
+          nominal [worst_slacks $port] slack [dict get $derated $name] {
+    if {$nominal ne "none" && $slack ne "none"} {
+      puts $out [format "%s %s %s %.5f" $name $edge $side [expr {$nominal - $slack}]]
+    }
+  }
+}
+close $out
+
 set nominal_max [output_arrivals max]
 set nominal_min [output_arrivals min]
 set out [open $view.outputs w]
@@ -102,5 +191,6 @@ dict for {key late} $late_arrivals {
 }
 close $out
 
-exec python3 scripts/view_input_slew.py --ideal $view.single --outputs $view.outputs --clock core_clk,tck --out $view
-file delete $view.single $view.outputs
+exec python3 scripts/view_input_slew.py --ideal $view.single --derates $view.derates --outputs $view.outputs \
+  --clock core_clk,tck --out $view
+file delete $view.single $view.derates $view.outputs
