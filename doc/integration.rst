@@ -203,8 +203,49 @@ a trial on run dcu_top_31's routed layout at FF). The AXI4-Lite outputs,
 launched on axi_clk and constrained against the forwarded ``axi_clk``, have
 no arc in the top's views at all, because ``write_timing_model`` does not
 express the forwarded clock; they must be timed from the netlist and the
-hand-off SDC. The setup and hold arcs of the top's inputs carry no derate
-margin, unlike the partition's.
+hand-off SDC.
+
+From commit ``aef1b04`` on, the setup and hold arcs of the top's inputs
+carry the derate margin too, found as for the partition. Each input is timed
+from the edge of the clock that its input delay in the func SDC names, at
+delay 0 and without the reference pin, and each arc takes the difference
+between the nominal and the derated slack of the worst path from its pin
+and edge. The resets have no input delay and are timed on their own maximum
+delay. The AXI4-Lite inputs are timed against the forwarded ``axi_clk``,
+which no input port carries. ``write_timing_model`` gives them no arc, so
+they get no margin and must be timed from the netlist and the hand-off SDC,
+as the AXI4-Lite outputs are. The view is not written when an input has
+delays on more than one clock edge, because OpenSTA crashes once a delay
+with a reference pin has been removed. The merge stops on a margin for an
+arc that the view does not have and on an arc without a margin.
+
+The margins were tried on a copy of run dcu_top_31's routed layout, which
+is not a final layout, with that run's routed SPEF in place of the
+per-corner extraction, at FF and at SS in a session each. The margins added
+to the 3,265 setup and hold arcs are listed below (ps, least and greatest
+over the interface's arcs).
+
+====================================  ===========  ============  ============
+Inputs                                Arcs         FF            SS
+====================================  ===========  ============  ============
+host ports (``host<n>_*``)            2,368        15.2 to 17.8  25.2 to 30.8
+channel ports (``ch<n>_*``)           224          19.1 to 28.2  32.4 to 48.3
+scan inputs (``scan_in``)             660          15.1 to 29.4  24.4 to 50.1
+``core_rst_n``, ``axi_rst_n``         4 (setup)    0.9 to 1.6    1.3 to 3.0
+``tdi``, ``tms``                      8            6.0 to 9.3    10.1 to 17.1
+``trst_n``                            1 (setup)    2.0           3.5
+AXI4-Lite (``s_axi_*``)               none         none          none
+====================================  ===========  ============  ============
+
+At SS the setup arc of ``host0_req_addr[7]`` (data rising) moves from
+-397.7 to -371.2 ps and its hold arc from 480.4 to 507.6 ps. Only the setup
+and hold values change. The clock-to-output arcs and every other line are
+the same as in the views written without the margins, and both views read
+back in OpenSTA with the same two STA-1212 warnings as before. The TT view
+was not written, no final layout has had its views written with the
+margins, and no timing of the top's level has read them. Each view now
+takes about 9.5 min instead of 30 s, for the eight path searches of every
+input.
 
 8.3 Read-back
 -------------

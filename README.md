@@ -346,11 +346,16 @@ gives the diagnosis of each.
 
 - The top's own Liberty views (`make dcu_top-views`) carry latest and
   earliest clock-to-output arcs at nominal delay on the outputs launched on
-  core_clk and tck since commit `7c7ea51`, as the partition's do. The
-  AXI4-Lite outputs have no arc in them, since `write_timing_model` does
-  not express the forwarded clock, and the top's input arcs carry no
-  derate margin. The change was tried on run dcu_top_31's routed layout at
-  FF only; no final top has had its views written with it.
+  core_clk and tck since commit `7c7ea51`, and the derate margin on the
+  setup and hold arcs of the inputs timed on core_clk and tck since commit
+  `aef1b04`, as the partition's do. The AXI4-Lite ports have no arc in
+  them, since `write_timing_model` does not express the forwarded clock.
+  Both changes were tried on run dcu_top_31's routed layout only, the
+  outputs at FF and the input margins at FF and SS with the routed SPEF
+  (15.1 to 50.1 ps on the host, channel and scan inputs). No final top has
+  had its views written with them, the TT view was not written, and no
+  timing of the top's level has read them. The margins take each view
+  from about 30 s to 9.5 min.
 - Flat timing reads shift hold at FF 1.7 ps worse than sign-off does
   through the partition views (+1.5 against +3.2 ps, runs dcu_top_29 and
   dcu_top_30). The cause was not traced.
