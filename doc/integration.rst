@@ -205,7 +205,7 @@ no arc in the top's views at all, because ``write_timing_model`` does not
 express the forwarded clock; they must be timed from the netlist and the
 hand-off SDC.
 
-From commit ``aef1b04`` on, the setup and hold arcs of the top's inputs
+From commit ``95383d2`` on, the setup and hold arcs of the top's inputs
 carry the derate margin too, found as for the partition. Each input is timed
 from the edge of the clock that its input delay in the func SDC names, at
 delay 0 and without the reference pin, and each arc takes the difference

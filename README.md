@@ -348,7 +348,7 @@ gives the diagnosis of each.
   earliest clock-to-output arcs at nominal delay on the outputs launched on
   core_clk and tck since commit `7c7ea51`, and the derate margin on the
   setup and hold arcs of the inputs timed on core_clk and tck since commit
-  `aef1b04`, as the partition's do. The AXI4-Lite ports have no arc in
+  `95383d2`, as the partition's do. The AXI4-Lite ports have no arc in
   them, since `write_timing_model` does not express the forwarded clock.
   Both changes were tried on run dcu_top_31's routed layout only, the
   outputs at FF and the input margins at FF and SS with the routed SPEF
