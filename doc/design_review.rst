@@ -397,7 +397,12 @@ The findings are listed below.
        hundreds of violations from the wires it reads back (a test of forty
        delay cells on run dcu_top_31: 895 after 40% of its first pass), so
        the ECO's detailed route stays a full one. The causes of both are
-       not found.
+       not found. The full ECO route of run dcu_top_31 ended with one
+       spacing marker at the keep-out and detoured one unchanged net from
+       114 to 376 um, whose load misses the slew limit at SS (0.4625 ns).
+       A stage after the clock flavour stage (commit 919a0c7) moves the
+       marked M5 run to a free track, checked by the router's checker, and
+       sign-off's routing check passes on it; the detour is open.
      - run dcu_top_16 record, run dcu_top_19 record, run dcu_top_25 record,
        run dcu_top_26 record, run dcu_top_27 record, run dcu_top_28 record,
        run dcu_top_29 record, run dcu_top_31 record

@@ -44,4 +44,4 @@ dcu_top_28,dcu_top,signoff,-11.5,-11.5,-5.3,0,not measured,7075,ECO of commit e1
 dcu_top_29,dcu_top,signoff,6.3,0.0,3.2,0,0,7075,clock flavour trims (commit 2fddfc2) on run dcu_top_28 after the threshold swaps with scan_en freed: 4 swaps of clock cells and no wire changed; SIGNOFF PASS 30 passed with hold met in every mode; flat core_clk skew 93.1/74.1/64.7 ps passes; flat timing fails on 1 hold path at FF (-1.1 ps) that the partition view reads at +13.2 ps
 dcu_top_30,dcu_top,signoff,5.8,0.0,3.1,0,0,7075,run dcu_top_29's routed ECO timed with the partition views of commit 48a9f0c (latest and earliest clock-to-output arcs): threshold swaps as before; then the clock flavour stage with its new hold pass at FF (13 capture clock swaps and no wire changed); SIGNOFF PASS 30 passed; flat timing passes (hold +3.2 ps at FF and +1.5 ps in shift); flat skew 93.1/74.1/64.7 ps; the stages up to the ECO route were built on the old views
 dcu_part_16,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,rebuilt on a new machine from commit bb37d05 (make dcu_part-views dcu_part-scan-shift PART_THREADS=8; about 50 min to the views and the scan shift run): repeats runs 13 to 15 with the same figures; SIGNOFF PASS 30 passed
-dcu_top_31,dcu_top,ECO route,not measured,not measured,not measured,0,3,not measured,top from synthesis on the views of commit 48a9f0c on a new machine (commits bb37d05 to 4ec493b): detailed route 0 violations and 0 antenna violations in 1 h 23 min; the ECO changes 14 cells and 35 nets (hold at FF in func predicted +8.7 ps); its route from the incremental global router kept the old guides of changed nets and ended with 3 shorts on one clock net, so the full global route was put back; swap stages and sign-off not reached
+dcu_top_31,dcu_top,signoff,6.1,0.0,5.1,0,0,7139,"top from synthesis on the views of commit 48a9f0c (commits bb37d05 to 919a0c7): ECO route with the full global route, 1 spacing marker at the keep-out; threshold swaps 7 and clock flavour trims 0; repair stage renames scan_out[132] leftover net (scan shift had X on chain 4) and moves the marked M5 run; SIGNOFF FAIL 30 passed, electrical fails on slew 0.4625 ns at SS at wire10659/A (net10623 detoured 114 to 376 um by the ECO global route, in tb/pending); flat skew 71.6/54.3/48.0 ps, SLVT 5.55%, hold buffers 4.35%"
