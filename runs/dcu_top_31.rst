@@ -148,12 +148,115 @@ cells on the routed layout, wires kept, visited the whole die, as in run
 dcu_top_29, and read 305 violations after 20% and 895 after 40% of its first
 pass (19 min on 4 threads); it was stopped.
 
-6. Not reached
-==============
+6. The ECO's route, the stages after it and sign-off
+=====================================================
 
-The ECO's route with the full global route, the threshold swap and clock
-flavour stages, the final layout, the top's sign-off and the own checks
-were not reached in this session; the table of targets still gives run
-dcu_top_30's figures. The stages already made (``5_route.odb``, the ECO's
-extraction and edits) are kept in the build folder, and their done markers
-let the next ``make`` start at the ECO's route.
+In the next session the build folder was kept, and ``make dcu_top-final
+dcu_top-chains TOP_THREADS=12`` from commit ``f77feff`` started at the
+ECO's route (01:16 UTC). The full global route took 35 min with the same
+four rounds of 50 extra iterations and the same four clock branch nets
+without their spacing rule. The detailed route took 1 h 33 min and ended
+with one marker after its stubborn passes::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:net7901
+        bbox = (113.6030, 124.2240) - (113.6700, 124.2480) on Layer M4
+
+The net runs on M5 along the keep-out's west edge (x = 113.58 um, from
+y = 108.49 to 124.24 um) and drops to M4 jogs at either end. The M4
+enclosure of the upper via comes 0.067 um from the keep-out, which the
+router's checker holds to the wide-metal spacing of a 40 um obstruction.
+The threshold swap stage then made 7 swaps and the clock flavour stage
+none, with setup +6.1 ps at SS and hold +5.1 ps at FF in every mode in
+their own reports, and a flat spread of the top's registers of 73.3 ps.
+
+The scan shift simulation of the final netlist failed on chain 4::
+
+    chain 4 cycle 278: scan_out x, expected 1
+    chain 4: 293 bits compared at scan_out, 141 wrong
+    flops: 10038 compared after the fill, 0 wrong
+    SCAN SHIFT FAIL
+
+The scan restitch at the tree stage had moved ``scan_out[132]`` to the new
+last flop of the chain and left the old port net, which still feeds a
+functional load, under the name ``scan_out[132]``. The Verilog writer
+prints that name as a bit of the port bus, so the netlist had two drivers
+on the port. The partition has no such net.
+
+Both faults are repaired by a new stage after the clock flavour stage
+(commit ``919a0c7``, ``make dcu_top-repair``). It renames every internal
+net that carries a port bit's name, and it moves the M5 run of a net that
+has one spacing marker against the keep-out to the nearest free M5 track
+away from it, with its two M4 jogs, checked by the router's checker over
+the moved wire in a new session. Any other marker stops the stage.
+``make dcu_top-repair-test`` finds the clash and the marker on the stage's
+input (``eco_wire_check: box 0 (...): 1 markers``)::
+
+    port_net_names: scan_out[132] renamed scan_out_132__internal
+    wire_off_obstruction: track x 113.532 is taken
+    wire_off_obstruction: track x 113.484 is taken
+    wire_off_obstruction: net7901 moved to x 113.436, 1 markers in the box before
+    eco_wire_check: box 0 (113436 108492 113670 124236): 0 markers
+
+The final layout from that stage passes the chain check and the scan
+shift simulation (0 wrong of 10,038 flops and at every scan_out).
+
+7. Sign-off
+===========
+
+``signoff run signoff/dcu_top.toml -j 9`` on that layout took 38 min::
+
+    PASS  slack        54 of 54 items passed
+    FAIL  electrical   10 of 19 items passed
+        fail slew/func/SS: 1 pins over; worst wire10659/A 0.4625 ns (at most 0.32)
+    PASS  routing      6 of 6 items passed
+    SIGNOFF FAIL dcu_top (not signed off): 30 passed; failed: electrical
+
+Setup is +6.1 ps at SS and hold +5.1 ps at FF in every mode. The one
+electrical miss is a detour of the ECO's global route: ``net10623``, from
+``wire10660`` west of the keep-out to ``wire10659`` east of it, is 376 um
+long on the ECO's route and 114 um on the flow's route of the same
+placement, and it is the only unchanged net that grew by more than 50 um
+(the next grew by 46 um). A faster flavour of its driver was tried on the
+routed parasitics and gives 0.455 ns at SS, so the net has to be routed
+again. The item stands in ``tb/pending`` with its figure.
+
+The own checks on the sign-off run's layout and parasitics (``make -k
+checks CHECK_PART_RUN=build/signoff/dcu_part_16
+CHECK_TOP_RUN=build/signoff/dcu_top_31``) are listed below.
+
+==========================  ==============================  ===========
+Check                       Figure                          Result
+==========================  ==============================  ===========
+Flat core_clk skew          71.6 / 54.3 / 48.0 ps at        PASS
+                            SS / TT / FF (93.1 / 74.1 /
+                            64.7 ps on run dcu_top_30)
+SLVT share                  5.55% at the top, 7.67% with    PASS
+                            the partitions
+Hold buffers                4.35% (3,424 cells, 310.6 um2)  PASS
+Flat timing                 setup +0.5 ps at SS (across     PASS
+                            the partition boundary), +27.1
+                            ps in shift; hold +5.1 ps at FF
+                            in every mode
+==========================  ==============================  ===========
+
+The four-state reset simulation passes on this run's synthesis netlists
+(36 of 36 control outputs known over 1,122 cycles at the top, 10 of 10
+over 3,132 cycles in the partition), and ``signoff run
+signoff/dcu_part.toml --release`` passes on run dcu_part_16 (30 passed).
+
+8. Not run
+==========
+
+A route of the detoured net alone was tried on a copy of the repaired
+layout: every other signal wire made FIXED, the net given its guides from
+the flow's global route (``5_2_hold.odb``), and the detailed router run on
+6 threads. Its first pass took 43 min and ended with 4 M2 shorts, and the
+total wire length fell from 530,647 to 530,022 um. Its second pass still
+read 4 after its first tenth, at about 20 min a pass, and was stopped.
+Where the shorts lie was not read. It is not a stage of the flow yet.
+
+``signoff run --release`` on the top, the shift IR run of the top and the
+top's hand-off views with the input margins of commit ``95383d2`` were not
+run on this layout.

@@ -10,151 +10,43 @@ ports, the fabric manager's AXI4-Lite register port, the add and release event
 path with its release scoreboard, an IEEE 1149.1 TAP with memory BIST control,
 and the clock and reset unit for the functional, shift and capture modes.
 
-![dcu_top routed (run dcu_top_22, release 1.0): partitions as their abstracts with the M9 grid, top cells in the spine, keep-out a third of the way from the west edge](runs/dcu_top_22_final.png)
+![dcu_top routed (run dcu_top_31): partitions as their abstracts with the M9 grid, top cells in the spine, keep-out a third of the way from the west edge](runs/dcu_top_31_route.png)
 
-Release 1.0 is the build of commit `21085b6`: one `make signoff` from a
-clean checkout, with `signoff run --release` at both levels (run record
-`release_1_0`). The partition is **signed off**: its layout (run
-dcu_part_13, which repeats run dcu_part_12 exactly) ends SIGNOFF PASS, 30
-checks passed, and `--release` passes as well. The top is **not signed
-off**. Its run dcu_top_22 ends SIGNOFF FAIL with 28 checks passed, in the
-full run and with `--release`, on five small misses: setup -5.4 ps at SS
-on two endpoints at one partition pin, hold -0.5 ps at FF on one port pin,
-one port register 54.6 ps from the mean arrival against 50 ps, one clock
-pin at 87.5 ps of slew at TT against 60 ps, and an emptied pending row.
-The project's flat checks fail on core_clk skew (120.6 ps at SS) and flat
-timing (-34.6 ps at SS). Every miss has a cause found on the routed layout.
-Fixes for the view's missing derates, the far clock pin and the short hold
-pin came after the release and were judged at the tree stage and at global
-route only (runs dcu_top_23 and dcu_top_24); no top has been routed with
-them. The misses stand in `tb/pending` and under open items below.
+## Status
 
-After the release, run dcu_top_25 (commits `99d33e8` to `494f72f`, run
-record `dcu_top_25`) built the tree anew on run dcu_top_24's placement
-with the derated views, routed it and put the timing ECO on the path to the
-final layout. The ECO's first try ended SIGNOFF FAIL on 17 new nets that
-its route left open, with every other item of the release's misses
-passing: setup +10.1 ps at SS, func hold +0.014 ps at FF, port registers
-within 31.7 ps of the mean, clock slew 35.2 ps at TT. Shift hold missed by
-4.2 ps at FF on 13 channel input paths that the ECO's clock trims had
-delayed. Both causes are fixed (commit `494f72f`). The third try's route was
-still running when the machine was shut down, and its layout was lost; no
-sign-off ran on it.
+The figures in this README come from commit `919a0c7`: the partition's run
+dcu_part_16 and the top's run dcu_top_31, both built by `make` from an
+empty build folder, unless the targets table names another run.
 
-On a new machine, one `make signoff THREADS=12` from a clean clone of
-commit `494f72f` took 5 h 8 min (runs dcu_part_14 and dcu_top_26, run
-record `dcu_top_26`). The partition repeats run dcu_part_13, SIGNOFF PASS.
-The top's ECO routed with 0 violations, and its sign-off ends SIGNOFF FAIL
-on slack alone (the clocks check failed only on the two pending rows it
-cleared, since removed): setup -1.9 ps at SS on 1 endpoint, hold -3.7 ps
-at FF on 5 endpoints in func and capture, and shift hold -12.0 ps at FF on
-97 scan-input paths. Port registers and clock slew now pass, the flat
-core_clk skew passes at 92.7 / 73.0 / 68.1 ps at SS / TT / FF, and flat
-timing fails on the same paths as sign-off. The table below still gives
-the release's figures.
+The partition is **signed off**. Run dcu_part_16 ends SIGNOFF PASS with 30
+checks passed, and `signoff run --release` passes on it as well (commit
+`f77feff`). It repeats the layout of runs dcu_part_13 to dcu_part_15
+exactly.
 
-Commit `e17edd8` changes the ECO's timing at the causes that run
-dcu_top_26's misses point to: every ECO session now reads the routed
-parasitics with placement estimates for each net whose pins the ECO
-changed (the clock trims' nets had none), reads its constraints after the
-parasitics, so that each port budget hangs on the register nearest the
-routed mean as in sign-off, and the hold passes run in shift at FF and TT
-as well as in func. Its route and sign-off have not yet run: on the next
-new machine the partition was rebuilt (run dcu_part_15, SIGNOFF PASS, which
-repeats run dcu_part_14) and the top was routed again with 0 violations,
-but the ECO's route and the top's sign-off were not reached before the
-session's stop (run record `dcu_top_27`). The ECO's edit sessions on that
-layout predict, on their own parasitics, setup +14.3 ps at SS and hold
-+1.5 ps at FF in func (channel completion inputs) and +8.0 ps in shift;
-sign-off has not judged them.
+The top is **not signed off**. Run dcu_top_31 (run record `dcu_top_31`)
+ends SIGNOFF FAIL with 30 checks passed and one failed, electrical: one
+buffer input reads 0.4625 ns of slew at SS against 0.32 ns, on a net that
+the ECO's global route took round the keep-out in 376 um where the flow's
+route took 114 um. Setup is +6.1 ps at SS and hold +5.1 ps at FF in every
+mode, and routing, drc, lvs, clocks, ir and gatesim pass. The miss stands
+in `tb/pending`. On that layout the flat core_clk skew is 71.6 / 54.3 /
+48.0 ps at SS / TT / FF, the SLVT share 5.55%, the hold buffers 4.35% of
+the cell area, flat timing passes (setup +0.5 ps at SS across the partition boundary, hold +5.1 ps at FF), and the chains and the scan shift simulation
+pass. Two faults of the routed layout were repaired by a new stage after
+the clock flavour stage (commit `919a0c7`): one spacing marker of the
+ECO's route at the keep-out, and an internal net under a port bit's name
+that gave the scan shift simulation two drivers on `scan_out[132]`.
 
-Run dcu_top_28 (run record `dcu_top_28`, commits `125c610` to `d676ef7`)
-routed that ECO on run dcu_top_27's layout with 0 violations (2 h 58 min
-in the detailed router) and ran a new stage after it, `make dcu_top-vt`:
-cells on the data paths of the last hold misses at FF are swapped to a
-slower threshold flavour and of the last setup misses at SS to a faster
-one, which keeps every wire, since the kit's flavours share one footprint,
-and each swap is guarded by the other corner's slack in every mode. On a
-copy of run dcu_top_27's layout its timing agreed with sign-off to the
-picosecond. On the ECO's routed layout it took hold at FF in func from
--3.8 ps (the ECO had predicted +1.5 ps) to +5.0 ps with 61 swaps. Sign-off
-of the result ends SIGNOFF FAIL on slack alone (`signoff run -j 8`, 30
-checks passed): setup
--11.5 ps at SS in func and capture on one endpoint, `drain_block[12]` to
-`u_part7/drain_block[12]`, a path across the spine that read -27.0 ps on
-the ECO's route before any swap and has no faster flavour left; and hold
--5.3 ps at FF in shift on 37 channel completion inputs at the D pins of
-scan flops, which sign-off times in shift while the kit's Liberty leaves
-them untimed with scan_en high, so the stage did not see them. The stage
-now frees scan_en in its shift sessions and then reads -5.3 ps as
-sign-off does; run again on the ECO's layout it takes that hold to +3.4 ps with
-102 swaps, and that layout was not finished or signed off. Hold at TT,
-the port registers and clock slew (sign-off's clocks check), lvs, routing,
-mutants, the chains, the scan shift simulation and four-state reset pass;
-the flat core_clk skew misses at SS by 0.2 ps (100.2 ps; 79.1 and 67.8
-ps at TT and FF).
-Sign-off's shift power run of the top now works: 64.29 mW with each
-partition counted from its own shift run (which now runs whole and says
-PASS), drop VDD 0.733% and VSS 0.569% at workload power against 1.9%.
-
-Run dcu_top_29 (run record `dcu_top_29`, commits `529afd8` and
-`2fddfc2`; the figures in this paragraph come from the layout of commit
-`2fddfc2`) finished the swap stage with scan_en freed on run dcu_top_28's
-routed ECO and added a stage after it, `make dcu_top-path`, that swaps the
-flavours of four clock cells and changes no wire: the reach buffer of the
-latest register (flat spread 100.2 to 93.0 ps at SS) and three clock cells
-on the gated branch of `drain_block[12]`'s launch register (17.8 ps
-earlier at SS, -11.5 to +6.3 ps), with hold at FF checked in every mode in
-sessions of their own (3.2 ps). **The top is signed off:** `signoff run
-signoff/dcu_top.toml -j 12` ends SIGNOFF PASS dcu_top, 30 checks passed,
-with setup +6.3 ps at SS and hold +3.2 ps at FF in every mode; with the
-partition's run dcu_part_15 (SIGNOFF PASS) both levels pass in func, shift
-and capture. Its figures are recorded in `runs/signoff.csv`. The own checks
-pass except flat timing: the flat core_clk skew is 93.1 / 74.1 / 64.7 ps,
-chains, scan shift, SLVT share (5.60%) and hold buffers (3.58%) pass, and
-flat timing fails on one hold path at FF (-1.1 ps) from a partition output
-register, which the partition's view reads at +13.2 ps because its
-clock-to-output arcs carry no derate (open items). A wire split routed on
-the routed layout was tried first and stopped: the detailed router
-visited the whole die at over an hour a pass. `--release` was not run on
-this layout, and the shift IR run of the top was not repeated on it.
-
-`signoff run --release` then passed at both levels on those layouts
-(SIGNOFF PASS dcu_part, 30 passed; SIGNOFF PASS dcu_top, 31 passed). But
-the flat hold miss came from a fault of the partition's views that those
-runs share: `write_timing_model` gives each output one clock-to-output arc
-from its latest path with the late derate, and the top derates it again
-and reads it for hold too, so every partition output was read about 15 ps
-too late for hold. Commit `48a9f0c` gives each output a latest and an
-earliest arc at nominal delay, and with them run dcu_top_29's layout
-reads hold -3.9 ps at FF on that path. **Run dcu_top_30** (run record
-`dcu_top_30`; its figures come from the layout of commit `48a9f0c`) ran
-the stages after the ECO again on run dcu_top_29's routed ECO layout with
-the new views. The clock flavour stage now starts with a hold pass at FF,
-which brings the capture registers' clocks earlier by 13 swaps in queue
-entry leaves and gates, with no wire changed. `signoff run
-signoff/dcu_top.toml -j 11 --record` ends SIGNOFF PASS dcu_top, 30 checks passed, with setup
-+5.8 ps at SS and hold +3.1 ps at FF in every mode. Every own check passes on it: flat timing (setup +9.7 ps at SS; hold +3.2 ps at FF in func and capture, +1.5 ps in shift), flat core_clk skew 93.1 / 74.1 / 64.7 ps, SLVT share 5.63%, hold buffers 3.58%, the chains and the scan shift simulation. That layout is
-not one that `make` rebuilds: its placement, tree and wires were built on
-the old views, and at commit `48a9f0c` `make` builds the whole top again
-on the new ones, a run of about 8 hours on this machine that has not been
-made yet.
-
-**Run dcu_top_31** (run record `dcu_top_31`) is that full run, started on a
-new machine from an empty build folder at commit `bb37d05`. The partition
-was rebuilt first and repeats its signed-off layout exactly (run
-dcu_part_16, SIGNOFF PASS, 30 passed). The top, from synthesis on the new
-views, routed with 0 violations and no antenna violation (1 h 23 min on 12
-threads), and its ECO changes 14 cells and 35 nets, with hold at FF in
-func predicted at +8.7 ps. The ECO's full global route of the routed layout
-took 38 min and dropped the spacing rule of four clock branch nets. A
-route of only the changed nets from the flow's own guides (commit
-`4ec493b`) left several of them with their old guides and ended with 3
-shorts, so the full global route is back (commit `ea23b14`). The
-ECO's route, the swap stages, the top's sign-off and the own checks on a
-clean layout were not reached in the session, so the figures below are
-still run dcu_top_30's, and the top that `make` builds is not yet signed
-off.
+The way to this layout is kept in the run records. Release 1.0 (commit
+`21085b6`, record `release_1_0`) signed off the partition while the top
+failed on five small misses. Runs dcu_top_25 to dcu_top_28 added the
+timing ECO on the routed layout and the threshold swap stage, run
+dcu_top_29 the clock flavour stage and the top's first SIGNOFF PASS, and
+run dcu_top_30 the partition views with a latest and an earliest
+clock-to-output arc (commit `48a9f0c`). Those two signed-off layouts were
+placed and routed on the older views, so neither is one that `make`
+rebuilds. Run dcu_top_31 is the first top that `make` builds from
+synthesis on the current views.
 
 ## RTL freeze
 
@@ -169,43 +61,42 @@ flops).
 ## Targets and results
 
 Unless the source column names another run, every figure below comes from
-the top's run dcu_top_30 (layout of commit `48a9f0c`, whose stages up to
-the ECO route are run dcu_top_28's; see above) and the partition's run
-dcu_part_15 (commit `39da492`, its views written again at `48a9f0c`):
-their `signoff run` and `make checks` on them. Figures of release 1.0
-(commit `21085b6`, run record `release_1_0`, runs dcu_part_13 and
-dcu_top_22) stand where a check was not run again. Sign-off times every mode
-at SS (0.63 V, 100 C), TT and FF with extracted parasitics and 5% OCV. Paths
-through the SRAMs rest on their typical-only model and are estimates.
+the top's run dcu_top_31 and the partition's run dcu_part_16 (layouts that
+`make` builds at commit `919a0c7`): their `signoff run` and `make checks`
+on them. Figures of release 1.0 (commit `21085b6`, run record
+`release_1_0`, runs dcu_part_13 and dcu_top_22) stand where a check was
+not run again. Sign-off times every mode at SS (0.63 V, 100 C), TT and FF
+with extracted parasitics and 5% OCV. Paths through the SRAMs rest on
+their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass; `--release` PASS | PASS: 30 checks pass; `--release` not run on this layout (PASS, 31 checks, on run dcu_top_29 with the old views) | dcu_part_15, dcu_top_30 sign-off |
-| Setup, every mode, SS | 0 ps | +19.2 ps | +5.8 ps (func and capture), +40.3 ps (shift) | dcu_part_15, dcu_top_30 sign-off |
-| Hold, every mode incl. shift | 0 ps | +9.8 ps | +3.1 ps at FF (func and capture), +3.2 ps at FF in shift, +8.3 ps at TT, +9.7 ps at SS | dcu_part_15, dcu_top_30 sign-off |
-| Port registers from the mean arrival, clock pin slew at TT | 50 ps, 60 ps | pass | pass (clocks, 42 of 42 items) | dcu_top_30 sign-off clocks |
-| Data pin slew at SS | 0.32 ns | pass | pass (electrical, 19 of 19 items) | dcu_top_30 sign-off electrical |
-| core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 93.1 / 74.1 / 64.7 ps at SS / TT / FF across both levels | make checks on dcu_top_30 |
-| Flat timing across both levels | 0 ps | | setup +9.7 ps at SS (func and capture), +40.3 ps (shift); hold +3.2 ps at FF (func and capture), +1.5 ps (shift): PASS | make checks on dcu_top_30 |
-| Hold buffers | under 8% of cell area | 7.12% | 3.58% (2,986 cells, 253.1 um2) | make checks on dcu_top_30 |
-| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | pass at sign-off (ir); release 1.0 figures: VDD 1.64%, VSS 1.50% (149.6 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_top_30 sign-off, dcu_part_13 and dcu_top_22 |
-| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.91%, VSS 0.88% (own analysis, release 1.0); sign-off's shift run of run dcu_top_28 reads 0.92% and 0.71% at 1.25 times; both levels 1.07% and 1.01% against 3%; not run again on runs dcu_top_29 and dcu_top_30 | make shift-ir, make ir-maps |
+| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass; `--release` PASS | FAIL: 30 checks pass, electrical fails on one pin (in `tb/pending`); `--release` not run | dcu_part_16, dcu_top_31 sign-off |
+| Setup, every mode, SS | 0 ps | +19.2 ps | +6.1 ps | dcu_part_16, dcu_top_31 sign-off |
+| Hold, every mode incl. shift | 0 ps | +9.8 ps | +5.1 ps at FF | dcu_part_16, dcu_top_31 sign-off |
+| Port registers from the mean arrival, clock pin slew at TT | 50 ps, 60 ps | pass | pass (clocks, 42 of 42 items) | dcu_top_31 sign-off clocks |
+| Data pin slew at SS | 0.32 ns | pass | **0.4625 ns at `wire10659/A`** (electrical, 10 of 19 items), every other pin passes | dcu_top_31 sign-off electrical |
+| core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 71.6 / 54.3 / 48.0 ps at SS / TT / FF across both levels | make checks on dcu_top_31 |
+| Flat timing across both levels | 0 ps | | setup +0.5 ps at SS in func and capture (across the partition boundary), +27.1 ps in shift; hold +5.1 ps at FF in every mode: PASS | make checks on dcu_top_31 |
+| Hold buffers | under 8% of cell area | 7.12% | 4.35% (3,424 cells, 310.6 um2) | make checks on dcu_top_31 |
+| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | pass at sign-off (ir, 149.8 mW); release 1.0 figures: VDD 1.64%, VSS 1.50% (149.6 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_top_31 sign-off, dcu_part_13 and dcu_top_22 |
+| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.91%, VSS 0.88% (own analysis, release 1.0); sign-off's shift run of run dcu_top_28 reads 0.92% and 0.71% at 1.25 times; both levels 1.07% and 1.01% against 3%; not run on runs dcu_top_29 to dcu_top_31 | make shift-ir, make ir-maps |
 | Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | chain checks of both levels |
-| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | make dcu_part-scan-shift, make dcu_top-chains on dcu_top_30 |
-| Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist (gatesim, 22 of 22 items); on both netlists together (release 1.0): mbist, tap and mbist_sram pass from 4 starts each (12 of 12) | dcu_part_15 and dcu_top_30 sign-off gatesim, make gatesim-both |
-| Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state (synthesis netlists, unchanged since run dcu_top_28) |
+| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | make dcu_part-scan-shift, make dcu_top-chains on dcu_top_31 |
+| Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist (gatesim, 22 of 22 items); on both netlists together (release 1.0): mbist, tap and mbist_sram pass from 4 starts each (12 of 12) | dcu_part_16 and dcu_top_31 sign-off gatesim, make gatesim-both |
+| Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state on run dcu_top_31's synthesis netlists |
 | Line and branch coverage | 90% | 100% and 100% | 100% and 100% | sign-off coverage, both levels |
 | Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (partition mutant 27 and top mutant 16 proved equivalent by `make mutant-proof` and `make mutant-proof-top`) | 29 of 30, 20 of 20 | sign-off mutants, both levels |
 | Latency, host pin to channel port | at most 9 cycles | 8 | | bench run latency |
 | Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (3,890 with random addresses) | | bench run workload |
 | One host alone, round trip = `OT_DEPTH` | at least 990 per 1,000 cycles | 1,000 | | bench run single_host |
 | One host holding its completions, the other seven | at least 3,900 per 1,000 cycles | 3,997 to 4,000 on RTL and the netlist, every start | | bench run errors, run record `gatesim_errors` |
-| SLVT share | at most 32% of cells | 8.14% | 5.63%, 7.68% with the partitions | make checks on dcu_top_30 |
-| Cells | planned 26,000 and 16,000 | 20,000 synthesized, 24,561 placed | 34,552 synthesized, 44,001 placed; 240,489 placed in all | synthesis and make checks on dcu_top_30 |
+| SLVT share | at most 32% of cells | 8.14% | 5.55%, 7.67% with the partitions | make checks on dcu_top_31 |
+| Cells | planned 26,000 and 16,000 | 20,000 synthesized, 24,561 placed | 34,560 synthesized, 44,289 placed; 240,777 placed in all | synthesis and make checks on dcu_top_31 |
 | Die area | goals 8,371 and 103,320 um2 | 8,362.9 um2 | 103,210 um2 | sign-off goals |
 | Partition utilization | 53% | 52.9% at the floorplan | | dcu_part_12 floorplan |
-| Global-route overflow | 0 | 0 | 0 | dcu_part_13, the ECO's global route of dcu_top_28 |
-| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable | dcu_part_15, dcu_top_30 sign-off |
+| Global-route overflow | 0 | 0 | 0, in the flow's global route and the ECO's | dcu_part_16, dcu_top_31 |
+| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable (routing after the repair stage, run record `dcu_top_31`) | dcu_part_16, dcu_top_31 sign-off |
 
 ## Repository
 
@@ -240,8 +131,9 @@ command counts as signed off.
 | `make dcu_top-views-test` | each view check on its bad input (chain file, partition netlist, SDC, Liberty, GDS), which must fail |
 | `make dcu_top-final dcu_top-chains` | the top to GDS, its chain check and the scan shift simulation of its final netlist |
 | `make dcu_top-eco` | the timing ECO on the routed top: clock trims at SS, setup and electrical repair, hold at FF and SS, then a full route of the edited placement; the path to the final layout since run dcu_top_25 (`TOP_FINISH_IN=5_route` finishes the route's layout instead). `make dcu_top-eco-edit` stops before the route, and a route that was stopped starts again from the edited database |
-| `make dcu_top-vt` | the last timing fixes on the ECO's routed layout: cells on the data paths of the hold misses at FF swapped to a slower threshold flavour, and of the setup misses at SS to a faster one, each swap guarded by the other corner's slack; the flavours share one footprint, so no wire changes and the routed parasitics stay exact. `TOP_FINISH_IN=5_4_vt` finishes this stage's layout without the wire splits after it, `TOP_FINISH_IN=5_3_eco` the ECO's without either |
-| `make dcu_top-path` | clock flavour trims after the swaps, with no wire changed: first a hold pass at FF, in which the capture register of a hold miss under 3 ps comes earlier by faster flavours of its leaf buffer and the clock cells above it that clock at most 64 registers (or a partition that launches the miss comes later, while its inputs keep their hold in every mode), each swap checked at SS for the captured and launched setup; then the clock buffer of a lone register at either end of the flat core_clk spread takes another flavour while the spread exceeds 96 ps, and the launch register of a setup miss at SS comes earlier by faster flavours of the clock buffers and gates above it (or a partition's clock later, by the buffers that clock it alone) while every register below keeps its captured setup at SS; sessions at FF in every mode stop the stage if hold falls under 3 ps; reports at every corner in every mode. `make dcu_top-final` finishes this stage's layout |
+| `make dcu_top-vt` | the last timing fixes on the ECO's routed layout: cells on the data paths of the hold misses at FF swapped to a slower threshold flavour, and of the setup misses at SS to a faster one, each swap guarded by the other corner's slack; the flavours share one footprint, so no wire changes and the routed parasitics stay exact. `TOP_FINISH_IN=5_4_vt` finishes this stage's layout without the stages after it, `TOP_FINISH_IN=5_3_eco` the ECO's without it |
+| `make dcu_top-path` | clock flavour trims after the swaps, with no wire changed: first a hold pass at FF, in which the capture register of a hold miss under 3 ps comes earlier by faster flavours of its leaf buffer and the clock cells above it that clock at most 64 registers (or a partition that launches the miss comes later, while its inputs keep their hold in every mode), each swap checked at SS for the captured and launched setup; then the clock buffer of a lone register at either end of the flat core_clk spread takes another flavour while the spread exceeds 96 ps, and the launch register of a setup miss at SS comes earlier by faster flavours of the clock buffers and gates above it (or a partition's clock later, by the buffers that clock it alone) while every register below keeps its captured setup at SS; sessions at FF in every mode stop the stage if hold falls under 3 ps; reports at every corner in every mode |
+| `make dcu_top-repair`, `make dcu_top-repair-test` | after the clock flavour stage, with no timing change: internal nets under a port bit's name renamed, and the ECO route's spacing marker at the keep-out repaired by moving the net's M5 run to a free track, checked by the router's checker; `make dcu_top-final` finishes this stage's layout. The test finds the name clash and the marker on the stage's input |
 | `make ir-maps`, `make dcu_part-ir-maps`, `make dcu_top-ir-maps`, `make ir-maps-test` | the IR maps of both workloads and rails into each level's views, with the per-rail sum against 3% (run record `ir_maps`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks |
 | `make checks` | flat timing, flat core_clk skew, SLVT share and hold-buffer area on both levels' final netlists |
@@ -277,68 +169,31 @@ layouts are left to `make signoff`, which took 3 h 23 min with
 
 ## Open items
 
-The items below are not met on release 1.0. The sign-off items stand in
-`tb/pending` with their figures and causes, and run record `release_1_0`
-gives the diagnosis of each.
+The sign-off item below stands in `tb/pending` with its figure and cause,
+and run record `dcu_top_31` gives the diagnosis.
 
-- Top setup at SS: -5.4 ps on `drain_block[9]` and `drain_block[11]` to
-  `u_part7`, whose launch register is clocked 36 ps after the mean behind a
-  gated branch that the tree builder runs east to x = 288 um and back.
-- Top hold at FF: -0.5 ps at `u_axi_slave.rdata_q[21]/SI` from `scan_in[128]`,
-  a pin that its one HB4xp67 from the ports pass left short. Commit
-  `c18d033` gives such a pin up to three cells; at the tree stage of run
-  dcu_top_23 the ports pass then leaves no pin short (659 before). Not
-  routed yet.
-- Top clocks: the port register `part_credit[22]` 54.6 ps from the mean at
-  SS, and 87.5 ps of clock slew at TT on `mbist_start[6]`, whose delay
-  chain ends 45 um away in a BUFx4. Legalization spreads the balance's
-  delay chains up to 45 um from their drivers around the keep-out, and the
-  reach buffers were placed before the chains. Commit `c18d033` repeats the
-  reach test on the placed chains, which puts a BUFx12 2 um from
-  `mbist_start[6]` at the tree stage of run dcu_top_23; not routed yet.
-  Balancing on legalized chains was tried there and made the tree worse
-  (127.6 ps of skew on estimates), so the late tail is still open.
-- Flat core_clk skew 120.6 ps at SS against 100 ps, from the same late
-  registers.
-- Flat timing: -34.6 ps at SS across `u_part7/drain_busy`, which the top's
-  sign-off times at -5.4 ps. `write_timing_model` leaves out the 5% derates
-  of the partition's constraints, so the views held every setup and hold
-  arc at nominal delays. Commit `cbcf6ca` adds the difference that the
-  derates make on each pin's worst path (the arc at `drain_block[9]` moves
-  from 273.4 to 305.7 ps, the derated figure). Run dcu_top_24 took a top
-  with those views to global route: setup at SS fell to -48.1 ps after the
-  tree and was repaired to +5.1 ps on estimates, with the first partition
-  pin at +21.1 ps. It was not routed.
-- The emptied pending row of the data slew, which the fanout bar of 64
-  cleared, is removed from `tb/pending` after the release.
-- The timing ECO is the path to the final layout since run dcu_top_25.
-  It routes the whole edited placement again (about 75 min on 12 threads),
-  so `make signoff` now takes about 5 hours. Its first try left 17 nets
-  open; the fixed ECO routed clean in run dcu_top_26, whose sign-off
-  misses hold in shift by 12.0 ps, since the ECO's hold passes did not time
-  shift (design review, row C6). Commit `e17edd8` adds the shift passes and
-  estimates for the ECO's changed nets; its edits ran on run dcu_top_27,
-  routed in run dcu_top_28 with 0 violations, and its predictions missed
-  by 5.3 ps of hold at FF in func and by 41 ps of setup at SS on the path
-  above, which the threshold swap stage after it closes or narrows. On
-  this machine the top's detailed route took 2 h 28 min on 12 threads
-  (run dcu_top_27) and the ECO's 2 h 58 min (run dcu_top_28), against
-  about 65 on the machine of run dcu_top_26, so `make signoff` now needs
-  more than 6 hours.
-- Top setup at SS and hold at FF in shift, run dcu_top_28: closed on
-  run dcu_top_29 (SIGNOFF PASS dcu_top) by the swap stage with scan_en
-  freed and the clock flavour stage.
-- Flat timing, run dcu_top_29: hold -1.1 ps at FF from
-  `u_part7/xbar_req_addr[15]`, which the partition's views read about
-  15 ps too late. Fixed at the views (commit `48a9f0c`) and closed on run
-  dcu_top_30 by the clock flavour stage's hold pass (flat hold +3.2 ps at FF, flat timing PASS).
-- The top built from synthesis on the new views: the signed-off layout
-  of run dcu_top_30 keeps the placement, tree and wires of run
-  dcu_top_28, which were built on the old views, so `make` at commit
-  `48a9f0c` or later builds a different top. That full run is run
-  dcu_top_31: routed with 0 violations, its ECO's route, the swap stages,
-  sign-off and the own checks were not reached in its session. It has to be
-  signed off before a release.
+- Top slew at SS: 0.4625 ns at `wire10659/A` against 0.32 ns (run
+  dcu_top_31). The ECO's full global route of the routed layout took
+  `net10623` round the keep-out in 376 um, where the flow's route of the
+  same placement took 114 um. A faster flavour of the driver reads 0.455
+  ns, so the net must be routed again. A route of that net alone on the
+  flow's own guides, with every other wire fixed, was tried on a copy of
+  the layout and is not a stage yet.
+- The ECO's full global route of a routed layout runs four rounds of 50
+  extra iterations against overflow (35 to 38 min), drops the spacing rule
+  of four clock branch nets and detours nets, where the flow's global
+  route of the same placement converges in 3 iterations. The routed
+  database without its signal wires behaves the same, also with the
+  router's preferred access points removed, so the detailed route leaves
+  something in the database that the global router reads. It was not
+  found (review row C6).
+- The scan restitch leaves an internal net under a port bit's name when it
+  moves a `scan_out` port, and the repair stage renames it on the routed
+  layout. The restitch itself was not changed, since that reruns the top
+  from its tree stage.
+- `signoff run --release` on the top, the top's shift IR run and the
+  top's hand-off views with the input margins of commit `95383d2` were not
+  run on run dcu_top_31.
 - Mutant 16's proof at the top: closed on the register port region (run
   mutant_16), the row in `tb/pending` keeps the survivor with its proof.
 
@@ -356,9 +211,17 @@ gives the diagnosis of each.
   had its views written with them, the TT view was not written, and no
   timing of the top's level has read them. The margins take each view
   from about 30 s to 9.5 min.
-- Flat timing reads shift hold at FF 1.7 ps worse than sign-off does
-  through the partition views (+1.5 against +3.2 ps, runs dcu_top_29 and
-  dcu_top_30). The cause was not traced.
+- The repair stage after the clock flavour stage moves a routed wire by
+  script. It handles one form of marker, an M5 run beside an obstruction's
+  edge with an M4 jog at either end, and stops on any other. The router's
+  checker judges the moved wire in a box 5 um round it, and sign-off's
+  routing check judges the whole layout.
+- Flat timing reads setup at SS on run dcu_top_31 at +0.5 ps, on a path
+  across the partition boundary, where sign-off through the partition's
+  views reads its worst path at +6.1 ps. The two were not compared path by
+  path. Shift hold at FF now reads +5.1 ps in both, where runs dcu_top_29
+  and dcu_top_30 read it 1.7 ps worse in flat timing; that difference was
+  not traced.
 
 - The threshold swap stage's own sessions can read a wrong worst slack
   after their swaps: -808, -953 and -3,512 ps at the end of some passes
