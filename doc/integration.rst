@@ -241,9 +241,10 @@ At SS the setup arc of ``host0_req_addr[7]`` (data rising) moves from
 -397.7 to -371.2 ps and its hold arc from 480.4 to 507.6 ps. Only the setup
 and hold values change. The clock-to-output arcs and every other line are
 the same as in the views written without the margins, and both views read
-back in OpenSTA with the same two STA-1212 warnings as before. The TT view
-was not written, no final layout has had its views written with the
-margins, and no timing of the top's level has read them. Each view now
+back in OpenSTA with the same two STA-1212 warnings as before. Run
+dcu_top_31's final layout then had its views written with the margins at
+SS, TT and FF, and the view checks of section 8.3 pass on them. No timing
+of a chip level has read them. Each view now
 takes about 9.5 min instead of 30 s, for the eight path searches of every
 input.
 

@@ -257,6 +257,11 @@ total wire length fell from 530,647 to 530,022 um. Its second pass still
 read 4 after its first tenth, at about 20 min a pass, and was stopped.
 Where the shorts lie was not read. It is not a stage of the flow yet.
 
-``signoff run --release`` on the top, the shift IR run of the top and the
-top's hand-off views with the input margins of commit ``95383d2`` were not
-run on this layout.
+``make shift-ir`` on this layout passes: sign-off's shift run of the top
+reads VDD 0.777% and VSS 0.561% at 64.3 mW (workload power, against
+1.9%), and the own analysis at 1.25 times reads 0.871% and 0.682% at the
+top and 1.028% and 0.818% for both levels against 3%. ``make
+dcu_top-views`` wrote the hand-off views with the input margins of commit
+``95383d2`` at SS, TT and FF, and every view check passes.
+``signoff run --release`` on the top was not run, since its electrical
+item is open.

@@ -80,7 +80,7 @@ their typical-only model and are estimates.
 | Flat timing across both levels | 0 ps | | setup +0.5 ps at SS in func and capture (across the partition boundary), +27.1 ps in shift; hold +5.1 ps at FF in every mode: PASS | make checks on dcu_top_31 |
 | Hold buffers | under 8% of cell area | 7.12% | 4.35% (3,424 cells, 310.6 um2) | make checks on dcu_top_31 |
 | Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | pass at sign-off (ir, 149.8 mW); release 1.0 figures: VDD 1.64%, VSS 1.50% (149.6 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_top_31 sign-off, dcu_part_13 and dcu_top_22 |
-| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.15%, VSS 0.13% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.91%, VSS 0.88% (own analysis, release 1.0); sign-off's shift run of run dcu_top_28 reads 0.92% and 0.71% at 1.25 times; both levels 1.07% and 1.01% against 3%; not run on runs dcu_top_29 to dcu_top_31 | make shift-ir, make ir-maps |
+| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.16%, VSS 0.14% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.87%, VSS 0.68% (own analysis, 54.2 mW); sign-off's shift run 0.97% and 0.70% (64.3 mW); both levels 1.03% and 0.82% against 3% | make shift-ir on dcu_part_16 and dcu_top_31 |
 | Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | chain checks of both levels |
 | Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | make dcu_part-scan-shift, make dcu_top-chains on dcu_top_31 |
 | Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist (gatesim, 22 of 22 items); on both netlists together (release 1.0): mbist, tap and mbist_sram pass from 4 starts each (12 of 12) | dcu_part_16 and dcu_top_31 sign-off gatesim, make gatesim-both |
@@ -191,9 +191,8 @@ and run record `dcu_top_31` gives the diagnosis.
   moves a `scan_out` port, and the repair stage renames it on the routed
   layout. The restitch itself was not changed, since that reruns the top
   from its tree stage.
-- `signoff run --release` on the top, the top's shift IR run and the
-  top's hand-off views with the input margins of commit `95383d2` were not
-  run on run dcu_top_31.
+- `signoff run --release` on the top was not run on run dcu_top_31, since
+  its electrical item is open.
 - Mutant 16's proof at the top: closed on the register port region (run
   mutant_16), the row in `tb/pending` keeps the survivor with its proof.
 
@@ -205,12 +204,12 @@ and run record `dcu_top_31` gives the diagnosis.
   setup and hold arcs of the inputs timed on core_clk and tck since commit
   `95383d2`, as the partition's do. The AXI4-Lite ports have no arc in
   them, since `write_timing_model` does not express the forwarded clock.
-  Both changes were tried on run dcu_top_31's routed layout only, the
-  outputs at FF and the input margins at FF and SS with the routed SPEF
-  (15.1 to 50.1 ps on the host, channel and scan inputs). No final top has
-  had its views written with them, the TT view was not written, and no
-  timing of the top's level has read them. The margins take each view
-  from about 30 s to 9.5 min.
+  `make dcu_top-views` wrote them on run dcu_top_31's final layout at SS,
+  TT and FF, and its view checks pass (1,480 pins, 2,731 arc sets in each
+  Liberty view). The margins were measured on the routed layout before
+  the ECO (15.1 to 50.1 ps on the host, channel and scan inputs at FF and
+  SS), and no timing of a chip level has read the views. The margins take
+  each view from about 30 s to 9.5 min.
 - The repair stage after the clock flavour stage moves a routed wire by
   script. It handles one form of marker, an M5 run beside an obstruction's
   edge with an M4 jog at either end, and stops on any other. The router's
