@@ -254,8 +254,11 @@ layout: every other signal wire made FIXED, the net given its guides from
 the flow's global route (``5_2_hold.odb``), and the detailed router run on
 6 threads. Its first pass took 43 min and ended with 4 M2 shorts, and the
 total wire length fell from 530,647 to 530,022 um. Its second pass still
-read 4 after its first tenth, at about 20 min a pass, and was stopped.
-Where the shorts lie was not read. It is not a stage of the flow yet.
+read 4 after its first tenth, at about 20 min a pass, and was stopped. A
+second try on 8 threads repeated the first pass (4 shorts) and read 3
+after 60% of its second pass (about 30 min a pass beside other runs); it
+was stopped at the session's end. Where the shorts lie was not read. It
+is not a stage of the flow yet.
 
 ``make shift-ir`` on this layout passes: sign-off's shift run of the top
 reads VDD 0.777% and VSS 0.561% at 64.3 mW (workload power, against
