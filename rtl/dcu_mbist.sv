@@ -16,7 +16,9 @@ module dcu_mbist
 
   input  logic                   idle,
   input  logic                   update_accept,
+  input  logic                   update_ready,
   output logic                   open_next,
+  output logic                   map_open_next,
 
   output logic                   test_active,
   output logic                   test_write,
@@ -105,7 +107,7 @@ module dcu_mbist
           state_next = MAP_DRAIN;
       end
       MAP_DRAIN: begin
-        if (idle)
+        if (idle && !update_ready)
           state_next = MAP_MARCH;
       end
       default: begin
@@ -116,6 +118,12 @@ module dcu_mbist
   end
 
   assign open_next = state_next == MAP_READY;
+
+  // Map updates are taken while the partition drains, so that a host that
+  // keeps its completions waiting never holds up the sequencer. The update
+  // port closes once the drain is complete, and the march starts a cycle
+  // later, when no update can have been accepted in the meantime.
+  assign map_open_next = (state_next == MAP_READY) | ((state_next == MAP_DRAIN) & ~idle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -312,6 +312,7 @@ module dcu_part
 
   logic                   update_accept;
   logic                   update_idle;
+  logic                   map_open_next;
   logic                   test_active;
   logic                   test_write;
   logic [WORD_ADDR_W-1:0] test_address;
@@ -327,7 +328,7 @@ module dcu_part
     .clk               (clk),
     .rst_n             (part_rst_n),
     .scan_en           (scan_en),
-    .open_next         (open_next),
+    .open_next         (map_open_next),
     .read_valid        (read_valid),
     .read_sram         (read_sram),
     .read_address      (read_address),
@@ -391,7 +392,9 @@ module dcu_part
     .map_empty     (map_empty),
     .idle          (idle),
     .update_accept (update_accept),
+    .update_ready  (map_wr_ready),
     .open_next     (open_next),
+    .map_open_next (map_open_next),
     .test_active   (test_active),
     .test_write    (test_write),
     .test_address  (test_address),
