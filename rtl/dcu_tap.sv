@@ -94,7 +94,8 @@ module dcu_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update-IR and Update-DR latch on the falling edge of TCK in that state
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -132,7 +133,7 @@ module dcu_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_ctrl <= '0;
     end else if (state == TEST_LOGIC_RESET) begin
