@@ -45,12 +45,30 @@ module dcu_clk_rst
   );
 
   // Clocked by core_clk although its loads are on axi_clk, a gated core_clk
+  logic axi_rst_n_stage;
+
   dcu_reset_sync u_axi_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (axi_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (axi_rst_n_sync)
+    .rst_n_out (axi_rst_n_stage)
   );
+
+  // Both resets held
+  logic       both_held;
+  logic [2:0] held_q;
+  logic       phase_set;
+
+  assign both_held = !core_rst_n_sync && !axi_rst_n_stage;
+  assign phase_set = held_q[0] && !both_held;
+
+  always_ff @(posedge core_clk) begin
+    held_q <= {held_q[1:0], both_held};
+  end
+
+  // After both resets were held, the AXI logic stays in reset for three more
+  // cycles, so that it sees two axi_clk edges from the phase set below
+  assign axi_rst_n_sync = axi_rst_n_stage && (test_mode || !(|held_q));
 
   // Top logic takes the reset one stage later, in step with the partitions
   logic top_rst_stage;
@@ -169,13 +187,13 @@ module dcu_clk_rst
   end
 
   // The divider has no reset of its own, because a reset that stops it would
-  // stop the AXI clock during a core or AXI reset alone. It is forced on while
-  // both resets are held, which gives it a known phase at power-up.
+  // stop the AXI clock. Its phase is set in the cycle after both resets were
+  // held, by holding it low once, which can only lengthen one period.
   always_ff @(posedge core_clk) begin
     if (test_mode) begin
       axi_toggle <= 1'b0;
     end else begin
-      axi_toggle <= !axi_toggle || (!core_rst_n_sync && !axi_rst_n_sync);
+      axi_toggle <= !axi_toggle && !phase_set;
     end
   end
 
