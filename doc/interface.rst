@@ -127,7 +127,7 @@ map_wr_enable          in      1           valid bit to write (1 add, 0 release)
 map_wr_writable        in      1           writable bit to write
 map_wr_bad_parity      in      1           write the entry with its parity bit inverted
 map_wr_done            out     1           one-cycle pulse, the update's SRAM write has completed
-map_ready              out     1           map clear finished and not in BIST
+map_ready              out     1           map clear finished and no BIST started
 map_empty              out     1           set at the end of each map clear, cleared by a map update
 drain_valid            in      1           drain query valid
 drain_block            in      13          device block queried
@@ -416,7 +416,8 @@ cycle after edge u+2, whether or not P5 is stalled. At edge u+2 every lookup
 of the same entry that has not allocated its table entry is marked stale
 (section 12). ``map_wr_ready`` is low from edge u until it rises together with
 ``map_wr_done``, so the next update can be accepted at edge u+3.
-``map_wr_ready`` is also low while ``map_ready`` is low.
+``map_wr_ready`` is also low during the map clear, and from the cycle in which
+a partition that waits for BIST is empty until BIST and its map clear end.
 
 8.3 Drain query
 ---------------
@@ -464,9 +465,10 @@ IR           Instruction     Bits   Data register
 other        BYPASS          1      captures 0
 ===========  ==============  =====  ==============================================================
 
-Test-Logic-Reset entered through TMS also clears MBIST_CTRL. A control bit is
-synchronized into core_clk, and its rising edge starts BIST within 4 core_clk
-cycles. A bit that is still set when a core reset ends does not start BIST, so
+The instruction register and MBIST_CTRL take their new values on the falling
+edge of TCK in Update-IR and Update-DR. Test-Logic-Reset entered through TMS
+also clears MBIST_CTRL. A control bit is synchronized into core_clk, and its
+rising edge starts BIST within 4 core_clk cycles of that falling edge. A bit that is still set when a core reset ends does not start BIST, so
 the control bit must be written 0 and then 1 to run again. MBIST_STATUS is
 synchronized into tck and lags the partitions by up to three TCK cycles.
 
@@ -602,10 +604,12 @@ Where requests meet on one address or resource, the outcome is as listed below.
    * - TAP reset alone
      - Only the TAP resets. A BIST already started runs to its end.
    * - Memory BIST and traffic
-     - Requests accepted before the start complete normally. New requests and
-       map updates wait until BIST and the map clear end, so the sequencer waits
-       at an event for that partition. BIST starts only once the host has taken
-       every completion. All entries of the partition are lost, and
+     - Requests accepted before the start complete normally. New requests wait
+       until BIST and the map clear end. BIST starts only once the host has
+       taken every completion, and map updates are taken until then, so a host
+       that holds its completions stops no event. A map update that arrives
+       while BIST and the map clear run waits until they end. All entries of
+       the partition are lost, those written after the start included, and
        ``map_empty`` reports it.
    * - Window register write and requests in flight
      - The write response is given after the partition register is written.

@@ -214,14 +214,19 @@ document.
 2.5 Memory BIST
 ---------------
 
-An ``mbist_start`` pulse closes the host request port and the map update port.
-The partition then waits until P0 to P5 and the table are empty, with every
-completion delivered to the host. The engine runs March C- over both SRAMs in
+An ``mbist_start`` pulse closes the host request port. The partition then
+waits until P0 to P5 and the table are empty, with every completion delivered
+to the host. Map updates are still taken while it waits, so that a host that
+holds its completions never stops the sequencer. Once the partition is empty
+the map update port closes, and the engine starts a cycle later, when no update
+can be under way. An update taken before the engine starts is lost in the map
+clear at the end of the run. The engine runs March C- over both SRAMs in
 parallel with all-zero and all-one data: up w0; up r0,w1; up r1,w0; down r0,w1;
 down r1,w0; down r0. That is 10 operations per word, 2,560 cycles. Any mismatch
 sets ``mbist_fail``. The map clear follows, then ``mbist_done``, ``map_empty``
-and ``map_ready`` are set and the ports reopen. A run takes about 2,820 cycles
-after the drain. A start during a run is ignored.
+and ``map_ready`` are set and both ports reopen. A run takes about 2,820 cycles
+after the drain, and a map update that arrives during it waits until it ends.
+A start during a drain or a run is ignored.
 
 2.6 Window registers
 --------------------
@@ -306,7 +311,8 @@ Interface document, section 7.
 The TAP has a 4-bit instruction register with IDCODE, BYPASS, MBIST_CTRL and
 MBIST_STATUS. Its state, instruction and BIST control registers are cleared
 asynchronously by ``trst_n``, so it is reset on a board that holds ``tck``
-still. The control bits pass through ``dcu_sync`` into core_clk, where a rising
+still. The instruction and BIST control registers take their new values on
+the falling edge of TCK in Update-IR and Update-DR. The control bits pass through ``dcu_sync`` into core_clk, where a rising
 edge becomes the ``mbist_start`` pulse of that partition. The edge detector
 takes the synchronized value as its previous value while the core is in reset,
 so a bit left high never starts BIST after a core reset. The done and fail
@@ -343,8 +349,13 @@ axi gates take ``test_enable`` low and are driven only by their enables, while
 every other clock gate takes ``scan_en`` on ``test_enable`` so that every flop
 shifts.
 
-axi_clk rises on every second core_clk edge, so the core and AXI domains are
-synchronous. A path from core_clk to axi_clk is timed as one core cycle. A
+axi_clk rises on every second core_clk edge in every reset state, so the core
+and AXI domains are synchronous. The divider has no reset. When both
+``core_rst_n`` and ``axi_rst_n`` have been held and the first of them is
+released, the divider is held low for one cycle to give it a known phase, so
+one axi_clk period can last 3.0 ns and none is shorter than 2.0 ns. The AXI
+slave then stays in reset for three more core_clk cycles, so that it sees two
+axi_clk edges from the known phase before it leaves reset. A path from core_clk to axi_clk is timed as one core cycle. A
 signal from core_clk logic to axi_clk logic must be held until an axi_clk edge
 has sampled it, and a value from axi_clk logic is seen by core_clk logic for
 two cycles, so core_clk logic acts on it once.
