@@ -207,8 +207,9 @@ The findings are listed below.
      - Every host sends requests to random addresses, so consecutive requests
        of one host go to random channels. P5 issues in order, so a head request
        whose channel has no credit holds back the host's requests to other
-       channels. The workload run measures 3,890 channel requests per 1,000
-       cycles with random addresses, against 4,000 with sequential lines.
+       channels. With random addresses the reference model gives 3,859 to
+       3,882 channel requests per 1,000 cycles over a window of 30,000 cycles
+       (ten seeds), against 4,000 with sequential lines.
      - low
      - None yet. The target of 3,900 is met with sequential lines per host,
        which the specification names as the workload. Issue out of order at P5, per

@@ -110,8 +110,8 @@ The last column is the period less the budget and the setup uncertainty. The
 AXI4-Lite budgets are timed against the forwarded clock at the ``axi_clk`` pin,
 so the integrator times the master from the same pin. Ports are driven by a
 BUFx2 cell and loaded with 10 fF in the block's own analysis. Every valid and
-ready at the ports comes from a register, so no port has a combinational path
-from input to output.
+ready at the ports comes from a register, so with ``test_mode`` low no port has
+a combinational path from input to output.
 
 7 Scan ports and chains
 =======================

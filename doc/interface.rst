@@ -221,7 +221,7 @@ to the completion handshake, without contention, are listed below.
 ====================================  =============================================
 Request                               Completion handshake edge
 ====================================  =============================================
-error status                          edge 7 after the host request handshake
+error status                          edge 8 after the host request handshake
 forwarded                             edge c + 4, where c is the channel
                                       completion handshake edge
 ====================================  =============================================
@@ -287,8 +287,8 @@ EVENT_HI returns 0 with OKAY. Reserved bits read as 0 and ignore writes.
 ----------------
 
 The registers are listed below. Offsets are byte addresses. The reset column
-names the reset that returns the register to its reset value. STATUS, ACK and
-QUEUE_STATUS show the state of core logic.
+names the reset that returns the register to its reset value. STATUS, ACK,
+QUEUE_STATUS and ERR_INJECT show the state of core logic.
 
 ==============================  ================  ========  ============  ==========
 Offset                          Name              Access    Reset value   Reset
@@ -301,7 +301,7 @@ Offset                          Name              Access    Reset value   Reset
 0x014                           EVENT_HI          WO        none          none
 0x018                           ACK               RO, pop   0             core
 0x01C                           QUEUE_STATUS      RO        0             core
-0x020                           ERR_INJECT        RW        0             AXI
+0x020                           ERR_INJECT        RW        0             core
 0x100 + 0x20 p + 8 w            WIN_BASE(p, w)    RW        0             core
 0x104 + 0x20 p + 8 w            WIN_CTRL(p, w)    RW        0             core
 ==============================  ================  ========  ============  ==========
@@ -516,16 +516,18 @@ strobed.
 at least 8 core_clk cycles with core_clk running. The outputs are defined from
 the sixth core_clk edge after the pin is sampled low. ``trst_n`` acts without a
 clock. With ``test_mode`` high the core and AXI resets act at the first edge
-that samples the pin. The state of the ports during each reset is listed below.
+that samples the pin, and the readies and AXI4-Lite outputs that are ANDed
+with the reset stage fall as soon as the pin is low. The state of the ports during each reset is listed below.
 
 =================  ==========================================================================
 Reset              Ports while it is asserted, and after its release
 =================  ==========================================================================
 ``core_rst_n``     ``host<n>_req_ready``, ``host<n>_cpl_valid``, ``ch<m>_req_valid`` and
                    ``ch<m>_cpl_ready`` low. AWREADY, WREADY and ARREADY low, and a transfer
-                   already accepted gets SLVERR (read data 0). The AXI port accepts again
-                   within 8 core_clk cycles of the release, and the host ports open when
-                   the map clear ends.
+                   already accepted gets SLVERR (read data 0) and has no effect. The AXI
+                   port accepts again by the eighth core_clk edge after the first edge that
+                   samples ``core_rst_n`` high, and the host ports open when the map clear
+                   ends.
 ``axi_rst_n``      all AXI4-Lite outputs and ``fm_irq`` low. A response to a transfer
                    accepted before the reset is never given. The host and channel ports
                    continue.
@@ -536,8 +538,8 @@ A core reset drops every request accepted at a host port without a completion,
 and every channel request and completion in the block. The window registers and
 maps return to zero, so the fabric manager programs the windows and adds the
 entries again. A write accepted just before an AXI reset may or may not have
-taken effect, so the fabric manager reads QUEUE_STATUS and the window registers
-again. A transfer in its first cycle after any reset ends is handled as in
+taken effect, so the fabric manager reads QUEUE_STATUS, ERR_INJECT and the
+window registers again. A transfer in its first cycle after any reset ends is handled as in
 normal operation.
 
 12 Requests that meet
@@ -600,7 +602,7 @@ Where requests meet on one address or resource, the outcome is as listed below.
      - See section 11. The channel controllers discard every accepted request
        and pending completion before ``core_rst_n`` is released.
    * - AXI reset alone
-     - See section 11. Event queue, maps and windows are kept.
+     - See section 11. Event queue, maps, windows and ERR_INJECT are kept.
    * - TAP reset alone
      - Only the TAP resets. A BIST already started runs to its end.
    * - Memory BIST and traffic

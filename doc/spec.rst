@@ -135,9 +135,11 @@ set and its status, and so is a stale lookup, with STATUS_DECODE. A completion
 from the crossbar is always accepted, one per cycle, and sets ``done`` with the
 device status, so ``xbar_cpl`` has no ready and a host that holds
 ``host_cpl_ready`` low stalls only its own partition.
-A round-robin picker moves one done entry per cycle into the two-entry host
-completion buffer and frees the entry at that edge. An entry freed at an edge
-can be allocated at the same edge, because the rate below depends on it.
+A round-robin picker takes one done entry at an edge and moves it into the
+two-entry host completion buffer at the next edge, which frees the entry. A
+device completion that arrives while no done entry waits is taken at once. An
+entry freed at an edge can be allocated at the same edge, because the rate
+below depends on it.
 
 An access holds its entry for the round trip at the table R, from allocation
 to release. The block's own share of R is 6 cycles:
@@ -187,9 +189,9 @@ window below may open before that.
 
 The window opens at the first edge, after a host has started to hold
 ``host_cpl_ready`` low, at which that host's ``host_req_ready`` is low and
-none of its accesses is pending at a channel, and it lasts 1,000 cycles. With
-the other seven hosts streaming sequential lines and every channel ready, the
-channels must take at least 3,900 requests in the window, and the holding host
+none of its requests is in a crossbar queue or outstanding at a channel, and
+it lasts 1,000 cycles. With the other seven hosts streaming sequential lines
+and every channel ready, the channels must take at least 3,900 requests in the window, and the holding host
 takes no request and sends none to a channel. That is the throughput that
 section 10 requires of all eight hosts, and it leaves 100 requests for the
 settling. Random addresses give less, because P5 issues in order (section 10).
@@ -335,7 +337,8 @@ core_clk            top port ``core_clk``, partition        1.0 ns    all
 axi_clk             axi gate, enabled every second cycle    2.0 ns    func, capture
 axi_clk_out         forwarded on output port ``axi_clk``    2.0 ns    func, capture
 shift_clk0 to 3     group gates 0 to 3                      5.0 ns    shift
-shift_clk_axi       axi gate, pulsing with group 0          5.0 ns    shift
+shift_clk_axi       axi gate, pulsing with group 0,         5.0 ns    shift
+                    forwarded on port ``axi_clk``
 shift_clk           partition port ``clk`` in shift         5.0 ns    shift
 tck                 top port ``tck``, asynchronous          20.0 ns   all
 ==================  ======================================  ========  ================
@@ -428,7 +431,7 @@ Reset                      Effect
                            accepted ones with SLVERR
 ``axi_rst_n`` alone        the slave and its register file reset, responses to
                            transfers accepted before the reset are discarded, event
-                           queue, maps and windows keep their state
+                           queue, maps, windows and ERR_INJECT keep their state
 ``trst_n`` alone           the TAP resets asynchronously (IDCODE, BIST control clear)
 =========================  ============================================================
 
@@ -804,8 +807,11 @@ static IR drop, partition and top        0.5% and 1.9%
 scan chain length                        320 flops, within 5%      281 to 289
 =======================================  ========================  =================
 
-With uniform random addresses from all hosts the model gives about 3,870 per
-1,000 cycles. P5 issues in order, so a partition whose head request waits for a
+The row of one error in 100 requests counts requests accepted at the host
+port, errors included.
+
+With uniform random addresses from all hosts the model gives 3,859 to 3,882
+per 1,000 cycles over a window of 30,000 cycles (ten seeds), about 3,870. P5 issues in order, so a partition whose head request waits for a
 credit holds the requests behind it. Eight-entry queues recover only part of
 this (about 3,930). The workload run uses a stream of sequential 64-byte lines
 per host, each host starting on a different channel.

@@ -88,7 +88,7 @@ their typical-only model and are estimates.
 | Line and branch coverage | 90% | 100% and 100% | 100% and 100% | sign-off coverage, both levels |
 | Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (partition mutant 27 and top mutant 16 proved equivalent by `make mutant-proof` and `make mutant-proof-top`) | 29 of 30, 20 of 20 | sign-off mutants, both levels |
 | Latency, host pin to channel port | at most 9 cycles | 8 | | bench run latency |
-| Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (3,890 with random addresses) | | bench run workload |
+| Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (random addresses: 3,859 to 3,882 over 30,000 cycles in the reference model, run record `random_window`) | | bench run workload |
 | One host alone, round trip = `OT_DEPTH` | at least 990 per 1,000 cycles | 1,000 | | bench run single_host |
 | One host holding its completions, the other seven | at least 3,900 per 1,000 cycles | 3,997 to 4,000 on RTL and the netlist, every start | | bench run errors, run record `gatesim_errors` |
 | SLVT share | at most 32% of cells | 8.14% | 5.55%, 7.67% with the partitions | make checks on dcu_top_31 |
@@ -254,8 +254,10 @@ and run record `dcu_top_31` gives the diagnosis.
   Both stand in `tb/pending` with their reasons. The runs that now catch
   the earlier survivors each hit their mutant in one partition, and one of
   them at a single timing offset.
-- Random addresses give 3,890 channel requests per 1,000 cycles, under the
-  3,900 that sequential lines meet (review row S8).
+- Random addresses give 3,859 to 3,882 channel requests per 1,000 cycles
+  over a window of 30,000 cycles (reference model, ten seeds, run record
+  `random_window`), under the 3,900 that sequential lines meet (review row
+  S8).
 - Paths through the SRAMs rest on a typical-only model with a derate and
   are estimates, and so are the SRAM figures in power and IR drop.
 - Shift and capture modes hold both resets released by case analysis,
