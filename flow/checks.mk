@@ -29,7 +29,8 @@ CHECK_TOP_FLOW    ?= $(BUILD)/dcu_top
 CHECK_PART_STAGES ?= $(CHECK_PART_FLOW)/place.odb,$(CHECK_PART_FLOW)/cts.odb,$(CHECK_PART_FLOW)/reports/cts_tree.txt \
                      $(CHECK_PART_FLOW)/cts.odb,$(CHECK_PART_FLOW)/route.odb,$(CHECK_PART_FLOW)/logs/route.log
 CHECK_TOP_STAGES  ?= $(CHECK_TOP_FLOW)/4_cts.odb,$(CHECK_TOP_FLOW)/4_hold.odb,$(CHECK_TOP_FLOW)/reports/4_hold.txt \
-                     $(CHECK_TOP_FLOW)/5_1_global_route.odb,$(CHECK_TOP_FLOW)/5_2_hold.odb,$(CHECK_TOP_FLOW)/reports/5_2_hold.txt
+                     $(CHECK_TOP_FLOW)/5_1_global_route.odb,$(CHECK_TOP_FLOW)/5_2_hold.odb,$(CHECK_TOP_FLOW)/reports/5_2_hold.txt \
+                     $(CHECK_TOP_FLOW)/5_route.odb,$(CHECK_TOP_FLOW)/5_3_eco.odb,$(CHECK_TOP_FLOW)/reports/eco.txt
 
 # Levels for the SLVT, hold buffer and skew checks. Flat timing always takes
 # both.
@@ -116,8 +117,8 @@ checks-hold-buffers:
 	@cat $(hold_report)
 
 # Hold buffers upsized to the largest buffer must fail the area limit. A gate
-# with a hold buffer's name, and hold buffers of a stage left off the list,
-# must stop the check.
+# with a hold buffer's name or an ECO delay cell's name, and hold buffers of a
+# stage left off the list, must stop the check.
 hold_test  := $(CHECK_OUT)/hold_buffer_test
 hold_alone := $(check_make) checks-hold-buffers CHECK_LEVELS=dcu_part
 
@@ -131,10 +132,14 @@ checks-hold-buffers-test:
 	! $(hold_alone) CHECK_OUT=$(hold_test)/named_gate CHECK_PART_DB=$(hold_test)/named_gate.odb \
 	    > $(hold_test)/named_gate.txt 2>&1
 	grep -q "is a .*, no buffer" $(hold_test)/named_gate.txt
+	$(check_python) $(check_cases)/hold_named_gate.py $(CHECK_PART_DB) $(hold_test)/eco_named_gate.odb eco_hold_shift_FF_0
+	! $(hold_alone) CHECK_OUT=$(hold_test)/eco_named_gate CHECK_PART_DB=$(hold_test)/eco_named_gate.odb \
+	    > $(hold_test)/eco_named_gate.txt 2>&1
+	grep -q "eco_hold_shift_FF_0 .* is a .*, no buffer" $(hold_test)/eco_named_gate.txt
 	! $(hold_alone) CHECK_OUT=$(hold_test)/route_only CHECK_PART_STAGES="$(lastword $(CHECK_PART_STAGES))" \
 	    > $(hold_test)/route_only.txt 2>&1
 	grep -q "hold buffers in .* come from no given stage" $(hold_test)/route_only.txt
-	@echo "checks-hold-buffers-test: upsized hold buffers failed, a gate named as a hold buffer and an unlisted stage stopped the check"
+	@echo "checks-hold-buffers-test: upsized hold buffers failed, gates named as a hold buffer and as an ECO delay cell and an unlisted stage stopped the check"
 
 # ==============================================================================
 # Clock skew

@@ -11,9 +11,9 @@ import odb
 
 # The resizer names every buffer of repair_timing -hold hold<N>, in every
 # stage that repairs hold, and the top's ECO names its delay cells
-# eco_hold_<N>. Clock tree, delay, branch and port buffers have names of their
-# own, so none of them matches.
-HOLD_NAME = re.compile(r"^(hold|eco_hold_)[0-9]+$")
+# eco_hold_<mode>_<corner>_<N>. Clock tree, delay, branch and port buffers
+# have names of their own, so none of them matches.
+HOLD_NAME = re.compile(r"^(hold[0-9]+|eco_hold_(func|shift|capture)_(SS|TT|FF)_[0-9]+)$")
 BUFFER_NAME = re.compile(r"^(BUF|HB)")
 STAGE_REPORT = re.compile(r"^hold buffers ([0-9]+)  area ([0-9.]+) um2", re.MULTILINE)
 RESIZER_LOG = re.compile(r"^\[INFO RSZ-0032\] Inserted ([0-9]+) hold buffers\.", re.MULTILINE)
@@ -86,8 +86,8 @@ def measure(block):
 # ==============================================================================
 
 # The hold buffers that each stage adds by name are held to what the flow
-# reports. A stage report counts instances across hold repair, and that count
-# must match. A stage with only the resizer's log must add at least the count
+# reports. A stage report counts instances across hold repair, and that count,
+# summed over the stage's passes, must match. A stage with only the resizer's log must add at least the count
 # logged there, because the resizer once logged 8,424 where the top's stage
 # added 9,794.
 added = {}
@@ -103,10 +103,10 @@ for before_path, after_path, report_path in args.stage:
         text = handle.read()
     to_um2 = after_block.getDbUnitsPerMicron() ** 2
     new_area = sum(after[name].getMaster().getWidth() * after[name].getMaster().getHeight() / to_um2 for name in new)
+    # A stage of several hold passes reports each pass on a line of its own
     if reported := STAGE_REPORT.findall(text):
-        if len(reported) != 1:
-            sys.exit(f"hold buffer area: {report_path} has {len(reported)} hold buffer lines")
-        count, area = int(reported[0][0]), float(reported[0][1])
+        count = sum(int(line[0]) for line in reported)
+        area = sum(float(line[1]) for line in reported)
         if len(new) != count or abs(new_area - area) > 0.1:
             sys.exit(f"hold buffer area: {after_path} adds {len(new)} hold buffers of {new_area:.1f} um2 by name, "
                      f"{report_path} reports {count} of {area:.1f} um2")

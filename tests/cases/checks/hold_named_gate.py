@@ -7,6 +7,7 @@ import sys
 import odb
 
 in_db, out_db = sys.argv[1:3]
+name = sys.argv[3] if len(sys.argv) > 3 else "hold999999"
 
 db = odb.dbDatabase.create()
 odb.read_db(db, in_db)
@@ -15,7 +16,6 @@ block = db.getChip().getBlock()
 gate = next((inst for inst in block.getInsts() if inst.getMaster().getName().startswith("NAND2")), None)
 if gate is None:
     sys.exit(f"hold named gate: no NAND2 in {in_db}")
-name = "hold999999"
 if block.findInst(name) is not None:
     sys.exit(f"hold named gate: {name} is taken in {in_db}")
 old_name = gate.getName()
