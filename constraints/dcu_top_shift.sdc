@@ -44,9 +44,13 @@ create_clock -name tck -period 20000 [get_ports tck]
 # Mode pins
 # ==============================================================================
 
-# Shift holds both test pins high
+# Shift holds both test pins high, but only test_mode is fixed here. The
+# FIFO clock gates take scan_en on their test enable, and OpenSTA passes no
+# clock edge through a gate whose test enable is held at 1, so that case would
+# leave their registers untimed in every repair pass that reads this file.
+# Functional paths are then timed at the shift period as well, which adds
+# paths and hides none.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # With test_mode high the reset synchronizers are bypassed, and the tester
 # holds both resets released for the whole pattern

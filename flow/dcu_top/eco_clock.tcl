@@ -183,11 +183,10 @@ dict for {clock pins} $by_clock {
     set launched [pin_slack $cell output]
     set captured [pin_slack $cell input]
     set hi [expr {min($hi, $time + $launched - $goal)}]
-    # A register short on the paths it captures is not delayed for them:
-    # the leaves delayed so on run dcu_top_25 lost 4.2 ps of hold at FF in
-    # shift on channel input paths, which the ECO's hold passes (func with
-    # scan_en free) do not time; setup repair takes those paths instead.
-    # Its captured paths still bound how far it may come earlier.
+    # A register short on the paths it captures is not delayed for them,
+    # because a later clock costs hold on every path it captures; setup
+    # repair takes those paths instead. Its captured paths still bound how
+    # far it may come earlier.
     set lo [expr {max($lo, $time - max($captured - $goal, 0))}]
     incr launch_short [expr {$launched < $goal}]
     incr capture_short [expr {$captured < $goal}]

@@ -79,11 +79,6 @@ proc time_mode {mode spef} {
   set ::clock_tree_built 1
   read_sdc constraints/dcu_top_$mode.sdc
   set_propagated_clock [all_clocks]
-  # In shift, sign-off times the data inputs of the scan flops as well
-  # (eco_vt.tcl says why)
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
 }
 
 # ------------------------------------------------------------------------------
