@@ -127,7 +127,7 @@ map_wr_enable          in      1           valid bit to write (1 add, 0 release)
 map_wr_writable        in      1           writable bit to write
 map_wr_bad_parity      in      1           write the entry with its parity bit inverted
 map_wr_done            out     1           one-cycle pulse, the update's SRAM write has completed
-map_ready              out     1           map clear finished and no BIST started
+map_ready              out     1           low from reset or mbist_start until the map clear ends
 map_empty              out     1           set at the end of each map clear, cleared by a map update
 drain_valid            in      1           drain query valid
 drain_block            in      13          device block queried
@@ -468,9 +468,11 @@ other        BYPASS          1      captures 0
 The instruction register and MBIST_CTRL take their new values on the falling
 edge of TCK in Update-IR and Update-DR. Test-Logic-Reset entered through TMS
 also clears MBIST_CTRL. A control bit is synchronized into core_clk, and its
-rising edge starts BIST within 4 core_clk cycles of that falling edge. A bit that is still set when a core reset ends does not start BIST, so
-the control bit must be written 0 and then 1 to run again. MBIST_STATUS is
-synchronized into tck and lags the partitions by up to three TCK cycles.
+rising edge starts BIST within 4 core_clk cycles of that falling edge. A bit
+that is set at least 4 core_clk cycles before the first edge that samples
+``core_rst_n`` high does not start BIST, so the control bit must be written 0
+and then 1 to run again. MBIST_STATUS is synchronized into tck and lags the
+partitions by up to three TCK cycles.
 
 10 Test pins
 ============
@@ -513,7 +515,9 @@ strobed.
 =========
 
 ``core_rst_n`` and ``axi_rst_n`` are sampled by core_clk and must be held low for
-at least 8 core_clk cycles with core_clk running. The outputs are defined from
+at least 8 core_clk cycles with core_clk running. At power-up both must be held
+low together for at least 8 cycles, because ``axi_clk`` takes its phase when
+the first of them is released. The outputs are defined from
 the sixth core_clk edge after the pin is sampled low. ``trst_n`` acts without a
 clock. With ``test_mode`` high the core and AXI resets act at the first edge
 that samples the pin, and the readies and AXI4-Lite outputs that are ANDed
@@ -611,8 +615,9 @@ Where requests meet on one address or resource, the outcome is as listed below.
        taken every completion, and map updates are taken until then, so a host
        that holds its completions stops no event. A map update that arrives
        while BIST and the map clear run waits until they end. All entries of
-       the partition are lost, those written after the start included, and
-       ``map_empty`` reports it.
+       the partition are lost, those written after the start included, so the
+       fabric manager adds every entry of the partition again once its
+       ``mbist_done`` is set.
    * - Window register write and requests in flight
      - The write response is given after the partition register is written.
        Requests accepted after the response use the new value, requests

@@ -220,9 +220,10 @@ An ``mbist_start`` pulse closes the host request port. The partition then
 waits until P0 to P5 and the table are empty, with every completion delivered
 to the host. Map updates are still taken while it waits, so that a host that
 holds its completions never stops the sequencer. Once the partition is empty
-the map update port closes, and the engine starts a cycle later, when no update
-can be under way. An update taken before the engine starts is lost in the map
-clear at the end of the run. The engine runs March C- over both SRAMs in
+and no update is under way, the map update port closes, and the engine starts
+a cycle later, when no update can have been accepted. An update taken before
+the engine starts is lost with the rest of the map. A start during the map
+clear after a core reset is held until the clear ends. The engine runs March C- over both SRAMs in
 parallel with all-zero and all-one data: up w0; up r0,w1; up r1,w0; down r0,w1;
 down r1,w0; down r0. That is 10 operations per word, 2,560 cycles. Any mismatch
 sets ``mbist_fail``. The map clear follows, then ``mbist_done``, ``map_empty``
