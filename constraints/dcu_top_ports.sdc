@@ -108,8 +108,10 @@ set_false_path -hold -from $reset_inputs
 # ==============================================================================
 
 # BIST start bits cross from tck into core_clk and the done and fail bits back,
-# each through a two-stage synchronizer. The data path is bounded to one
-# core_clk period, and hold is not checked between the unrelated clocks.
+# each through a two-stage synchronizer. The start bits are launched on the
+# falling tck edge of Update-DR, which -from the clock covers. The data path
+# is bounded to one core_clk period, and hold is not checked between the
+# unrelated clocks.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $core_clocks]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks $core_clocks] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks $core_clocks]
