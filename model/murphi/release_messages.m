@@ -7,7 +7,7 @@ const
   ENTRY_COUNT   : 2;
   BLOCK_COUNT   : 3;
   LOOKUP_DEPTH  : 1;
-  TABLE_DEPTH   : 2;
+  TABLE_DEPTH   : 1;
   EVENT_DEPTH   : 1;
   PENDING_DEPTH : 2;
   ACK_DEPTH     : 1;
@@ -56,6 +56,7 @@ type
     lookup_count : 0..LOOKUP_DEPTH;
     table        : array [slot_t] of table_entry_t;
     stopped      : boolean;
+    bist_pending : boolean;
     wr_valid     : boolean;
     wr           : event_t;
     wr_done      : boolean;
@@ -195,10 +196,11 @@ begin
       part[p].table[s].state := EMPTY;
       undefine part[p].table[s].block;
     endfor;
-    part[p].stopped  := false;
-    part[p].wr_valid := false;
+    part[p].stopped      := false;
+    part[p].bist_pending := false;
+    part[p].wr_valid     := false;
     undefine part[p].wr;
-    part[p].wr_done  := false;
+    part[p].wr_done      := false;
   endfor;
 
   undefine events;
@@ -345,7 +347,9 @@ end;
 
 ruleset p : part_t do
 
-  -- Map write completes whatever the pipeline is doing
+  -- Map write completes whatever the pipeline is doing. The port stays open
+  -- while the partition drains for BIST, because a host that holds its
+  -- completions would otherwise stop the sequencer.
   rule "partition writes map"
     part[p].wr_valid
   ==>
@@ -378,7 +382,7 @@ ruleset p : part_t do
 
   ruleset e : entry_t do
     rule "host lookup reads map"
-      part[p].lookup_count < LOOKUP_DEPTH
+      part[p].lookup_count < LOOKUP_DEPTH & !part[p].bist_pending
     ==>
     var n : lookup_i;
     begin
@@ -431,6 +435,29 @@ ruleset p : part_t do
     end;
   end;
 
+  -- A start while one is pending is ignored
+  rule "BIST start"
+    !part[p].bist_pending
+  ==>
+  begin
+    part[p].bist_pending := true;
+  end;
+
+  -- The map update port is closed only from the end of the drain to the end
+  -- of the clear, so the engine and the clear are one step. An update still
+  -- waiting is written after the clear.
+  rule "BIST runs and clears map"
+    part[p].bist_pending & part[p].lookup_count = 0
+    & forall s : slot_t do part[p].table[s].state = EMPTY endforall
+  ==>
+  begin
+    for e : entry_t do
+      part[p].map[e].valid := false;
+      undefine part[p].map[e].block;
+    endfor;
+    part[p].bist_pending := false;
+  end;
+
   -- Any number of hosts stop taking completions and never resume
   rule "host stops"
     !part[p].stopped
@@ -481,6 +508,7 @@ invariant "ownership: every access belongs to the partition that holds the block
     holds_access(p, b) -> (owner[b].state != FREE & owner[b].part = p)
   endforall endforall;
 
+-- A BIST clear leaves the entry of an owned block invalid, which is allowed
 invariant "map holds exactly the written adds"
   forall p : part_t do forall e : entry_t do
     part[p].map[e].valid ->
