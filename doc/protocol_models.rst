@@ -37,6 +37,14 @@ table entries whose device access is open. Any host can stop taking completions
 at any point and never resume, which fills its table with done entries and
 holds its lookups before the table.
 
+Any partition can get a BIST start at any time and any number of times, and a
+start while one is pending is ignored. From the start, the partition takes no
+new host lookup but still writes its map and answers drain queries. Once it
+holds no waiting lookup, no table entry and no completion for its host, the
+engine and the map clear run as one step, which leaves every entry invalid. A
+map update that is still waiting then is written after the clear. A host that
+stops while its partition drains holds back that BIST for ever, but no event.
+
 The sizes of the message model are listed below.
 
 =====================================  =====  ==========
@@ -46,7 +54,7 @@ Partitions                                 2           8
 Map entries per partition                  2       2,048
 Device blocks                              3       8,192
 Lookups waiting before the table           1           3
-Outstanding table entries                  2          64
+Outstanding table entries                  1          64
 Event queue entries                        1          16
 Pending releases in the scoreboard         2           8
 Acknowledgment FIFO entries                1          16
@@ -56,7 +64,9 @@ Hosts that stop                            2           8
 Partitions, map entries, device blocks and table entries are scalarsets, so
 symmetric states are counted once. The acknowledgment FIFO has one entry so that
 it can be full while an add is under way, and three blocks are needed so that
-the pending list can be full while another block has an event queued.
+the pending list can be full while another block has an event queued. The
+table has one entry, because the model with two entries and BIST did not finish
+within the time limit (section 4).
 
 2.2 Omissions
 -------------
@@ -66,9 +76,21 @@ opcode classes (a lookup either hits a valid entry or fails). It leaves out the
 crossbar, credits and channels, because a credit stall ends in bounded time and
 does not change which accesses are in flight. Event tags are not modelled, and
 an acknowledgment is matched by its block. The P3 buffer and P4 are reduced to
-one waiting lookup. Memory BIST, the map clear, resets and the register port are
-not modelled. A drain query is one step in which every partition answers,
-because the eight partitions compare in the same cycle.
+one waiting lookup. Resets and the register port are not modelled. A drain
+query is one step in which every partition answers, because the eight
+partitions compare in the same cycle.
+
+With one table entry, the model leaves out a partition with two accesses in
+flight, or with one access in flight and one completion waiting for its host.
+The drain compare over several entries is checked in the pipeline model.
+
+Of memory BIST, the model leaves out the March test and its SRAM accesses,
+``mbist_fail``, ``mbist_done``, ``map_empty`` and the run time. The engine and
+the map clear are one step, because the map update port is closed only between
+the end of the drain and the end of the clear, and nothing else reaches the
+partition then. Starts are not counted, because a run counter per partition
+gave more states than unbounded starts. The drain condition is the guard of
+the BIST step and is not checked by a property.
 
 2.3 Checks
 ----------
@@ -86,14 +108,17 @@ Ownership         After a release is acknowledged, no waiting lookup of a valid
                   the block in any partition, and every access belongs to the
                   partition that holds the block. Waiting lookups count here
                   whether or not the drain compare sees them.
-Map               A valid map entry holds exactly the block of the last written
-                  add to it, so a lookup after a release never reaches the
-                  released block through that entry.
+Map               A valid map entry holds exactly the block of the last add
+                  written to it. A BIST clear leaves every entry invalid, also
+                  the entries of blocks still owned, and a lookup through a
+                  cleared entry fails. A lookup after a release therefore
+                  never reaches the released block through that entry.
 Order             No acknowledgment is pushed before the map write of its event.
 Deadlock          No reachable state stops every rule (stuttering counts).
 Progress          From every state, a state is reachable in which the event
                   queue and sequencer are empty and every add and release is
-                  acknowledged, whichever hosts have stopped.
+                  acknowledged, whichever hosts have stopped and whichever
+                  partitions wait for BIST.
 ================  ============================================================
 
 3 Pipeline model
@@ -178,15 +203,19 @@ Overflow         No capture into a full P3 buffer and no allocation into a
 
 Both models were run by ``make model`` with 4 threads, each verifier compiled
 with gcc -O2 -mcx16 and stopped at 300 s. Their results before and after the
-stale rule (decision 10) are listed below. Every check passes in both models.
+stale rule (decision 10), and with memory BIST in the message model (decision
+12), are listed below. Every check passes in both models. The pipeline model is
+unchanged by BIST, and its BIST row is a repeat run.
 
 ==================  ======  ==========  ============  ========
 Model               Rule    States      Rules fired   Time (s)
 ==================  ======  ==========  ============  ========
 release_messages    before  1,583,989   11,888,522          78
 release_messages    after   1,606,658   12,382,068          88
+release_messages    BIST    1,984,200   13,029,074          92
 release_pipeline    before    804,554   65,423,616         178
 release_pipeline    after     385,636   25,403,836          71
+release_pipeline    BIST      385,636   25,403,836          81
 ==================  ======  ==========  ============  ========
 
 The message model before the rule lets one host stop. With both hosts allowed
@@ -198,20 +227,29 @@ A message model with two waiting lookups per partition was also run. It was
 stopped by the limit after about 7.4 million states, so the shipped model
 keeps one.
 
+The message model with BIST and two table entries per partition explored about
+9.8 million states in 205 s and was stopped by the limit while it proved the
+progress check. With one table entry, a BIST run counter per partition gave
+3,174,634 states in 147 s, against 1,984,200 states with unbounded starts.
+
 Each check was seen to fail on a changed model, as listed below. A verifier
 stopped by the time limit also fails the target.
 
 ==================  ======================================  ==========  =============
 Model               Change                                  States      Failing check
 ==================  ======================================  ==========  =============
-release_messages    no stale marking                            10,999  ownership
+release_messages    no stale marking                            18,045  ownership
+release_messages    map update port closed in BIST drain        12,780  deadlock
 release_pipeline    no stale marking                             1,601  drain
 release_pipeline    P4 not marked                                8,107  drain
 release_pipeline    stale compare on the word address only         732  stale
 release_pipeline    read issue rule allows a level of 2         69,876  overflow
 ==================  ======================================  ==========  =============
 
-Every changed model fails within 3 s.
+Every changed model fails within 3 s. With deadlock detection off, the model
+with the port closed while draining fails the progress check after 1,982,256
+states in 141 s. The no stale marking row is the run with BIST and one table
+entry.
 
 5 Decisions
 ===========
@@ -262,6 +300,14 @@ specification.
     that moves into P4 at that edge must carry the mark into P4. A request that
     moves from P4 into the table at that edge is not marked, and the drain
     compare sees it from its table entry.
+12. A BIST start closes the host request port at once. The map update port
+    stays open while the partition drains and closes one cycle before the
+    engine starts, when P0 to P5, the table and the host completion buffer are
+    empty. It stays closed through the March test and the map clear, and both
+    ports reopen with an empty map. An update accepted before the port closes
+    is written and then cleared, and one that arrives later waits and is
+    written after the clear. A host that holds ``host<n>_cpl_ready`` low delays
+    only the BIST of its own partition.
 
 6 Counterexamples
 =================
