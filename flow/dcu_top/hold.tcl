@@ -67,18 +67,22 @@ proc cell_area {} {
 # slack would fall below the setup margin. The repair's own choice of the
 # port's driver put two HB4xp67 ahead of an input buffer that also feeds an
 # RTL clock gate's enable, 115 ps short of setup at SS.
+# The resizer removes the cell, because cells destroyed through the database
+# stopped the next repair with EST-0104 (inconsistent parasitics state). It
+# stops the same way after a replace_cell unless the parasitics are estimated
+# again first. An empty or unmatched argument would strip every buffer, so
+# the name is checked first.
 proc unbuffer {cell} {
-  set input [[$cell findITerm A] getNet]
-  set output [[$cell findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
+  global block
+  set name [$cell getName]
+  if {[llength [get_cells -quiet $name]] != 1} {
+    error "hold: cell $name to remove is not found once"
   }
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
   estimate_parasitics -placement
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL"} {
+    error "hold: the resizer kept $name"
+  }
 }
 
 proc repair_at_pins {hold_margin setup_margin} {
