@@ -8,6 +8,12 @@ set core_aspect       1.0
 set core_margin_um    1.08
 set site_name         asap7sc7p5t
 
+# The core is held at 89.208 x 89.370 um, which the cells and SRAMs of the
+# RTL at its freeze took at 53% utilization, because the top's floorplan and
+# the outline goal are built on it
+set core_width_um     89.208
+set core_height_um    89.370
+
 # Block map SRAMs, stacked from the south end of the west edge
 set macro_master      fakeram_256x64
 set macro_order       {u_map_sram0 u_map_sram1}

@@ -34,6 +34,18 @@ set row_height 0.27
 set site_width 0.054
 set core_width  [expr {ceil($side * $core_aspect / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $core_aspect / $row_height) * $row_height}]
+
+# A held outline must still fit the cells at the set utilization, within
+# the floorplan check's margin
+if {[info exists core_width_um]} {
+    set held_utilization [expr {$cell_area / ($core_width_um * $core_height_um)}]
+    if {$held_utilization > $core_utilization + 0.01 || $core_height_um < $stack_height} {
+        error [format "floorplan: held core %.3f x %.3f um takes the cells at %.1f%%" \
+            $core_width_um $core_height_um [expr {100 * $held_utilization}]]
+    }
+    set core_width  $core_width_um
+    set core_height $core_height_um
+}
 set core_llx $core_margin_um
 set core_lly $core_margin_um
 set core_urx [expr {$core_llx + $core_width}]
