@@ -835,8 +835,9 @@ single_host   ``single_host_requests_per_kcycle`` at R = ``OT_DEPTH``, with
 errors        error statuses, error completions at full rate, maps after
               reset, and one host holding ``host_cpl_ready`` low over the
               window of section 2.3
-resets        each reset alone in mid-traffic, an access in the first cycle
-              after each reset ends
+resets        each reset alone and both core and AXI resets together in
+              mid-traffic, an access in the first cycle after each reset
+              ends, and every ``axi_clk`` period in each reset state
 map_update    add and release events against traffic on the same words and
               blocks, and a host holding ``host_cpl_ready`` low
 mbist         BIST through the TAP in mid-traffic, and a planted SRAM fault

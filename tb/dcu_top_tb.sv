@@ -1221,6 +1221,61 @@ module dcu_top_tb;
       fail("axi_clk stopped in functional mode");
   end
 
+  // Rise-to-rise intervals of the port in every reset state. Each release of
+  // a reset pin may stretch one interval to three core cycles.
+  logic axi_interval_check;
+  logic core_pin_seen;
+  logic axi_pin_seen;
+  logic axi_stretch_allowed;
+  int   axi_wrong_run;
+  real  axi_rise_time;
+  real  pin_release_time;
+  int   axi_interval_count [1:4];
+
+  initial begin
+    axi_interval_check  = 1'b0;
+    core_pin_seen       = 1'b0;
+    axi_pin_seen        = 1'b0;
+    axi_stretch_allowed = 1'b0;
+    axi_wrong_run       = 0;
+    axi_rise_time       = -1.0;
+    pin_release_time    = -100.0;
+    for (int i = 1; i <= 4; i++)
+      axi_interval_count[i] = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if ((core_rst_n && !core_pin_seen) || (axi_rst_n && !axi_pin_seen)) begin
+      pin_release_time    = $realtime;
+      axi_stretch_allowed = 1'b1;
+    end
+    core_pin_seen = core_rst_n;
+    axi_pin_seen  = axi_rst_n;
+  end
+
+  // A series of wrong intervals is reported once, at its first rise
+  always @(posedge axi_clk) begin
+    int   interval;
+    logic wrong;
+
+    interval = int'(($realtime - axi_rise_time) / period_ns);
+    if (axi_interval_check && checks_on && !test_mode && axi_rise_time >= 0.0) begin
+      axi_interval_count[interval < 1 ? 1 : interval > 4 ? 4 : interval]++;
+      wrong = 1'b0;
+      if (interval == 3 && axi_stretch_allowed && $realtime - pin_release_time < 8.5 * period_ns)
+        axi_stretch_allowed = 1'b0;
+      else if (interval != 2)
+        wrong = 1'b1;
+      if (wrong && axi_wrong_run == 0)
+        fail($sformatf("axi_clk rose %0d core cycles after its previous rise, with core_rst_n %0d and axi_rst_n %0d",
+                       interval, core_rst_n, axi_rst_n));
+      if (!wrong && axi_wrong_run != 0)
+        $display("axi_clk: %0d wrong intervals in a row up to cycle %0d", axi_wrong_run, cycle);
+      axi_wrong_run = wrong ? axi_wrong_run + 1 : 0;
+    end
+    axi_rise_time = $realtime;
+  end
+
   // ---------------------------------------------------------------------------
   // Edge log
   // ---------------------------------------------------------------------------
@@ -2402,6 +2457,7 @@ module dcu_top_tb;
     logic        unused;
     longint      start;
 
+    axi_interval_check = 1'b1;
     start_up();
     check_window_registers();
     configure('1, SLOTS_LOW);
@@ -2525,7 +2581,24 @@ module dcu_top_tb;
     if (idcode != IDCODE_VALUE)
       fail($sformatf("IDCODE after TAP reset reads %h", idcode));
     wait_cycles(100);
+
+    // Core and AXI resets together in mid-traffic
+    core_rst_n = 1'b0;
+    axi_rst_n  = 1'b0;
+    wait_cycles(40);
+    core_rst_n = 1'b1;
+    axi_rst_n  = 1'b1;
+    wait_map_ready();
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_FFFF);
+    reg_expect(REG_QUEUE_STATUS, 32'hFFFF_FFFF, 32'h0);
+    quiesce(2000);
+    configure(8'h81, SLOTS_LOW);
+    traffic(0, SLOTS_LOW, 8'd30);
+    traffic(7, SLOTS_LOW, 8'd30);
+    wait_cycles(300);
     quiesce(3000);
+    $display("axi_clk rise-to-rise intervals of 1, 2, 3 and 4 or more core cycles: %0d %0d %0d %0d",
+             axi_interval_count[1], axi_interval_count[2], axi_interval_count[3], axi_interval_count[4]);
   endtask
 
   // ---------------------------------------------------------------------------
