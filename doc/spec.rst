@@ -843,7 +843,8 @@ map_update    add and release events against traffic on the same words and
 mbist         BIST through the TAP in mid-traffic, and a planted SRAM fault
 tap           IDCODE, the data register of every instruction, ``trst_n``
               with tck stopped, BIST start and status timed across tck and
-              core_clk
+              core_clk, and control bits set shortly before a core reset
+              ends
 mbist_sram    a stuck-at-1 cell in each of the 16 SRAMs in turn, found by
               BIST in its own partition and by a lookup in its own SRAM
 shift         shift through every chain at the four shift clocks

@@ -1527,6 +1527,18 @@ module dcu_top_tb;
     tdo_value = tdo;
   endtask
 
+  // Update-DR to Run-Test/Idle. The register updates on the falling edge in
+  // Update-DR, which dr_update_fall marks for the timing checks.
+  event dr_update_fall;
+
+  task automatic tap_leave_update_dr();
+    @(negedge tck);
+    -> dr_update_fall;
+    tms = 1'b0;
+    tdi = 1'b0;
+    @(posedge tck);
+  endtask
+
   task automatic tap_reset();
     logic unused;
     repeat (6)
@@ -1561,7 +1573,7 @@ module dcu_top_tb;
       data_out[i] = bit_out;
     end
     tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+    tap_leave_update_dr();
   endtask
 
   // DR scan parked in Pause-DR, so that its update can be placed in time
@@ -1579,7 +1591,7 @@ module dcu_top_tb;
     logic unused;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+    tap_leave_update_dr();
   endtask
 
   // IR scan paused after its second and last bits, so Exit2-IR leads back to
@@ -3691,8 +3703,9 @@ module dcu_top_tb;
     tck_stop_level = 1'b0;
   endtask
 
-  // MBIST_CTRL written with control, counting core edges from its Update-DR
-  // edge until the port of each partition in started has closed
+  // MBIST_CTRL written with control, counting core edges from the falling
+  // tck edge in Update-DR until the port of each partition in started has
+  // closed
   task automatic start_bist(input logic [7:0] control, input logic [7:0] started);
     logic [31:0] value;
     logic [7:0]  closed;
@@ -3703,26 +3716,63 @@ module dcu_top_tb;
       if (started[h])
         mbist_armed[h] = 1'b1;
     end
-    tap_dr({24'd0, control}, 8, value);
 
     closed = '0;
-    for (int edges = 1; edges <= 3 * START_EDGES; edges++) begin
-      @(posedge core_clk);
-      #(period_ns / 4.0);
-      for (int h = 0; h < NUM_HOSTS; h++) begin
-        if (started[h] && !closed[h] && !host_req_ready[h]) begin
-          closed[h]      = 1'b1;
-          start_edges[h] = edges;
+    fork
+      tap_dr({24'd0, control}, 8, value);
+      begin
+        @(dr_update_fall);
+        for (int edges = 1; edges <= 6 * START_EDGES; edges++) begin
+          @(posedge core_clk);
+          #(period_ns / 4.0);
+          for (int h = 0; h < NUM_HOSTS; h++) begin
+            if (started[h] && !closed[h] && !host_req_ready[h]) begin
+              closed[h]      = 1'b1;
+              start_edges[h] = edges;
+            end
+          end
         end
       end
-    end
+    join
     for (int h = 0; h < NUM_HOSTS; h++) begin
       if (started[h] && !closed[h])
-        fail($sformatf("host %0d port still open %0d core edges after its BIST start", h, 3 * START_EDGES));
+        fail($sformatf("host %0d port still open %0d core edges after its BIST start", h, 6 * START_EDGES));
       else if (started[h] && start_edges[h] > START_EDGES)
-        fail($sformatf("host %0d port closed %0d core edges after the Update-DR edge, more than %0d",
+        fail($sformatf("host %0d port closed %0d core edges after the falling tck edge in Update-DR, more than %0d",
                        h, start_edges[h], START_EDGES));
     end
+  endtask
+
+  // Bit p of MBIST_CTRL set from 0 while the core reset is held, with the
+  // falling tck edge in Update-DR lead core edges before R, the first edge
+  // that samples core_rst_n high. The control bit is then still set when the
+  // reset ends, so BIST must not start. MBIST_CTRL must be selected.
+  task automatic set_bist_before_release(input int p, input int lead);
+    logic [31:0] value;
+    logic [31:0] status;
+
+    tap_dr('0, 8, value);
+    tap_dr_hold(32'(1 << p), 8);
+    core_rst_n = 1'b0;
+    wait_cycles(150);
+    @(posedge tck);
+    fork
+      tap_dr_update();
+      begin
+        @(dr_update_fall);
+        repeat (lead - 1)
+          @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_cycles(MAP_CLEAR + 100);
+    reg_read(REG_STATUS, status);
+    $display("MBIST_CTRL bit %0d set %0d core edges before the core reset ended: host %0d ready %0d, STATUS %h",
+             p, lead, p, host_req_ready[p], status);
+    if (!host_req_ready[p] || status != 32'h0000_FFFF)
+      fail($sformatf("MBIST_CTRL bit %0d set %0d core edges before the core reset ended started BIST (STATUS %h)",
+                     p, lead, status));
   endtask
 
   // Waits for the ports of the running partitions to reopen, which happens at
@@ -3846,7 +3896,7 @@ module dcu_top_tb;
     for (int h = 0; h < NUM_HOSTS; h++)
       start_bist(8'((1 << (h + 1)) - 1), 8'(1 << h));
     for (int h = 0; h < NUM_HOSTS; h++)
-      $display("host %0d port closed %0d core edges after its Update-DR edge", h, start_edges[h]);
+      $display("host %0d port closed %0d core edges after the falling tck edge in Update-DR", h, start_edges[h]);
 
     // trst_n with tck stopped clears MBIST_CTRL and the runs go on to their end
     tap_reset_stopped(1'b0);
@@ -3867,6 +3917,12 @@ module dcu_top_tb;
       fail($sformatf("a port stayed closed for %0d cycles, as if BIST ran twice", longest_closed()));
     wait_cycles(20);
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h00FF_FFFF);
+
+    // Control bits set shortly before a core reset ends
+    tap_ir(IR_MBIST_CTRL);
+    set_bist_before_release(1, 4);
+    set_bist_before_release(4, 6);
+    set_bist_before_release(6, 12);
     $display("FIGURE mbist_start_core_edges %0d", longest_start());
     $display("FIGURE mbist_port_closed_cycles %0d", longest_closed());
   endtask
