@@ -840,7 +840,9 @@ resets        each reset alone and both core and AXI resets together in
               ends, and every ``axi_clk`` period in each reset state
 map_update    add and release events against traffic on the same words and
               blocks, and a host holding ``host_cpl_ready`` low
-mbist         BIST through the TAP in mid-traffic, and a planted SRAM fault
+mbist         BIST through the TAP in mid-traffic, a planted SRAM fault, and
+              adds to two partitions while one waits for its host to take
+              its completions before BIST
 tap           IDCODE, the data register of every instruction, ``trst_n``
               with tck stopped, BIST start and status timed across tck and
               core_clk, and control bits set shortly before a core reset

@@ -3494,6 +3494,7 @@ module dcu_top_tb;
     quiesce(3000);
 
     run_mbist_fault();
+    run_mbist_drain_updates();
   endtask
 
   // A stuck-at-1 cell planted in word FAULT_WORD of every SRAM fails BIST in
@@ -3625,6 +3626,122 @@ module dcu_top_tb;
       fail($sformatf("MBIST_STATUS %h after BIST with the cell repaired", value[15:0]));
     check_closed(8'hFF, "BIST with the cell repaired");
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h00FF_FFFF);
+  endtask
+
+  // Host DRAIN_HOST holds three done completions, so BIST waits for it. Map
+  // updates must go on meanwhile, for its own partition as for the others.
+  // BIST then starts once the host takes its completions, and its map clear
+  // loses the add made while it waited.
+  localparam int DRAIN_HOST  = 2;
+  localparam int DRAIN_OTHER = 5;
+
+  task automatic run_mbist_drain_updates();
+    logic [31:0] value;
+    logic [31:0] queue;
+    logic [7:0]  held_tag;
+    logic [7:0]  other_tag;
+    logic        seen;
+    longint      start;
+    longint      reached;
+    longint      completed;
+
+    core_rst_n = 1'b0;
+    wait_cycles(12);
+    core_rst_n = 1'b1;
+    wait_map_ready();
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr('0, 8, value);
+    program_windows(DRAIN_HOST);
+    program_windows(DRAIN_OTHER);
+    add_slots(DRAIN_HOST, 64'h1);
+
+    // Three reads through slot 0, completed at the channels and held
+    reached   = host_channel_count[DRAIN_HOST];
+    completed = host_completed[DRAIN_HOST];
+    host_cpl_hold[DRAIN_HOST]    = 1'b1;
+    host_issue_limit[DRAIN_HOST] = host_issued[DRAIN_HOST] + 3;
+    traffic(DRAIN_HOST, 64'h1, 8'd0);
+    start = cycle;
+    while ((host_channel_count[DRAIN_HOST] - reached != 3 || device_accesses(DRAIN_HOST) != 0) &&
+           cycle - start < 500)
+      wait_cycles(1);
+    if (host_channel_count[DRAIN_HOST] - reached != 3 || device_accesses(DRAIN_HOST) != 0)
+      fail($sformatf("host %0d: %0d of 3 held reads reached a channel, %0d still there",
+                     DRAIN_HOST, host_channel_count[DRAIN_HOST] - reached, device_accesses(DRAIN_HOST)));
+    wait_cycles(100);
+
+    // BIST start, then an add to each partition
+    tap_dr(32'(1 << DRAIN_HOST), 8, value);
+    wait_cycles(50);
+    ack_log.delete();
+    held_tag = next_event_tag;
+    add_slot(DRAIN_HOST, 1);
+    other_tag = next_event_tag;
+    add_slot(DRAIN_OTHER, 0);
+    wait_ack_of(other_tag, 200, seen);
+    if (!seen) begin
+      reg_read(REG_QUEUE_STATUS, queue);
+      fail($sformatf("add for host %0d not acknowledged within 200 cycles while host %0d holds completions with BIST pending (QUEUE_STATUS %h)",
+                     DRAIN_OTHER, DRAIN_HOST, queue));
+    end
+    wait_ack_of(held_tag, 200, seen);
+    if (!seen)
+      fail($sformatf("add for host %0d not acknowledged within 200 cycles while it holds completions with BIST pending",
+                     DRAIN_HOST));
+    if (host_completed[DRAIN_HOST] != completed)
+      fail($sformatf("host %0d took completions while it held them", DRAIN_HOST));
+    reg_read(REG_STATUS, value);
+    $display("STATUS %h with BIST pending in partition %0d behind held completions", value, DRAIN_HOST);
+    if (value[16 + DRAIN_HOST] || value[DRAIN_HOST])
+      fail($sformatf("STATUS %h with BIST pending in partition %0d, expected done and map_ready clear",
+                     value, DRAIN_HOST));
+
+    // BIST once the host takes its completions
+    host_cpl_hold[DRAIN_HOST] = 1'b0;
+    start = cycle;
+    value = '0;
+    while (!value[16 + DRAIN_HOST] && cycle - start < 6000)
+      reg_read(REG_STATUS, value);
+    $display("partition %0d BIST done %0d cycles after its host took its completions", DRAIN_HOST, cycle - start);
+    if (!value[16 + DRAIN_HOST])
+      fail($sformatf("BIST of partition %0d never done after its host took its completions (STATUS %h)",
+                     DRAIN_HOST, value));
+    else if (cycle - start < MARCH_CYCLES)
+      fail($sformatf("BIST of partition %0d done %0d cycles after its host took its completions, too soon for March C-",
+                     DRAIN_HOST, cycle - start));
+    wait_acks(3000);
+    clear_map(DRAIN_HOST);
+    reg_read(REG_STATUS, value);
+    $display("STATUS %h after BIST of partition %0d", value, DRAIN_HOST);
+    if (value[8 + DRAIN_HOST] != 1'b1 || value[24 + DRAIN_HOST] != 1'b0 || value[7:0] != 8'hFF ||
+        value[8 + DRAIN_OTHER] != 1'b0)
+      fail($sformatf("STATUS %h after BIST of partition %0d, expected its map empty and %0d's in use",
+                     value, DRAIN_HOST, DRAIN_OTHER));
+
+    // Both slots of the emptied map fail, and the other partition's entry works
+    for (int i = 0; i < 4; i++) begin
+      status_seen[DRAIN_HOST][i]  = 0;
+      status_seen[DRAIN_OTHER][i] = 0;
+    end
+    host_in_turn[DRAIN_HOST]      = 1'b1;
+    host_issue_limit[DRAIN_HOST]  = host_issued[DRAIN_HOST] + 8;
+    host_issue_limit[DRAIN_OTHER] = host_issued[DRAIN_OTHER] + 8;
+    traffic(DRAIN_HOST, 64'h3, 8'd0);
+    traffic(DRAIN_OTHER, 64'h1, 8'd0);
+    wait_cycles(100);
+    quiesce(2000);
+    host_in_turn[DRAIN_HOST]      = 1'b0;
+    host_issue_limit[DRAIN_HOST]  = '0;
+    host_issue_limit[DRAIN_OTHER] = '0;
+    $display("after BIST: host %0d completions OK %0d DECODE %0d, host %0d OK %0d",
+             DRAIN_HOST, status_seen[DRAIN_HOST][STATUS_OK], status_seen[DRAIN_HOST][STATUS_DECODE],
+             DRAIN_OTHER, status_seen[DRAIN_OTHER][STATUS_OK]);
+    if (status_seen[DRAIN_HOST][STATUS_OK] != 0 || status_seen[DRAIN_HOST][STATUS_DECODE] == 0)
+      fail($sformatf("host %0d: %0d OK completions through a map emptied by BIST", DRAIN_HOST,
+                     status_seen[DRAIN_HOST][STATUS_OK]));
+    if (status_seen[DRAIN_OTHER][STATUS_OK] == 0)
+      fail($sformatf("host %0d: no OK completion through the entry added during another partition's BIST",
+                     DRAIN_OTHER));
   endtask
 
   // ---------------------------------------------------------------------------
