@@ -546,3 +546,87 @@ The findings are listed below.
      - low
      - Run record and run table row, and the specification rewritten.
      - runs/dcu_top_17.rst
+
+3 Findings of the BIST drain, TAP update and axi_clk changes
+=============================================================
+
+Three mechanisms were changed after the first full layout: a partition that
+waits to drain for BIST keeps taking map updates (specification, section 2.5),
+the TAP's instruction and BIST control registers take their values on the
+falling TCK edge (section 3.4), and the axi_clk divider is no longer forced
+on while both resets are held (section 4.1). The changed specification and
+Interface were reviewed by working cases through them, by a reviewer who had
+no part in the changes and read neither the RTL nor the testbench. Rows V1 to
+V6 are its findings, each checked against the RTL afterwards.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - An add is accepted at edge u and ``mbist_start`` reaches the empty
+       partition at the same edge. The specification said that the engine
+       starts a cycle after the partition is empty, which lets its first
+       write fall on the add's write slot at u+2.
+     - high
+     - No fault in the RTL, whose drain condition includes the update state
+       and whose update port is closed for a cycle before the engine starts,
+       so the engine starts at u+4 at the earliest. The specification now
+       says that the engine waits for an update under way.
+     - Not covered by a run. The drain condition is the guard of the BIST
+       step of the Release protocol models, and no property checks it.
+   * - V2
+     - Adds acknowledged while a partition drains for BIST are cleared when
+       BIST ends, and the fabric manager cannot tell them from adds written
+       after the clear, since ACK carries no mark and ``map_empty`` is cleared
+       by the next update.
+     - high
+     - None in the design, because BIST clears the whole map at any start
+       time and a mark on ACK would be a new field. The Interface states that
+       the fabric manager adds every entry of the partition again once its
+       ``mbist_done`` is set, which is the same rule as before the change for
+       adds acknowledged before the start.
+     - mbist run (host 2 holding three completions while BIST of its
+       partition is pending: adds to partitions 2 and 5 acknowledged within
+       200 cycles, the add to partition 2 lost in the map clear)
+   * - V3
+     - STATUS ``map_ready`` read during a drain: "no BIST started" does not
+       say whether the start pulse or the engine counts.
+     - low
+     - The Interface defines ``map_ready`` as low from reset or
+       ``mbist_start`` until the map clear ends, which is what the RTL does.
+     - Not covered by a run. No run reads STATUS during a drain.
+   * - V4
+     - A control bit whose update lands during the map clear after a core
+       reset: the specification did not say whether the clear or the engine
+       takes the SRAMs.
+     - medium
+     - No fault in the RTL, which holds the start until the clear ends and
+       then drains and runs. The specification now says so.
+     - Not covered by a run.
+   * - V5
+     - A control bit set between the last two edges before the core reset
+       ends still starts BIST, against "a bit that is still set when a core
+       reset ends does not start BIST".
+     - medium
+     - The Interface states the margin: a bit set at least 4 core_clk
+       cycles before the first edge that samples ``core_rst_n`` high starts
+       nothing.
+     - tap run (control bits set 4, 6 and 12 core edges before the first
+       edge that samples ``core_rst_n`` high start nothing)
+   * - V6
+     - A power-up in which the two resets never overlap leaves the divider,
+       which has no reset, unknown in a four-state simulation, and ``axi_clk``
+       and the AXI4-Lite outputs with it.
+     - low
+     - The Interface requires both resets low together for at least 8
+       cycles at power-up.
+     - four-state simulation (both resets held together), resets run
+       (every axi_clk interval checked from power-up)
