@@ -94,7 +94,10 @@ module dcu_axi_slave
     rst_stage <= rst_n;
   end
 
-  assign reset_n = test_mode ? rst_n : rst_stage;
+  // The synchronized reset is ANDed in as well, so that the outputs and
+  // registers are held while axi_clk has no known phase yet after both
+  // resets were held
+  assign reset_n = test_mode ? rst_n : rst_stage && rst_n;
 
   // ---------------------------------------------------------------------------
   // Channel handshakes

@@ -67,7 +67,7 @@ module dcu_clk_rst
   end
 
   // After both resets were held, the AXI logic stays in reset for three more
-  // cycles, so that it sees two axi_clk edges from the phase set below
+  // cycles, so that it sees an axi_clk edge from the phase set below
   assign axi_rst_n_sync = axi_rst_n_stage && (test_mode || !(|held_q));
 
   // Top logic takes the reset one stage later, in step with the partitions
@@ -212,8 +212,9 @@ module dcu_clk_rst
                    || (shift_pulse[0] && scan_en)
                    || (axi_capture_pulse && !scan_en);
 
-  // Core logic acts on AXI requests only at the edge between two axi_clk edges
-  assign axi_midpoint = !axi_toggle && !axi_capture_pulse;
+  // Core logic acts on AXI requests only at the edge between two axi_clk
+  // edges, and not while the AXI logic is held in reset after both resets
+  assign axi_midpoint = !axi_toggle && !axi_capture_pulse && !(|held_q);
 
   // ---------------------------------------------------------------------------
   // Clock gates

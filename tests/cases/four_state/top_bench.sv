@@ -309,14 +309,23 @@ module four_state_top_bench;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
-  always @(negedge core_clk)
+  // The axi_clk divider has no reset and takes its phase in the cycle after
+  // the release of both resets, so axi_clk is watched from the fourth edge
+  localparam int AXI_PHASE_EDGES = 4;
+
+  int axi_phase_wait = AXI_PHASE_EDGES;
+
+  always @(negedge core_clk) begin
     if (watching)
       for (int i = 0; i < CONTROLS; i++)
-        if ($isunknown(controls[i])) begin
+        if ($isunknown(controls[i]) && !(i == OTHERS + 11 && axi_phase_wait > 0)) begin
           if (unknown_cycles[i] == 0)
             first_unknown[i] = cycle;
           unknown_cycles[i]++;
         end
+    if (watching && axi_phase_wait > 0)
+      axi_phase_wait--;
+  end
 
   // Outputs unknown before the first edge, while every flop is
   initial begin
