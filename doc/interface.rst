@@ -516,8 +516,9 @@ strobed.
 
 ``core_rst_n`` and ``axi_rst_n`` are sampled by core_clk and must be held low for
 at least 8 core_clk cycles with core_clk running. At power-up both must be held
-low together for at least 8 cycles, because ``axi_clk`` takes its phase when
-the first of them is released. The outputs are defined from
+low together for at least 8 cycles, because ``axi_clk``, whose divider has no
+reset, takes a known phase at the third core_clk edge after the first of them
+is released. The outputs are defined from
 the sixth core_clk edge after the pin is sampled low. ``trst_n`` acts without a
 clock. With ``test_mode`` high the core and AXI resets act at the first edge
 that samples the pin, and the readies and AXI4-Lite outputs that are ANDed
