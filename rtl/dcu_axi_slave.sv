@@ -89,15 +89,18 @@ module dcu_axi_slave
 
   logic rst_stage;
   logic reset_n;
+  logic register_reset_n;
 
   always_ff @(posedge clk) begin
     rst_stage <= rst_n;
   end
 
-  // The synchronized reset is ANDed in as well, so that the outputs and
-  // registers are held while axi_clk has no known phase yet after both
-  // resets were held
-  assign reset_n = test_mode ? rst_n : rst_stage && rst_n;
+  // The registers also take the synchronized reset itself, so that they are
+  // reset at the first axi_clk edge of known phase after both resets were
+  // held. The outputs take the reset stage alone, because a core_clk
+  // register between two axi_clk edges leaves no time for the port budget.
+  assign reset_n          = test_mode ? rst_n : rst_stage;
+  assign register_reset_n = test_mode ? rst_n : rst_stage && rst_n;
 
   // ---------------------------------------------------------------------------
   // Channel handshakes
@@ -161,7 +164,7 @@ module dcu_axi_slave
   assign rvalid_next  = complete_read || (rvalid_q && !r_handshake);
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!register_reset_n) begin
       aw_held   <= 1'b0;
       w_held    <= 1'b0;
       ar_held   <= 1'b0;
@@ -238,7 +241,7 @@ module dcu_axi_slave
   assign response_usable = response_match && !core_in_reset;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!register_reset_n) begin
       request_event  <= 1'b0;
       request_ack    <= 1'b0;
       request_err    <= 1'b0;
@@ -299,7 +302,7 @@ module dcu_axi_slave
   assign irq_clear = (local_write && !local_error && index == REG_IRQ_STATUS) ? w_data[2:0] : 3'b000;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!register_reset_n) begin
       irq_status     <= '0;
       irq_enable     <= '0;
       event_index    <= '0;
@@ -391,7 +394,7 @@ module dcu_axi_slave
   assign complete_read  = local_read || (core_done && !serving_write);
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!register_reset_n) begin
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
       bresp_q  <= RESP_OKAY;
@@ -431,7 +434,7 @@ module dcu_axi_slave
   logic ack_returned;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!register_reset_n) begin
       ack_returned <= 1'b0;
       ack_commit   <= 1'b0;
     end else begin

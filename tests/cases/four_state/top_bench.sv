@@ -310,15 +310,16 @@ module four_state_top_bench;
     cycle <= cycle + 1;
 
   // The axi_clk divider has no reset and takes its phase in the cycle after
-  // the release of both resets, so axi_clk is watched from the fourth edge
-  localparam int AXI_PHASE_EDGES = 4;
+  // the release of both resets, so axi_clk and the AXI4-Lite outputs, which
+  // need an axi_clk edge of known phase, are watched from the sixth edge
+  localparam int AXI_PHASE_EDGES = 6;
 
   int axi_phase_wait = AXI_PHASE_EDGES;
 
   always @(negedge core_clk) begin
     if (watching)
       for (int i = 0; i < CONTROLS; i++)
-        if ($isunknown(controls[i]) && !(i == OTHERS + 11 && axi_phase_wait > 0)) begin
+        if ($isunknown(controls[i]) && !(i >= OTHERS && i != OTHERS + 10 && axi_phase_wait > 0)) begin
           if (unknown_cycles[i] == 0)
             first_unknown[i] = cycle;
           unknown_cycles[i]++;
