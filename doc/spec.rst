@@ -360,8 +360,9 @@ released, the divider is held low for one cycle to give it a known phase, so
 one axi_clk period can last 3.0 ns and none is shorter than 2.0 ns. The AXI
 slave then stays in reset for three more core_clk cycles, so that it sees an
 axi_clk edge from the known phase before it leaves reset, and the core logic
-takes no AXI request in those cycles. The slave's reset is its reset stage
-ANDed with the synchronized reset. A path from core_clk to axi_clk is timed as one core cycle. A
+takes no AXI request in those cycles. The slave's registers reset on their
+reset stage ANDed with the synchronized reset, and its outputs are gated by
+the reset stage alone, which is launched on axi_clk. A path from core_clk to axi_clk is timed as one core cycle. A
 signal from core_clk logic to axi_clk logic must be held until an axi_clk edge
 has sampled it, and a value from axi_clk logic is seen by core_clk logic for
 two cycles, so core_clk logic acts on it once.
