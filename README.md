@@ -14,55 +14,52 @@ and the clock and reset unit for the functional, shift and capture modes.
 
 ## Status
 
-The figures in this README come from commit `919a0c7`: the partition's run
-dcu_part_16 and the top's run dcu_top_31, both built by `make` from an
-empty build folder, unless the targets table names another run.
+Three port-level defects were mended in the RTL (commits `4784101`,
+`e2a464d`, `81f1ce7`, `338adc1` and `370861f`): a partition that waits to
+drain for BIST keeps taking map updates, so a host that holds its
+completions no longer stops every partition's events; the TAP's instruction
+and BIST control registers latch on the falling TCK edge; and `axi_clk`
+keeps its 2.0 ns period while both resets are held. The top's shift
+constraints leave `scan_en` free, so the hold passes time the registers
+behind the FIFO clock gates, and the hold-buffer share counts the ECO's
+delay cells. Both levels are being laid out again from synthesis rather
+than by an ECO. The figures below come from commit `370861f` unless a row
+names another run.
 
-The partition is **signed off**. Run dcu_part_16 ends SIGNOFF PASS with 30
-checks passed, and `signoff run --release` passes on it as well (commit
-`f77feff`). It repeats the layout of runs dcu_part_13 to dcu_part_15
-exactly.
+Neither level is signed off on the mended RTL. The partition (run
+dcu_part_18, record `dcu_part_17`) ends SIGNOFF FAIL with 29 checks passed:
+setup +20.2 ps at SS, hold +7.0 ps at FF, outline and record pass, and
+gatesim fails on the capture and shift runs from seed 3, which read channel
+3's output unchanged at the test-mode entry edge. Those two runs stand in
+`tb/pending`, and their cause was not found. The top on the mended RTL has
+not been routed: run dcu_top_33 reached its global route and showed an
+AXI output path that commit `370861f` mends, and the top was started again
+without finishing in the session.
 
-The top is **not signed off**. Run dcu_top_31 (run record `dcu_top_31`)
-ends SIGNOFF FAIL with 30 checks passed and one failed, electrical: one
-buffer input reads 0.4625 ns of slew at SS against 0.32 ns, on a net that
-the ECO's global route took round the keep-out in 376 um where the flow's
-route took 114 um. Setup is +6.1 ps at SS and hold +5.1 ps at FF in every
-mode, and routing, drc, lvs, clocks, ir and gatesim pass. The miss stands
-in `tb/pending`. On that layout the flat core_clk skew is 71.6 / 54.3 /
-48.0 ps at SS / TT / FF, the SLVT share 5.55%, the hold buffers 4.35% of
-the cell area, flat timing passes (setup +0.5 ps at SS across the partition boundary, hold +5.1 ps at FF), and the chains and the scan shift simulation
-pass. Two faults of the routed layout were repaired by a new stage after
-the clock flavour stage (commit `919a0c7`): one spacing marker of the
-ECO's route at the keep-out, and an internal net under a port bit's name
-that gave the scan shift simulation two drivers on `scan_out[132]`.
-
-The way to this layout is kept in the run records. Release 1.0 (commit
-`21085b6`, record `release_1_0`) signed off the partition while the top
-failed on five small misses. Runs dcu_top_25 to dcu_top_28 added the
-timing ECO on the routed layout and the threshold swap stage, run
-dcu_top_29 the clock flavour stage and the top's first SIGNOFF PASS, and
-run dcu_top_30 the partition views with a latest and an earliest
-clock-to-output arc (commit `48a9f0c`). Those two signed-off layouts were
-placed and routed on the older views, so neither is one that `make`
-rebuilds. Run dcu_top_31 is the first top that `make` builds from
-synthesis on the current views.
+The top's last sign-off, run dcu_top_31 (record `dcu_top_31`), is of the
+RTL before the mends (commit `919a0c7`): SIGNOFF FAIL with 30 checks
+passed and one slew pin over its limit, on a net that the ECO's global
+route took round the keep-out. Its row stays in `tb/pending` until a top of
+the mended RTL is signed off. The earlier partition sign-off, run
+dcu_part_16 (SIGNOFF PASS, `--release` PASS at commit `f77feff`), is of
+that RTL as well. The targets table gives the top's figures from run
+dcu_top_31.
 
 ## RTL freeze
 
-The RTL is frozen at commit `a670cea` (folders `rtl/` and `designs/`). The
-last change, the packed `entry_block` array of the outstanding table, came
-from sign-off's RTL comparison of run dcu_part_11 and changes no logic. A
-change to the frozen RTL needs an ECO in `eco/`, as the requirements set out.
-The frozen RTL gives 20,000 cells in a partition (2,813 um2, 4,366
-registers) and 34,552 standard cells at the top (5,138 um2, 10,038 scanned
-flops).
+The RTL was frozen at commit `a670cea`. The defects above were mended in
+the RTL itself at commits `4784101`, `e2a464d`, `81f1ce7`, `338adc1` and
+`370861f`, and both levels are laid out again from synthesis, so no ECO
+patch stands in `eco/`. The mended RTL gives 20,174 cells in a partition
+(run dcu_part_18), whose outline is held at the freeze's 91.368 x 91.530
+um, and 34,552 standard cells at the top at the freeze (10,097 top
+registers in run dcu_top_33).
 
 ## Targets and results
 
 Unless the source column names another run, every figure below comes from
-the top's run dcu_top_31 and the partition's run dcu_part_16 (layouts that
-`make` builds at commit `919a0c7`): their `signoff run` and `make checks`
+the top's run dcu_top_31 and the partition's run dcu_part_16, layouts of
+the RTL before the mends that `make` built at commit `919a0c7`: their `signoff run` and `make checks`
 on them. Figures of release 1.0 (commit `21085b6`, run record
 `release_1_0`, runs dcu_part_13 and dcu_top_22) stand where a check was
 not run again. Sign-off times every mode at SS (0.63 V, 100 C), TT and FF
@@ -71,7 +68,7 @@ their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass; `--release` PASS | FAIL: 30 checks pass, electrical fails on one pin (in `tb/pending`); `--release` not run | dcu_part_16, dcu_top_31 sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass; `--release` PASS (on the mended RTL, run dcu_part_18: FAIL, 29 pass, gatesim from seed 3 in `tb/pending`) | FAIL: 30 checks pass, electrical fails on one pin (in `tb/pending`); `--release` not run | dcu_part_16, dcu_top_31 sign-off |
 | Setup, every mode, SS | 0 ps | +19.2 ps | +6.1 ps | dcu_part_16, dcu_top_31 sign-off |
 | Hold, every mode incl. shift | 0 ps | +9.8 ps | +5.1 ps at FF | dcu_part_16, dcu_top_31 sign-off |
 | Port registers from the mean arrival, clock pin slew at TT | 50 ps, 60 ps | pass | pass (clocks, 42 of 42 items) | dcu_top_31 sign-off clocks |
@@ -169,8 +166,22 @@ layouts are left to `make signoff`, which took 3 h 23 min with
 
 ## Open items
 
-The sign-off item below stands in `tb/pending` with its figure and cause,
-and run record `dcu_top_31` gives the diagnosis.
+The sign-off items below stand in `tb/pending` with their figures, and run
+records `dcu_part_17` and `dcu_top_31` give the diagnoses.
+
+- Both levels of the mended RTL: the top must be laid out and signed off,
+  and the partition signed off again once its gate-level runs pass. Every
+  mode's sign-off and the own checks follow on that top.
+- Partition gatesim on the mended RTL: the capture and shift runs from
+  seed 3 read channel 3's output stage unchanged at the test-mode entry
+  edge (run dcu_part_18), while the other starts and the RTL bench pass.
+  Whether group 3's gate or the bench's expectation is at fault is not
+  decided.
+- `make checks-hold-buffers-test` with its new case, a gate named as an
+  ECO delay cell, was not run, since it needs a partition sign-off
+  database in the build folder.
+- Review rows V1, V3 and V4 are covered by no run (BIST start against an
+  update under way, STATUS during a drain, a start during the map clear).
 
 - Top slew at SS: 0.4625 ns at `wire10659/A` against 0.32 ns (run
   dcu_top_31). The ECO's full global route of the routed layout took
@@ -242,7 +253,16 @@ and run record `dcu_top_31` gives the diagnosis.
   they re-form after the holding host drops out, and with random addresses
   they lose more to head-of-line blocking (review row S8), which no figure
   holds.
-- Partition mutant 27 survives sign-off, whose prover compares SRAM write
+- The message model of the release protocol runs with one outstanding
+  table entry per partition since memory BIST was added to it, because two
+  entries with BIST did not finish within its time limit (Release protocol
+  models, section 2.2).
+- The four-state bench watches `axi_clk` and the AXI4-Lite outputs from
+  the sixth edge after the reset release, because the axi_clk divider has
+  no reset and takes its phase after the release.
+- The estimated partition views that CI's top floorplan takes give the
+  crossbar tags 6 bits, where the RTL's `OT_DEPTH` of 96 makes them 7.
+- Partition mutant 27 (number 28 of the draw since the BIST drain commit) survives sign-off, whose prover compares SRAM write
   data in every cycle. `make mutant-proof` proves it equivalent at the
   partition's pins from a start of zeros (run mutant_27). Top mutant 16
   survives too, and `make mutant-proof-top` proves it equivalent in
