@@ -61,3 +61,12 @@ set axi_clock   shift_clk_axi
 set axi_port    {}
 set core_clocks {core_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk_axi}
 source constraints/dcu_top_ports.sdc
+
+# ==============================================================================
+# scan_en
+# ==============================================================================
+
+# Free in shift (see the mode pins above) and held by the tester through a
+# pattern, so it takes the scan inputs' budget
+set_input_delay {*}$outside -max 200 [get_ports scan_en]
+set_input_delay {*}$outside -min 0   [get_ports scan_en]
