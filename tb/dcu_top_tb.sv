@@ -4229,6 +4229,8 @@ module dcu_top_tb;
   // Runs: shift and capture
   // ---------------------------------------------------------------------------
 
+  localparam int ENTRY_FILL_CYCLES = 200;
+
   function automatic logic on_frame(input longint edge_number, input longint frame, input int group);
     return (edge_number - frame - 1 - longint'(group)) % 5 == 0;
   endfunction
@@ -4251,12 +4253,21 @@ module dcu_top_tb;
   endfunction
 
   // scan_en is raised exactly two edges ahead of T, the least the entry
-  // allows. The channels stay ready up to T, so every output stage can show
-  // that its group gate was clocked at T.
+  // allows.
+  // An empty output stage keeps its port at an edge that clocks it, and random
+  // traffic can leave a stage empty at T. The entry therefore waits for an edge
+  // after which every stage holds a request, holds the channels not ready for
+  // the next two edges and makes them ready at T alone, so each port changes at
+  // T exactly when its group gate is clocked there. Ready is set a quarter
+  // period after a rising edge, because the channel agents draw it at the
+  // falling edge.
   // Scan shifts test data through every flop of a netlist, so the design's
   // own assertions rest with the bench's checks until the reset that
   // start_up gives on leaving test mode
   task automatic enter_test_mode(input logic axi_at_entry, output longint frame);
+    longint start;
+    logic   found;
+
     checks_on = 1'b0;
     $assertoff;
     for (int h = 0; h < NUM_HOSTS; h++)
@@ -4264,16 +4275,44 @@ module dcu_top_tb;
     channel_ready_percent = 8'd100;
     channel_latency       = 16'hFFFF;
     wait_cycles(4);
-    while (axi_edge_at(cycle + 3) != axi_at_entry)
-      wait_cycles(1);
+
+    // Edge T-3 on the axi phase, every stage holding a request
+    start = cycle;
+    found = 1'b0;
+    while (!found) begin
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      found = (axi_clk != axi_at_entry);
+      for (int m = 0; m < NUM_CHANNELS; m++)
+        if (channel_req_valid[m] !== 1'b1)
+          found = 1'b0;
+      if (!found && cycle - start >= ENTRY_FILL_CYCLES) begin
+        fail($sformatf("bench: no edge with a request in every channel output stage in %0d cycles",
+                       ENTRY_FILL_CYCLES));
+        while (axi_clk == axi_at_entry) begin
+          @(posedge core_clk);
+          #(period_ns / 4.0);
+        end
+        found = 1'b1;
+      end
+    end
+
+    channel_ready_percent = 8'd0;
+    wait_cycles(1);
     scan_en = 1'b1;
-    wait_cycles(2);
+    wait_cycles(1);
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    channel_ready_percent = 8'd100;
+    wait_cycles(1);
     clear_edge_logs();
     edge_log_on = 1'b1;
     test_mode = 1'b1;
     frame = cycle + 1;
-    wait_cycles(1);
+    @(posedge core_clk);
+    #(period_ns / 4.0);
     channel_ready_percent = 8'd0;
+    wait_cycles(1);
   endtask
 
   // Edge T runs as in func: every group gate is clocked, and the axi gate if
