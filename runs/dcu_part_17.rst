@@ -116,11 +116,21 @@ Scan shift, final netlist          0 wrong         0 wrong of 4,359
 
 The gate-level capture and shift runs from seed 3 read channel 3's output
 stage unchanged at the test-mode entry edge, at both layouts of the mended
-RTL, while seeds 1 and 2, the all-ones start and the RTL bench pass. The
-cause was not found in the session: either group 3's gate is not clocked at
-that edge from this start, or the bench assumes that the port changes there
-while the random traffic of this start leaves it still. Both runs stand in
-``tb/pending`` with that reading. Two RTL commits on the top followed the
+RTL. Group 3's gate was clocked at that edge (``group_clk[3]`` rose and the
+host 3 queue of slice 3 took a push there), but channel 3's output stage was
+empty, so its port could not change. The divider change had moved the entry
+edge from 2314 to 2318, onto a gap in channel 3's random traffic, and the
+RTL bench with the same random start fails the same way. The bench's entry
+now waits for an edge after which every output stage holds a request and
+makes the channels ready at the entry edge alone (commit ``69efcb9``); with
+a group gate's enable forced low at that edge it fails as it should, for
+each group. ``signoff run --only gatesim`` then passed every run (22 of 22),
+and a new full sign-off at commit ``4bc214d`` (21:38 to 22:05 UTC, -j 8)
+ended::
+
+    SIGNOFF PASS dcu_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Two RTL commits on the top followed the first
 partition's sign-off start (``370861f`` and the documents after it); they
 touch the AXI slave and the four-state bench and not the partition.
 

@@ -47,5 +47,5 @@ dcu_part_16,dcu_part,signoff,19.2,0.0,9.8,0,0,3680,rebuilt on a new machine from
 dcu_top_31,dcu_top,signoff,6.1,0.0,5.1,0,0,7139,"top from synthesis on the views of commit 48a9f0c (commits bb37d05 to 919a0c7): ECO route with the full global route, 1 spacing marker at the keep-out; threshold swaps 7 and clock flavour trims 0; repair stage renames scan_out[132] leftover net (scan shift had X on chain 4) and moves the marked M5 run; SIGNOFF FAIL 30 passed, electrical fails on slew 0.4625 ns at SS at wire10659/A (net10623 detoured 114 to 376 um by the ECO global route, in tb/pending); flat skew 71.6/54.3/48.0 ps, SLVT 5.55%, hold buffers 4.35%"
 dcu_part_17,dcu_part,signoff,12.1,0.0,10.8,0,0,3694,"first build of the mended RTL (BIST drain, TAP update edge, axi_clk divider) at commits 4784101 to 772248b: SIGNOFF FAIL 27 passed, failed goals (die 8377.7 um2 against 8371: core grew three sites), record (mbist start edges 1 against 4) and gatesim (capture from seed 3)"
 dcu_top_32,dcu_top,hold (not routed),not measured,not measured,not measured,not run,not run,7126,"top on dcu_part_17's views: hold stage stopped on EST-0104 in its setup guard (commit 21fe7b6 mends it); a copy ran to global route (setup +0.5 ps at SS on estimates) and was stopped in its detailed route"
-dcu_part_18,dcu_part,signoff,20.2,0.0,7.0,0,0,3619,"outline held at 91.368 x 91.530 um (commit b8c119a): SIGNOFF FAIL 29 passed, gatesim fails on capture and shift from seed 3 (channel 3 port unchanged at the test-mode entry edge; in tb/pending); goals and record pass"
+dcu_part_18,dcu_part,signoff,20.2,0.0,7.0,0,0,3619,"outline held at 91.368 x 91.530 um (commit b8c119a): first sign-off failed gatesim from seed 3 (the bench expected a change at an empty channel output stage); with the entry fix of commit 69efcb9 SIGNOFF PASS 30 passed at commit 4bc214d"
 dcu_top_33,dcu_top,global route (not routed),-255.4,not measured,18.9,0,not run,7024,"top on dcu_part_18's views from commit 338adc1: setup -255.4 ps at SS after the tree stage (fm_irq from held_q, the core_clk reset ANDed into the AXI outputs); commit 370861f mends the RTL and the top was started again and not finished in the session"

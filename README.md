@@ -26,12 +26,13 @@ delay cells. Both levels are being laid out again from synthesis rather
 than by an ECO. The figures below come from commit `370861f` unless a row
 names another run.
 
-Neither level is signed off on the mended RTL. The partition (run
-dcu_part_18, record `dcu_part_17`) ends SIGNOFF FAIL with 29 checks passed:
-setup +20.2 ps at SS, hold +7.0 ps at FF, outline and record pass, and
-gatesim fails on the capture and shift runs from seed 3, which read channel
-3's output unchanged at the test-mode entry edge. Those two runs stand in
-`tb/pending`, and their cause was not found. The top on the mended RTL has
+The partition of the mended RTL is **signed off**: run dcu_part_18
+(record `dcu_part_17`) ends SIGNOFF PASS with 30 checks passed at commit
+`4bc214d`, with setup +20.2 ps at SS and hold +7.0 ps at FF. Its first sign-off
+failed gatesim on the capture and shift runs from seed 3, where the bench's
+test-mode entry expected a change at a channel port whose output stage was
+empty at that edge; the entry now waits for a request in every output stage
+(commit `69efcb9`). The top on the mended RTL is **not signed off** and has
 not been routed: run dcu_top_33 reached its global route and showed an
 AXI output path that commit `370861f` mends, and the top was started again
 without finishing in the session.
@@ -68,7 +69,7 @@ their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass; `--release` PASS (on the mended RTL, run dcu_part_18: FAIL, 29 pass, gatesim from seed 3 in `tb/pending`) | FAIL: 30 checks pass, electrical fails on one pin (in `tb/pending`); `--release` not run | dcu_part_16, dcu_top_31 sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass; `--release` PASS (on the mended RTL, run dcu_part_18: PASS, 30 checks pass) | FAIL: 30 checks pass, electrical fails on one pin (in `tb/pending`); `--release` not run | dcu_part_16, dcu_top_31 sign-off |
 | Setup, every mode, SS | 0 ps | +19.2 ps | +6.1 ps | dcu_part_16, dcu_top_31 sign-off |
 | Hold, every mode incl. shift | 0 ps | +9.8 ps | +5.1 ps at FF | dcu_part_16, dcu_top_31 sign-off |
 | Port registers from the mean arrival, clock pin slew at TT | 50 ps, 60 ps | pass | pass (clocks, 42 of 42 items) | dcu_top_31 sign-off clocks |
@@ -169,14 +170,12 @@ layouts are left to `make signoff`, which took 3 h 23 min with
 The sign-off items below stand in `tb/pending` with their figures, and run
 records `dcu_part_17` and `dcu_top_31` give the diagnoses.
 
-- Both levels of the mended RTL: the top must be laid out and signed off,
-  and the partition signed off again once its gate-level runs pass. Every
-  mode's sign-off and the own checks follow on that top.
-- Partition gatesim on the mended RTL: the capture and shift runs from
-  seed 3 read channel 3's output stage unchanged at the test-mode entry
-  edge (run dcu_part_18), while the other starts and the RTL bench pass.
-  Whether group 3's gate or the bench's expectation is at fault is not
-  decided.
+- The top of the mended RTL must be laid out and signed off in every
+  mode, with the own checks on it. `signoff run --release` was not run on
+  the partition of the mended RTL.
+- The capture rounds' check of port moves at S+11 and S+12 still depends
+  on the data in the output stages, like the entry check that failed from
+  seed 3 before commit `69efcb9`.
 - `make checks-hold-buffers-test` with its new case, a gate named as an
   ECO delay cell, was not run, since it needs a partition sign-off
   database in the build folder.
