@@ -518,8 +518,8 @@ strobed.
 at least 8 core_clk cycles with core_clk running. At power-up both must be held
 low together for at least 8 cycles, because ``axi_clk``, whose divider has no
 reset, takes a known phase at the third core_clk edge after the first of them
-is released. After both were held, ``axi_clk`` and the AXI4-Lite outputs are
-defined from the sixth core_clk edge after that release. The outputs are defined from
+is released. After both were held, the AXI port accepts again by the tenth
+core_clk edge after the first edge that samples both pins high. The outputs are defined from
 the sixth core_clk edge after the pin is sampled low. ``trst_n`` acts without a
 clock. With ``test_mode`` high the core and AXI resets act at the first edge
 that samples the pin, and the readies and AXI4-Lite outputs that are ANDed
