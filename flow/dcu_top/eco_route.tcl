@@ -48,13 +48,11 @@ check_placement -verbose
 # Routing
 # ------------------------------------------------------------------------------
 
-# Only the ECO's nets and every signal net of a new or resized cell are routed
-# again, and every other wire stays. A full route of the routed layout took
-# 35 min of global route and 1 h 33 min of detailed route on run dcu_top_31,
-# and its global route took an untouched net round the keep-out (slew 0.46 ns
-# against 0.32 ns). The global router routes only nets without a wire and
-# counts the kept wires as used, and the detailed router keeps routed nets in
-# its first passes.
+# The ECO's nets and every signal net of a new or resized cell lose their
+# wires and guides, and only they are routed globally, round the kept wires.
+# A full global route of the routed layout took an untouched net round the
+# keep-out on run dcu_top_31 (slew 0.46 ns against 0.32 ns), so every other
+# net keeps the guides that its first route followed.
 set reroute {}
 foreach name [lsort -unique $nets] {
   set net [$block findNet $name]
@@ -85,19 +83,35 @@ puts "eco_route: [dict size $reroute] nets to route again, $destroyed wires dest
 
 global_route -congestion_report_file $reports/route_congestion_eco.rpt -verbose
 
-# Every net with a load gets a wire or a guide, or the detailed router leaves
-# it open without a word (17 such nets on run dcu_top_25)
+# Every other wire is destroyed too and the detailed router starts from the
+# guides alone. Routing only the changed nets among the kept wires stopped on
+# run dcu_top_34 in its third pass with DRT-1231 on the pins of two untouched
+# registers, after two passes of 2,451 spacing markers on M1 and M2 all over
+# the die, which the first route of the same guides had not left.
+set others 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr others
+  }
+}
+puts "eco_route: $others more wires destroyed, their guides kept"
+
+# Every net with a load has a guide, or the detailed router leaves it open
+# without a word (17 such nets on run dcu_top_25)
 set unguided 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL" && ![llength [$net getGuides]]} {
-    puts "eco_route: no wire and no guide for [$net getName]"
+  if {![llength [$net getGuides]]} {
+    puts "eco_route: no guide for [$net getName]"
     incr unguided
   }
 }
 if {$unguided} {
-  error "eco_route: $unguided nets have neither a wire nor a guide"
+  error "eco_route: $unguided nets have no guide"
 }
 
 detailed_route -output_drc $reports/route_drc_eco.rpt -verbose 1
