@@ -84,17 +84,23 @@ module dcu_top_tb;
   end
 
   // TCK runs at 50 MHz with edges set apart from core_clk edges, and stops
-  // at tck_stop_level while tck_run is low
+  // at tck_stop_level while tck_run is low. A slip lengthens the next half
+  // period once, which moves every later edge against core_clk.
   logic tck_run;
   logic tck_stop_level;
+  real  tck_slip;
 
   initial begin
+    real half;
     tck            = 1'b0;
     tck_run        = 1'b1;
     tck_stop_level = 1'b0;
+    tck_slip       = 0.0;
     #0.25;
     forever begin
-      #10;
+      half     = 10.0 + tck_slip;
+      tck_slip = 0.0;
+      #(half);
       if (tck_run || tck != tck_stop_level)
         tck = ~tck;
     end
@@ -1528,11 +1534,14 @@ module dcu_top_tb;
   endtask
 
   // Update-DR to Run-Test/Idle. The register updates on the falling edge in
-  // Update-DR, which dr_update_fall marks for the timing checks.
-  event dr_update_fall;
+  // Update-DR, which dr_update_fall marks for the timing checks, and
+  // dr_update_edge holds the last core edge before it.
+  event   dr_update_fall;
+  longint dr_update_edge;
 
   task automatic tap_leave_update_dr();
     @(negedge tck);
+    dr_update_edge = cycle;
     -> dr_update_fall;
     tms = 1'b0;
     tdi = 1'b0;
@@ -1714,9 +1723,11 @@ module dcu_top_tb;
   endtask
 
   // The entry is taken as changing from the start of the EVENT_HI write,
-  // because the sequencer can write the map before the response arrives
+  // because the sequencer can write the map before the response arrives.
+  // With offer_edge set, EVENT_HI is offered in the cycle after that edge.
   task automatic push_event(input logic release_entry, input int h, input logic [10:0] index,
-                            input logic [12:0] block, input logic writable, output logic accepted);
+                            input logic [12:0] block, input logic writable, output logic accepted,
+                            input longint offer_edge = 0);
     logic [1:0] resp;
     logic [7:0] tag;
 
@@ -1730,6 +1741,10 @@ module dcu_top_tb;
     if (!release_entry)
       block_released[h][int'(block)] = 1'b0;
     widen_outstanding(h);
+    while (cycle < offer_edge - 1)
+      @(negedge core_clk);
+    if (offer_edge > 0 && cycle >= offer_edge)
+      fail($sformatf("bench: EVENT_HI offered after edge %0d, not after edge %0d", cycle, offer_edge));
     axi_write(REG_EVENT_HI, {8'd0, tag, 3'd0, block}, resp);
     accepted = resp == RESP_OKAY;
     if (resp != RESP_OKAY && resp != RESP_SLVERR)
@@ -3307,11 +3322,60 @@ module dcu_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // SRAM write log
+  // ---------------------------------------------------------------------------
+
+  localparam logic [63:0] WORD_ONES = '1;
+
+  task automatic trace_start();
+    fakeram_256x64_trace::trace_clear();
+    fakeram_256x64_trace::trace_on = 1'b1;
+  endtask
+
+  task automatic trace_stop();
+    fakeram_256x64_trace::trace_on = 1'b0;
+  endtask
+
+  function automatic int trace_size();
+    return fakeram_256x64_trace::write_time.size();
+  endfunction
+
+  // SRAM of a logged write, numbered 2 x partition + SRAM
+  function automatic int trace_sram(input int i);
+    return fakeram_256x64_trace::write_instance[i];
+  endfunction
+
+  // Core edge of a logged write, numbered as cycle counts them
+  function automatic longint trace_edge(input int i);
+    return longint'($floor(fakeram_256x64_trace::write_time[i] / period_ns + 1.0));
+  endfunction
+
+  function automatic logic [7:0] trace_address(input int i);
+    return fakeram_256x64_trace::write_address[i];
+  endfunction
+
+  function automatic logic [63:0] trace_data(input int i);
+    return fakeram_256x64_trace::write_data[i];
+  endfunction
+
+  // Edge of the first logged write of an entry value into partition p
+  function automatic longint entry_write_edge(input int p, input logic [10:0] index, input logic [15:0] entry);
+    for (int i = 0; i < trace_size(); i++)
+      if (trace_sram(i) == 2 * p + int'(index[10]) && trace_address(i) == index[9:2] &&
+          trace_data(i)[16 * index[1:0] +: 16] == entry)
+        return trace_edge(i);
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Run: memory BIST through the TAP
   // ---------------------------------------------------------------------------
 
   localparam logic [7:0] BIST_PARTITIONS = 8'hA5;
   localparam int         MARCH_CYCLES    = 2560;
+
+  // Five writes of March C- and one of the map clear for every word
+  localparam int         BIST_WRITES     = 6 * 256;
 
   function automatic void clear_closed();
     for (int h = 0; h < NUM_HOSTS; h++)
@@ -3466,20 +3530,8 @@ module dcu_top_tb;
     reg_write(REG_IRQ_STATUS, 32'h4);
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
-    // A start during the map clear after a core reset runs BIST once, and the
-    // ports open when its own map clear ends
-    tap_ir(IR_MBIST_CTRL);
-    core_rst_n = 1'b0;
-    wait_cycles(RESET_EDGES + 4);
-    tap_dr_hold(32'hFF, 8);
-    core_rst_n = 1'b1;
-    clear_closed();
-    tap_dr_update();
-    start = cycle;
-    value = '0;
-    while (value[7:0] != 8'hFF && cycle - start < 6000)
-      reg_read(REG_STATUS, value);
-    $display("STATUS %h about %0d cycles after a start in the map clear", value, cycle - start);
+    run_mbist_in_clear();
+    reg_read(REG_STATUS, value);
     if (value != 32'h00FF_FFFF)
       fail($sformatf("STATUS %h after BIST started in the map clear, expected 00FFFFFF", value));
     check_closed(8'hFF, "BIST started in the map clear");
@@ -3495,6 +3547,103 @@ module dcu_top_tb;
 
     run_mbist_fault();
     run_mbist_drain_updates();
+  endtask
+
+  // Starts during the map clear after a core reset: partitions 0 to 5 by an
+  // Update-DR that falls just after the first edge that samples core_rst_n
+  // high, then partition 7 and partition 6 by one-bit scans later in the
+  // clear. Each BIST must wait for the clear to write every word, and then
+  // drain and run once.
+  task automatic run_mbist_in_clear();
+    logic [31:0] value;
+    logic [31:0] status;
+    longint      released;
+    longint      updates [3];
+    longint      clear_end;
+    longint      engine_start;
+
+    tap_ir(IR_MBIST_CTRL);
+    core_rst_n = 1'b0;
+    wait_cycles(RESET_EDGES + 4);
+    tap_dr_hold(32'h3F, 8);
+    clear_closed();
+    fork
+      tap_dr_update();
+      begin
+        @(negedge tck);
+        released = longint'($floor(($realtime + 40.0) / period_ns + 0.5));
+        while (cycle < released - 1)
+          @(negedge core_clk);
+        core_rst_n = 1'b1;
+        trace_start();
+      end
+    join
+    updates[0] = dr_update_edge;
+    tap_dr(32'h1, 1, value);
+    updates[1] = dr_update_edge;
+    tap_dr(32'h0, 1, value);
+    updates[2] = dr_update_edge;
+
+    status = '0;
+    while (status[23:16] != 8'hFF && cycle - released < 6000)
+      reg_read(REG_STATUS, status);
+    trace_stop();
+    $display("STATUS %h about %0d cycles after the core reset ended, with starts in the map clear",
+             status, cycle - released);
+
+    // Every SRAM: the clear ascends through all 256 words, then March C-
+    // ascends through them writing zero before its first write of ones
+    clear_end    = -1;
+    engine_start = -1;
+    for (int sram = 0; sram < 2 * NUM_HOSTS; sram++) begin
+      int     next_word;
+      int     passes;
+      longint first_pass_end;
+      longint ones_edge;
+
+      next_word      = 0;
+      passes         = 0;
+      first_pass_end = -1;
+      ones_edge      = -1;
+      for (int i = 0; i < trace_size() && ones_edge < 0; i++) begin
+        if (trace_sram(i) != sram)
+          continue;
+        if (trace_data(i) == WORD_ONES) begin
+          ones_edge = trace_edge(i);
+        end else if (trace_data(i) != '0) begin
+          fail($sformatf("partition %0d SRAM %0d written %h at edge %0d of the map clear",
+                         sram / 2, sram % 2, trace_data(i), trace_edge(i) - released));
+        end else begin
+          next_word = int'(trace_address(i)) == next_word ? next_word + 1 : int'(trace_address(i) == 8'd0);
+          if (next_word == 256) begin
+            passes++;
+            next_word = 0;
+            if (passes == 1)
+              first_pass_end = trace_edge(i);
+          end
+        end
+      end
+      if (ones_edge < 0) begin
+        fail($sformatf("partition %0d SRAM %0d: March C- never wrote ones after a start in the map clear",
+                       sram / 2, sram % 2));
+      end else if (passes < 2) begin
+        fail($sformatf("partition %0d SRAM %0d: March C- wrote ones at edge %0d after %0d ascending passes of zeros, not 2, so BIST took the SRAM before the map clear ended",
+                       sram / 2, sram % 2, ones_edge - released, passes));
+      end
+      if (clear_end < 0 || first_pass_end > clear_end)
+        clear_end = first_pass_end;
+      if (engine_start < 0 || ones_edge < engine_start)
+        engine_start = ones_edge;
+    end
+    fakeram_256x64_trace::trace_clear();
+
+    $display("starts in the map clear: Update-DR after edges %0d, %0d and %0d of the reset release, clear ended at %0d, first write of ones at %0d",
+             updates[0] - released, updates[1] - released, updates[2] - released, clear_end - released,
+             engine_start - released);
+    for (int u = 0; u < 3; u++)
+      if (updates[u] < released || updates[u] >= clear_end)
+        fail($sformatf("bench: Update-DR after edge %0d of the reset release, outside the map clear (edges 0 to %0d)",
+                       updates[u] - released, clear_end - released));
   endtask
 
   // A stuck-at-1 cell planted in word FAULT_WORD of every SRAM fails BIST in
@@ -3635,6 +3784,16 @@ module dcu_top_tb;
   localparam int DRAIN_HOST  = 2;
   localparam int DRAIN_OTHER = 5;
 
+  // STATUS of a partition whose BIST start was taken and whose map clear has
+  // not ended
+  task automatic expect_bist_pending(input int h, input string phase);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value[h] || value[16 + h] || value[24 + h])
+      fail($sformatf("STATUS %h %s: partition %0d map_ready %0d, mbist_done %0d, mbist_fail %0d, expected all low",
+                     value, phase, h, value[h], value[16 + h], value[24 + h]));
+  endtask
+
   task automatic run_mbist_drain_updates();
     logic [31:0] value;
     logic [31:0] queue;
@@ -3644,6 +3803,8 @@ module dcu_top_tb;
     longint      start;
     longint      reached;
     longint      completed;
+    longint      released;
+    int          writes [2];
 
     core_rst_n = 1'b0;
     wait_cycles(12);
@@ -3670,9 +3831,13 @@ module dcu_top_tb;
                      DRAIN_HOST, host_channel_count[DRAIN_HOST] - reached, device_accesses(DRAIN_HOST)));
     wait_cycles(100);
 
-    // BIST start, then an add to each partition
+    // BIST start, then an add to each partition. STATUS is read throughout
+    // the drain.
+    trace_start();
     tap_dr(32'(1 << DRAIN_HOST), 8, value);
-    wait_cycles(50);
+    start = cycle;
+    while (cycle - start < 50)
+      expect_bist_pending(DRAIN_HOST, "after the start, host holding completions");
     ack_log.delete();
     held_tag = next_event_tag;
     add_slot(DRAIN_HOST, 1);
@@ -3696,13 +3861,40 @@ module dcu_top_tb;
       fail($sformatf("STATUS %h with BIST pending in partition %0d, expected done and map_ready clear",
                      value, DRAIN_HOST));
 
-    // BIST once the host takes its completions
+    // BIST once the host takes its completions. map_ready stays low until
+    // mbist_done is set, and March C- and the map clear have written every
+    // word by then.
     host_cpl_hold[DRAIN_HOST] = 1'b0;
+    released = cycle;
     start = cycle;
     value = '0;
-    while (!value[16 + DRAIN_HOST] && cycle - start < 6000)
+    while (!value[16 + DRAIN_HOST] && cycle - start < 6000) begin
       reg_read(REG_STATUS, value);
+      if (!value[16 + DRAIN_HOST] && value[DRAIN_HOST])
+        fail($sformatf("STATUS %h: partition %0d map_ready set before its BIST and map clear ended",
+                       value, DRAIN_HOST));
+    end
+    trace_stop();
     $display("partition %0d BIST done %0d cycles after its host took its completions", DRAIN_HOST, cycle - start);
+    if (value[16 + DRAIN_HOST] && (!value[DRAIN_HOST] || !value[8 + DRAIN_HOST]))
+      fail($sformatf("STATUS %h: partition %0d mbist_done set without map_ready and map_empty", value, DRAIN_HOST));
+    writes = '{0, 0};
+    for (int i = 0; i < trace_size(); i++) begin
+      if (trace_sram(i) / 2 != DRAIN_HOST)
+        continue;
+      if (trace_edge(i) <= released && trace_data(i) == WORD_ONES)
+        fail($sformatf("partition %0d SRAM %0d written with ones at edge %0d, before its host took its completions at edge %0d",
+                       DRAIN_HOST, trace_sram(i) % 2, trace_edge(i), released));
+      if (trace_edge(i) > released)
+        writes[trace_sram(i) % 2]++;
+    end
+    fakeram_256x64_trace::trace_clear();
+    $display("partition %0d SRAM writes from the host's release to mbist_done: %0d and %0d",
+             DRAIN_HOST, writes[0], writes[1]);
+    for (int sram = 0; sram < 2; sram++)
+      if (writes[sram] < BIST_WRITES)
+        fail($sformatf("partition %0d SRAM %0d: mbist_done read after %0d writes, fewer than the %0d of March C- and the map clear",
+                       DRAIN_HOST, sram, writes[sram], BIST_WRITES));
     if (!value[16 + DRAIN_HOST])
       fail($sformatf("BIST of partition %0d never done after its host took its completions (STATUS %h)",
                      DRAIN_HOST, value));
@@ -4042,6 +4234,164 @@ module dcu_top_tb;
     set_bist_before_release(6, 12);
     $display("FIGURE mbist_start_core_edges %0d", longest_start());
     $display("FIGURE mbist_port_closed_cycles %0d", longest_closed());
+
+    run_update_race();
+  endtask
+
+  // Round r adds an entry to empty partition r + 1 so that it reaches the map
+  // port RACE_FIRST + r edges from that partition's BIST start, the edge
+  // after which its host port is closed. The entry lies in word 0 of SRAM 0,
+  // which March C- writes first, so SRAM 1 sees only BIST and its map clear.
+  localparam int          RACE_ROUNDS = 5;
+  localparam int          RACE_FIRST  = -3;
+  localparam logic [10:0] RACE_INDEX  = 11'd1;
+
+  function automatic logic [12:0] race_block(input int p);
+    return 13'h1A40 + 13'(p);
+  endfunction
+
+  task automatic run_update_race();
+    logic [31:0] value;
+    logic [7:0]  control;
+    logic        accepted;
+    longint      latency;
+    longint      offered  [RACE_ROUNDS];
+    longint      arrival  [RACE_ROUNDS];
+    longint      start_at [RACE_ROUNDS];
+    longint      start;
+
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr('0, 8, value);
+    trace_start();
+
+    // Latency from the offer of EVENT_HI, on an axi_clk edge, to the
+    // acceptance at the map port of an idle partition
+    offered[0] = cycle + 20;
+    if (!axi_edge_at(offered[0] + 1))
+      offered[0]++;
+    push_event(1'b0, 0, RACE_INDEX, race_block(0), 1'b1, accepted, offered[0]);
+    wait_acks(200);
+    latency = entry_write_edge(0, RACE_INDEX, entry_value(race_block(0), 1'b1, 1'b1, 1'b0)) - 2 - offered[0];
+    $display("add accepted %0d edges after EVENT_HI was offered", latency);
+    if (latency < 1 || latency > 20) begin
+      fail($sformatf("bench: add accepted %0d edges after EVENT_HI was offered", latency));
+      return;
+    end
+
+    // Each round parks its scan in Pause-DR, then offers the add against the
+    // falling tck edge of Update-DR. That edge keeps its axi_clk phase, so
+    // tck slips by a core cycle when the offer needs the other one.
+    control = '0;
+    for (int r = 0; r < RACE_ROUNDS; r++) begin
+      control[r + 1] = 1'b1;
+      tap_dr_hold({24'd0, control}, 8);
+      fork
+        tap_dr_update();
+        begin
+          longint first_edge;
+          @(negedge tck);
+          first_edge = longint'($floor(($realtime + 40.0) / period_ns + 0.5)) + 1;
+          arrival[r] = first_edge + start_edges[r + 1] - 1 + RACE_FIRST + r;
+          if (!axi_edge_at(arrival[r] - latency + 1)) begin
+            tck_slip = period_ns;
+            arrival[r]++;
+          end
+          offered[r] = arrival[r] - latency;
+          push_event(1'b0, r + 1, RACE_INDEX, race_block(r + 1), 1'b1, accepted, offered[r]);
+          if (!accepted)
+            fail($sformatf("add for partition %0d refused", r + 1));
+        end
+        begin
+          @(dr_update_fall);
+          start_at[r] = -1;
+          for (int edges = 1; edges <= 6 * START_EDGES && start_at[r] < 0; edges++) begin
+            @(posedge core_clk);
+            #(period_ns / 4.0);
+            if (!host_req_ready[r + 1])
+              start_at[r] = cycle;
+          end
+        end
+      join
+      if (start_at[r] < 0)
+        fail($sformatf("host %0d port still open %0d core edges after its BIST start", r + 1, 6 * START_EDGES));
+    end
+
+    // The last add can wait for the end of its partition's BIST
+    start = cycle;
+    value = '0;
+    while ((value[23:16] & control) != control && cycle - start < 6000)
+      reg_read(REG_STATUS, value);
+    wait_acks(1000);
+    trace_stop();
+    if ((value[23:16] & control) != control || (value[31:24] & control) != '0)
+      fail($sformatf("STATUS %h after BIST with adds at its start, expected done and no fail in partitions %h",
+                     value, control));
+
+    for (int r = 0; r < RACE_ROUNDS; r++) begin
+      int          p;
+      int          engine_writes;
+      logic        slot_taken;
+      longint      written;
+      longint      engine_first;
+      longint      engine_last;
+      longint      last_edge;
+      logic [15:0] entry;
+      logic [15:0] last_entry;
+
+      p       = r + 1;
+      entry   = entry_value(race_block(p), 1'b1, 1'b1, 1'b0);
+      written = entry_write_edge(p, RACE_INDEX, entry);
+      engine_writes = 0;
+      engine_first  = -1;
+      engine_last   = -1;
+      slot_taken    = 1'b0;
+      last_edge     = -1;
+      last_entry    = '0;
+      for (int i = 0; i < trace_size(); i++) begin
+        if (trace_sram(i) == 2 * p + 1) begin
+          engine_writes++;
+          if (engine_first < 0)
+            engine_first = trace_edge(i);
+          engine_last = trace_edge(i);
+          if (trace_edge(i) == written)
+            slot_taken = 1'b1;
+        end
+        if (trace_sram(i) == 2 * p && trace_address(i) == RACE_INDEX[9:2]) begin
+          last_edge  = trace_edge(i);
+          last_entry = trace_data(i)[16 * RACE_INDEX[1:0] +: 16];
+        end
+      end
+      if (arrival[r] - start_at[r] != RACE_FIRST + r)
+        fail($sformatf("bench: add for partition %0d arrives at edge %0d of its BIST start, not %0d",
+                       p, arrival[r] - start_at[r], RACE_FIRST + r));
+      if (written < 0) begin
+        fail($sformatf("partition %0d: add arriving at edge %0d of the BIST start never written, BIST and its clear wrote SRAM 1 at edges %0d to %0d",
+                       p, arrival[r] - start_at[r], engine_first - start_at[r], engine_last - start_at[r]));
+        continue;
+      end
+      $display("partition %0d: add arrives at edge %0d of the BIST start, written at %0d; BIST and its clear write SRAM 1 at %0d to %0d, %0d words",
+               p, arrival[r] - start_at[r], written - start_at[r], engine_first - start_at[r],
+               engine_last - start_at[r], engine_writes);
+      if (written - 2 < arrival[r])
+        fail($sformatf("bench: add for partition %0d written at edge %0d, before it could arrive",
+                       p, written - start_at[r]));
+      if (engine_writes != BIST_WRITES)
+        fail($sformatf("partition %0d: BIST and its map clear wrote SRAM 1 %0d times, not %0d",
+                       p, engine_writes, BIST_WRITES));
+      if (slot_taken)
+        fail($sformatf("partition %0d: SRAM 1 written at edge %0d of the BIST start, the write slot of the add",
+                       p, written - start_at[r]));
+      if (written >= engine_first && written <= engine_last)
+        fail($sformatf("partition %0d: add written at edge %0d of the BIST start, while BIST or its map clear wrote the SRAMs",
+                       p, written - start_at[r]));
+      else if (written < engine_first && (last_edge <= written || last_entry != '0))
+        fail($sformatf("partition %0d: add written at edge %0d before BIST, entry %h after the map clear",
+                       p, written - start_at[r], last_entry));
+      else if (written > engine_last && (last_edge != written || last_entry != entry))
+        fail($sformatf("partition %0d: add written at edge %0d after the map clear, entry %h at the end",
+                       p, written - start_at[r], last_entry));
+    end
+    fakeram_256x64_trace::trace_clear();
   endtask
 
   // ---------------------------------------------------------------------------

@@ -14,6 +14,30 @@ package fakeram_256x64_fault;
   int          planted_bit     [16];
 endpackage
 
+// Write log for the memory BIST runs, one entry per SRAM write while on
+package fakeram_256x64_trace;
+  bit          trace_on = 1'b0;
+  int          write_instance [$];
+  realtime     write_time     [$];
+  logic [7:0]  write_address  [$];
+  logic [63:0] write_data     [$];
+
+  function automatic void trace_write(input int instance_number, input realtime at,
+                                      input logic [7:0] address, input logic [63:0] data);
+    write_instance.push_back(instance_number);
+    write_time.push_back(at);
+    write_address.push_back(address);
+    write_data.push_back(data);
+  endfunction
+
+  function automatic void trace_clear();
+    write_instance.delete();
+    write_time.delete();
+    write_address.delete();
+    write_data.delete();
+  endfunction
+endpackage
+
 // A write replaces the word (the platform model ORs it in), and a cycle
 // without enable leaves the read port unknown, as the macro does
 module fakeram_256x64 (
@@ -24,6 +48,10 @@ module fakeram_256x64 (
   input  wire        clk,
   input  wire        ce_in
 );
+
+  // Imported by name, since Icarus takes no package scope in a statement
+  import fakeram_256x64_trace::trace_on;
+  import fakeram_256x64_trace::trace_write;
 
   reg [63:0] mem [0:255];
 
@@ -56,6 +84,10 @@ module fakeram_256x64 (
     end
     instance_number = partition >= 0 && sram >= 0 ? 2 * partition + sram : -1;
   end
+
+  always @(posedge clk)
+    if (trace_on && ce_in === 1'b1 && we_in === 1'b1 && instance_number >= 0)
+      trace_write(instance_number, $realtime, addr_in, wd_in);
 
   // Forced between edges, so a read at the next edge already sees it
   always @(negedge clk) begin
