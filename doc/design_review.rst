@@ -580,8 +580,11 @@ The findings are listed below.
        and whose update port is closed for a cycle before the engine starts,
        so the engine starts at u+4 at the earliest. The specification now
        says that the engine waits for an update under way.
-     - Not covered by a run. The drain condition is the guard of the BIST
-       step of the Release protocol models, and no property checks it.
+     - tap run (adds reach empty partitions 1 to 5 at edges -3 to +1 of
+       their BIST starts: each is written and acknowledged, no BIST writes
+       SRAM 1 in an add's write slot, the adds at -3 to 0 are written before
+       March C- and cleared, the add at +1 waits and is written after the
+       map clear, and every BIST passes)
    * - V2
      - Adds acknowledged while a partition drains for BIST are cleared when
        BIST ends, and the fabric manager cannot tell them from adds written
@@ -602,7 +605,12 @@ The findings are listed below.
      - low
      - The Interface defines ``map_ready`` as low from reset or
        ``mbist_start`` until the map clear ends, which is what the RTL does.
-     - Not covered by a run. No run reads STATUS during a drain.
+     - mbist run (STATUS read while host 2 holds its completions with BIST
+       pending, and until ``mbist_done``: ``map_ready``, ``mbist_done`` and
+       ``mbist_fail`` low during the drain, ``map_ready`` low until
+       ``mbist_done`` is read, no write of ones before the host takes its
+       completions, and all 1,536 writes of March C- and the map clear in
+       each SRAM before ``mbist_done``)
    * - V4
      - A control bit whose update lands during the map clear after a core
        reset: the specification did not say whether the clear or the engine
@@ -610,7 +618,10 @@ The findings are listed below.
      - medium
      - No fault in the RTL, which holds the start until the clear ends and
        then drains and runs. The specification now says so.
-     - Not covered by a run.
+     - mbist run (Update-DR 0, 120 and 240 edges after the first edge that
+       samples ``core_rst_n`` high: every SRAM takes the whole map clear and
+       then the whole zero element of March C- before its first write of
+       ones, and every partition passes)
    * - V5
      - A control bit set between the last two edges before the core reset
        ends still starts BIST, against "a bit that is still set when a core

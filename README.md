@@ -202,8 +202,6 @@ records `dcu_part_17`, `dcu_top_31` and `dcu_top_34` give the diagnoses.
 - The capture rounds' check of port moves at S+11 and S+12 still depends
   on the data in the output stages, like the entry check that failed from
   seed 3 before commit `69efcb9`.
-- Review rows V1, V3 and V4 are covered by no run (BIST start against an
-  update under way, STATUS during a drain, a start during the map clear).
 - A full global route of a routed layout runs four rounds of 50 extra
   iterations against overflow (35 to 38 min), drops the spacing rule of
   four clock branch nets and detours nets, where the flow's global route
