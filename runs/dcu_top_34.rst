@@ -104,15 +104,39 @@ of two clock leaf nets with pins over 55 ps of slew. The stage report
 (The three-corner session reads hold with every corner loaded, which mixes
 the generated clocks' latencies; the hold passes time one corner each.)
 
-The ECO's route now keeps every wire except those of the changed nets
-(commit ``64677bd``). It took 144 nets, of which 71 had wires. Its global
-route took a few seconds and ended with no overflow. The detailed route
-keeps the routed nets in its first three passes and still visits the
-whole die in each. Its first pass reported 601 violations at 20%, 1,260
-at 30% and 1,835 at 60%, after 38 min on 12 threads beside the sign-off
-run, and it was stopped there so that the sign-off run had the cores.
-Whether the kept wires and the new cells converge in the later passes is
-not known, and the route must run again from the edited database.
+The ECO's route of commit ``64677bd`` keeps every wire except those of the
+changed nets. It took 144 nets, of which 71 had wires, and its global route
+took a few seconds with no overflow. A first attempt was stopped at 60% of
+the detailed route's first pass so that the sign-off run had the cores. It
+ran again in full from the edited database at commit ``6ded57a`` (05:07 to
+07:39 UTC, 12 threads), and the router's counts after each pass were these:
+
+=========================  ==========  ==========================================
+Pass                       Violations  Time, markers
+=========================  ==========  ==========================================
+0                          3,186       1 h 10 min; metal spacing 1,044 on M1 and
+                                       1,425 on M2, 118 M2 and 122 M4 shorts
+1                          2,451       1 h 08 min; metal spacing 1,042 on M1 and
+                                       1,396 on M2
+2                          stopped     DRT-1231 after 7 min
+=========================  ==========  ==========================================
+
+The first pass counted markers all over the die (601 at 20%, 1,835 at 60%),
+where the ECO moved 84 cells by 1.3 um at most, and the second pass cleared
+almost none of those on M1 and M2. The third pass stopped with::
+
+    [ERROR DRT-1231] Pin u_xbar.g_slice\[2\].u_slice.g_queue\[1\].u_queue.entries\[67\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_xbar.g_slice\[1\].u_slice.g_completion\[5\].u_fifo.entries\[31\]$_DFF_P_/D does not have access point
+
+Neither register is on a changed net, and the nearest ECO cells are 53 um
+and 10.9 um away. The router was not asked for its marker report before
+the last pass, so the markers' shapes were not read and the cause is not
+known. The stored guides of nine sampled untouched nets begin with the same
+shapes in the edited database as in the route's, and no more were compared. Commit
+``a8abaed`` keeps the global route of the changed nets among the kept
+wires, then destroys every other wire, and the detailed router starts from
+the guides alone, as the first route did. That route started at 07:49 UTC
+on 15 threads.
 
 6. Sign-off of the route's layout
 =================================
