@@ -459,53 +459,39 @@ $(TOP_RESULTS)/5_5_path.odb: $(TOP_HASH)/path.sha
 dcu_top-path: $(TOP_RESULTS)/5_5_path.odb
 
 # ==============================================================================
-# 5.6 Port net names and router markers
+# 5.6 Router markers
 # ==============================================================================
 
-# The scan restitch left an internal net named scan_out[132] on run
-# dcu_top_31 when it moved that port to the new end of its chain, and the
-# Verilog writer joined it to the port bus, so the scan shift simulation of
-# the final netlist saw two drivers on that port. Such nets are renamed.
-#
 # Run dcu_top_31's ECO route ended with one M4 spacing marker against the
 # keep-out, at a via that drops an M5 run beside its edge to the M4 jogs at
 # either end. The run moves to a free M5 track away from the keep-out and
 # the jogs follow it. Only that form is repaired: any other marker stops the
 # stage. The swap stages change no wire, so the route's markers still hold.
 top_repair_inputs := $(TOP_RESULTS)/5_5_path.odb $(TOP_REPORTS)/route_drc_eco.rpt $(top_common) \
-                     scripts/port_net_names.py scripts/wire_off_obstruction.py $(TOP_FLOW)/eco_wire_check.tcl
+                     scripts/wire_off_obstruction.py $(TOP_FLOW)/eco_wire_check.tcl
 
 $(TOP_HASH)/repair.sha: $(call top_made,$(top_repair_inputs)) dcu_top-force
 	$(call top_stamp,$(top_repair_inputs),)
 
 $(TOP_RESULTS)/5_6_repair.odb: $(TOP_HASH)/repair.sha
-	@rm -f $@ $(TOP_RESULTS)/5_6_names.odb $(TOP_RESULTS)/5_6_unchecked.odb
-	$(TOP_PYTHON) scripts/port_net_names.py $(TOP_RESULTS)/5_5_path.odb $(TOP_RESULTS)/5_6_names.odb \
-	  > $(TOP_LOGS)/5_6_names.log 2>&1 || { cat $(TOP_LOGS)/5_6_names.log; exit 1; }
-	@grep "^port_net_names:" $(TOP_LOGS)/5_6_names.log
-	$(TOP_OPENROAD) -python scripts/wire_off_obstruction.py $(TOP_FLOW) $(TOP_RESULTS)/5_6_names.odb \
+	@rm -f $@ $(TOP_RESULTS)/5_6_unchecked.odb
+	$(TOP_OPENROAD) -python scripts/wire_off_obstruction.py $(TOP_FLOW) $(TOP_RESULTS)/5_5_path.odb \
 	  $(TOP_REPORTS)/route_drc_eco.rpt $(TOP_RESULTS)/5_6_unchecked.odb $(TOP_REPORTS) \
 	  $(TOP_REPORTS)/eco_wire_boxes.txt > $(TOP_LOGS)/5_6_wire.log 2>&1 || { cat $(TOP_LOGS)/5_6_wire.log; exit 1; }
 	@grep "^wire_off_obstruction:" $(TOP_LOGS)/5_6_wire.log
 	TOP_WIRE_OUT=5_6_unchecked $(TOP_OPENROAD) -log $(TOP_LOGS)/5_6_wire_check.log $(TOP_FLOW)/eco_wire_check.tcl \
 	  > /dev/null || { grep "eco_wire_check" $(TOP_LOGS)/5_6_wire_check.log; exit 1; }
 	@grep "^eco_wire_check:" $(TOP_LOGS)/5_6_wire_check.log
-	$(TOP_PYTHON) scripts/port_net_names.py --check $(TOP_RESULTS)/5_6_unchecked.odb > $(TOP_LOGS)/5_6_names_check.log 2>&1 \
-	  || { cat $(TOP_LOGS)/5_6_names_check.log; exit 1; }
 	mv $(TOP_RESULTS)/5_6_unchecked.odb $@
-	rm -f $(TOP_RESULTS)/5_6_names.odb
 
 dcu_top-repair: $(TOP_RESULTS)/5_6_repair.odb
 
-# Both checks must fail on the stage's input, where the clash and the
-# marker stand
+# The check must fail on the stage's input, where the marker stands
 dcu_top-repair-test: $(TOP_RESULTS)/5_6_repair.odb
-	! $(TOP_PYTHON) scripts/port_net_names.py --check $(TOP_RESULTS)/5_5_path.odb > $(TOP_LOGS)/5_6_names_test.log 2>&1
-	grep -q "internal nets named as port bits" $(TOP_LOGS)/5_6_names_test.log
 	! TOP_WIRE_OUT=5_5_path $(TOP_OPENROAD) -log $(TOP_LOGS)/5_6_wire_check_test.log $(TOP_FLOW)/eco_wire_check.tcl \
 	  > /dev/null
 	grep -q "eco_wire_check: box 0 .*: [1-9][0-9]* markers" $(TOP_LOGS)/5_6_wire_check_test.log
-	@echo "dcu_top-repair-test: the name clash and the router's marker are found on the stage's input and not on its output"
+	@echo "dcu_top-repair-test: the router's marker is found on the stage's input and not on its output"
 
 # ==============================================================================
 # 6. Fill, final views and GDS
