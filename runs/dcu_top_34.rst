@@ -136,7 +136,13 @@ shapes in the edited database as in the route's, and no more were compared. Comm
 ``a8abaed`` keeps the global route of the changed nets among the kept
 wires, then destroys every other wire, and the detailed router starts from
 the guides alone, as the first route did. That route started at 07:49 UTC
-on 15 threads.
+on 15 threads, beside a CI run for most of its first pass. The global route
+of the 144 changed nets ended as before, 45,945 more wires were destroyed,
+and the first pass ended with 18,270 markers after 58 min, against 18,219
+in the first route of the same guides. The route was stopped at 08:53 in
+its second pass, since at the first route's pace (section 4) it could not
+end before the session stopped, so the ECO's routed layout is still to be
+made.
 
 6. Sign-off of the route's layout
 =================================

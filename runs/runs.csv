@@ -49,5 +49,6 @@ dcu_part_17,dcu_part,signoff,12.1,0.0,10.8,0,0,3694,"first build of the mended R
 dcu_top_32,dcu_top,hold (not routed),not measured,not measured,not measured,not run,not run,7126,"top on dcu_part_17's views: hold stage stopped on EST-0104 in its setup guard (commit 21fe7b6 mends it); a copy ran to global route (setup +0.5 ps at SS on estimates) and was stopped in its detailed route"
 dcu_part_18,dcu_part,signoff,20.2,0.0,7.0,0,0,3619,"outline held at 91.368 x 91.530 um (commit b8c119a): first sign-off failed gatesim from seed 3 (the bench expected a change at an empty channel output stage); with the entry fix of commit 69efcb9 SIGNOFF PASS 30 passed at commit 4bc214d"
 dcu_top_33,dcu_top,global route (not routed),-255.4,not measured,18.9,0,not run,7024,"top on dcu_part_18's views from commit 338adc1: setup -255.4 ps at SS after the tree stage (fm_irq from held_q, the core_clk reset ANDed into the AXI outputs); commit 370861f mends the RTL and the top was started again and not finished in the session"
-dcu_top_34,dcu_top,route (ECO not routed),-13.6,not measured,-8.2,0,0,7190,"top of the mended RTL on dcu_part_18's views at commit 1996999 (scan_en held at 1 in the shift constraints again, unset in the shift repair passes): detailed route 3 h 32 min, 0 violations; sign-off of the route's layout before the ECO: SIGNOFF FAIL, setup -13.6 ps at SS (4 endpoints), shift setup -9.6 ps, hold -8.2 ps at FF (9 endpoints), shift hold met, clock slew 96.0 ps at TT on the falling-edge TAP registers, slew row of run dcu_top_31 no longer matched, 27 checks passed; ECO edits made (71 delay cells), its route of the changed nets stopped in its first pass (1,835 violations at 60%)"
+dcu_top_34,dcu_top,route (ECO not routed),-13.6,not measured,-8.2,0,0,7190,"top of the mended RTL on dcu_part_18's views at commit 1996999 (scan_en held at 1 in the shift constraints again, unset in the shift repair passes): detailed route 3 h 32 min, 0 violations; sign-off of the route's layout before the ECO: SIGNOFF FAIL, setup -13.6 ps at SS (4 endpoints), shift setup -9.6 ps, hold -8.2 ps at FF (9 endpoints), shift hold met, clock slew 96.0 ps at TT on the falling-edge TAP registers, slew row of run dcu_top_31 no longer matched, 27 checks passed; ECO edits made (71 delay cells); its route of the changed nets among the kept wires left 3,186 and 2,451 violations after two passes and stopped on DRT-1231 (commit 6ded57a), and its route from the kept guides with every wire destroyed (commit a8abaed) read 18,270 after its first pass and was stopped in the second"
 dcu_part_18,dcu_part,release,20.2,0.0,7.0,0,0,3619,"signoff run --release on run dcu_part_18's layout at commit 64677bd: SIGNOFF PASS 30 passed"
+dcu_part_18,dcu_part,release,20.2,0.0,7.0,0,0,3619,"signoff run --release on run dcu_part_18's layout at commit f5d133b, with the bench's checks of review rows V1, V3 and V4: SIGNOFF PASS 30 passed"

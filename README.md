@@ -29,7 +29,9 @@ The partition of the mended RTL is **signed off**: run dcu_part_18
 (record `dcu_part_17`) ends SIGNOFF PASS with 30 checks passed at commit
 `4bc214d`, with setup +20.2 ps at SS and hold +7.0 ps at FF, and
 `signoff run --release` on the same layout ends SIGNOFF PASS with 30
-checks passed at commit `64677bd`.
+checks passed at commit `64677bd`, and again at commit `f5d133b` with the
+bench's checks of review rows V1, V3 and V4 (gate-level simulation 22 of
+22, mutants 29 of 30 with survivor 28).
 
 The top of the mended RTL is **not signed off**. Run dcu_top_34 (record
 `dcu_top_34`, commit `1996999`) is routed with no violation. A sign-off run
@@ -43,10 +45,23 @@ a buffer there). Its electrical check no longer finds the slew miss of
 run dcu_top_31, so that row was removed from `tb/pending`, and its
 record check finds 254 excepted endpoints against the 250 recorded for run
 dcu_top_31. Shift hold, DRC, LVS, IR drop, routing and gate-level
-simulation pass. The setup and hold misses are what the ECO repairs: its edits (71 hold cells at FF, setup +15.0 ps at SS
-in its own timing) are made, but its route of the changed nets was
-stopped in its first pass, so the threshold, clock flavour and repair
-stages, the final layout and its sign-off are not run.
+simulation pass. The setup and hold misses are what the ECO repairs: its
+edits (71 hold cells at FF, setup +15.0 ps at SS in its own timing) are
+made, but its route is not finished. Routing only the changed nets among
+the kept wires (commit `64677bd`, run at `6ded57a`) left 2,451 markers
+after two passes and stopped on DRT-1231 at two untouched register pins.
+Since commit `a8abaed` the ECO route destroys every other wire after the
+changed nets' global route and starts the detailed router from the kept
+guides, as the first route did. Its first pass ended with 18,270
+markers, against 18,219 in the first route, and it was stopped in its
+second pass because it could not end within the session. The threshold,
+clock flavour and repair stages, the final layout and its sign-off are
+not run.
+
+The bench checks review rows V1, V3 and V4 in its tap and mbist runs
+since commit `fd33d12` (adds that meet a BIST start, STATUS during a
+drain, starts during the map clear). CI passed with them at commit
+`f5d133b`, and the partition's `--release` run below was made with them.
 
 The top's last sign-off of a finished layout, run dcu_top_31 (record
 `dcu_top_31`), is of the RTL before the mends (commit `919a0c7`): SIGNOFF
@@ -140,7 +155,7 @@ command counts as signed off.
 | `make dcu_top-eco` | the timing ECO on the routed top: clock trims at SS, setup and electrical repair, hold at FF and SS, then a route of the changed nets with every other wire kept; the path to the final layout since run dcu_top_25 (`TOP_FINISH_IN=5_route` finishes the route's layout instead). `make dcu_top-eco-edit` stops before the route, and a route that was stopped starts again from the edited database |
 | `make dcu_top-vt` | the last timing fixes on the ECO's routed layout: cells on the data paths of the hold misses at FF swapped to a slower threshold flavour, and of the setup misses at SS to a faster one, each swap guarded by the other corner's slack; the flavours share one footprint, so no wire changes and the routed parasitics stay exact. `TOP_FINISH_IN=5_4_vt` finishes this stage's layout without the stages after it, `TOP_FINISH_IN=5_3_eco` the ECO's without it |
 | `make dcu_top-path` | clock flavour trims after the swaps, with no wire changed: first a hold pass at FF, in which the capture register of a hold miss under 3 ps comes earlier by faster flavours of its leaf buffer and the clock cells above it that clock at most 64 registers (or a partition that launches the miss comes later, while its inputs keep their hold in every mode), each swap checked at SS for the captured and launched setup; then the clock buffer of a lone register at either end of the flat core_clk spread takes another flavour while the spread exceeds 96 ps, and the launch register of a setup miss at SS comes earlier by faster flavours of the clock buffers and gates above it (or a partition's clock later, by the buffers that clock it alone) while every register below keeps its captured setup at SS; sessions at FF in every mode stop the stage if hold falls under 3 ps; reports at every corner in every mode |
-| `make dcu_top-repair`, `make dcu_top-repair-test` | after the clock flavour stage, with no timing change: internal nets under a port bit's name renamed, and the ECO route's spacing marker at the keep-out repaired by moving the net's M5 run to a free track, checked by the router's checker; `make dcu_top-final` finishes this stage's layout. The test finds the name clash and the marker on the stage's input |
+| `make dcu_top-repair`, `make dcu_top-repair-test` | after the clock flavour stage, with no timing change: the ECO route's spacing marker at the keep-out repaired by moving the net's M5 run to a free track, checked by the router's checker; `make dcu_top-final` finishes this stage's layout. The test finds the marker on the stage's input. The renaming of internal nets under a port bit's name (`scripts/port_net_names.py`) was part of this stage up to commit `f5d133b` and is outside the build since |
 | `make ir-maps`, `make dcu_part-ir-maps`, `make dcu_top-ir-maps`, `make ir-maps-test` | the IR maps of both workloads and rails into each level's views, with the per-rail sum against 3% (run record `ir_maps`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks |
 | `make checks` | flat timing, flat core_clk skew, SLVT share and hold-buffer area on both levels' final netlists |
@@ -187,18 +202,20 @@ records `dcu_part_17`, `dcu_top_31` and `dcu_top_34` give the diagnoses.
   --release`. Its routed layout before the ECO misses setup by 13.6 ps at
   SS and hold by 8.2 ps at FF on a few endpoints, which the ECO's edits
   address.
-- The ECO now routes only the changed nets and keeps every other wire
-  (commit `64677bd`). Its first such route, on run dcu_top_34, had not
-  ended when the session stopped. Earlier routes of this kind stopped on
-  DRT-1231 at untouched flop pins (runs dcu_top_16 and dcu_top_19).
+- The ECO route takes about as long as the first detailed route (3 h 32
+  min on 12 threads on run dcu_top_34), since it starts from the guides
+  with every wire destroyed (commit `a8abaed`). Routing only the changed
+  nets among the kept wires left markers all over the die and stopped on
+  DRT-1231 at untouched register pins (runs dcu_top_16, dcu_top_19 and
+  dcu_top_34), and the cause of those markers was not found.
 - The tree stage builds no tree below the TCK inverter that clocks the
   TAP's falling-edge registers, whose clock pins read 96.0 ps of slew at
   TT against 60 ps on run dcu_top_34. The ECO's slew step buffers that net
   on this run; the tree stage should.
-- Whether the repair stage's wire move and net renaming are still needed
-  on the new layout is known only once its ECO is routed. Scripts that the
-  new layout does not need are to leave the build, with the commit at
-  which they run named here.
+- Whether the repair stage's wire move is still needed on the new layout
+  is known only once its ECO is routed. With no marker left by the route
+  the stage copies the layout, and it is then to leave the build as the
+  net renaming did.
 - The capture rounds' check of port moves at S+11 and S+12 still depends
   on the data in the output stages, like the entry check that failed from
   seed 3 before commit `69efcb9`.
@@ -207,10 +224,12 @@ records `dcu_part_17`, `dcu_top_31` and `dcu_top_34` give the diagnoses.
   four clock branch nets and detours nets, where the flow's global route
   of the same placement converges in 3 iterations (review row C6). The
   cause was not found. The ECO no longer runs such a route.
-- The scan restitch leaves an internal net under a port bit's name when it
-  moves a `scan_out` port, and the repair stage renames it on the routed
-  layout. The restitch itself was not changed, since that reruns the top
-  from its tree stage.
+- The scan restitch left an internal net under a port bit's name when it
+  moved a `scan_out` port on run dcu_top_31, which the repair stage renamed
+  up to commit `f5d133b`. Run dcu_top_34's edited database holds no such
+  net (`port_net_names.py --check`), and the restitch itself was not
+  changed. The chain simulation of the final netlist finds the second
+  driver that such a net gives.
 - Mutant 16's proof at the top: closed on the register port region (run
   mutant_16), the row in `tb/pending` keeps the survivor with its proof.
 
