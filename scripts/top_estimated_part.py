@@ -57,11 +57,11 @@ SOUTH_CROSSBAR = [
     ("xbar_req_valid", "output", 1),
     ("xbar_req_channel", "output", 2),
     ("xbar_req_addr", "output", 41),
-    ("xbar_req_tag", "output", 6),
+    ("xbar_req_tag", "output", 7),
     ("xbar_req_opcode", "output", 4),
     ("xbar_credit", "input", 4),
     ("xbar_cpl_valid", "input", 1),
-    ("xbar_cpl_tag", "input", 6),
+    ("xbar_cpl_tag", "input", 7),
     ("xbar_cpl_status", "input", 2),
 ]
 

@@ -286,8 +286,6 @@ records `dcu_part_17`, `dcu_top_31` and `dcu_top_34` give the diagnoses.
 - The four-state bench watches `axi_clk` and the AXI4-Lite outputs from
   the sixth edge after the reset release, because the axi_clk divider has
   no reset and takes its phase after the release.
-- The estimated partition views that CI's top floorplan takes give the
-  crossbar tags 6 bits, where the RTL's `OT_DEPTH` of 96 makes them 7.
 - Partition mutant 28 (number 27 of the draw before the BIST drain
   commit) survives sign-off, whose prover compares SRAM write data in
   every cycle. `make mutant-proof` proves it equivalent at the partition's
