@@ -129,9 +129,26 @@ almost none of those on M1 and M2. The third pass stopped with::
     [ERROR DRT-1231] Pin u_xbar.g_slice\[1\].u_slice.g_completion\[5\].u_fifo.entries\[31\]$_DFF_P_/D does not have access point
 
 Neither register is on a changed net, and the nearest ECO cells are 53 um
-and 10.9 um away. The router was not asked for its marker report before
-the last pass, so the markers' shapes were not read and the cause is not
-known. The stored guides of nine sampled untouched nets begin with the same
+and 10.9 um away. The router's own checker, run afterwards over the whole
+die on the stored layouts (``drt::check_drc -box`` in a session that reads
+the database and the routing layers, 3 threads, about 14 min each), finds
+markers in both:
+
+=======================  =======  ============================================
+Database                 Markers  Kinds
+=======================  =======  ============================================
+``5_route`` (routed)     640      EOL keep-out 431, metal spacing 118, corner
+                                  spacing 40, end of line 38, min width 13;
+                                  365 on M2, 206 on M3
+``5_3_eco_edit``         976      the same kinds, and 127 shorts and 81 min
+                                  area, mostly on nets that the ECO changed
+=======================  =======  ============================================
+
+The detailed route that wrote ``5_route`` ended with none, and sign-off's
+DRC of that layout passes, so the router reads back from the database
+shapes that it did not count when it wrote them. Kept wires carry these
+markers into an incremental route, whose passes then try to mend them all
+over the die. Which stored shapes differ was not traced. The stored guides of nine sampled untouched nets begin with the same
 shapes in the edited database as in the route's, and no more were compared. Commit
 ``a8abaed`` keeps the global route of the changed nets among the kept
 wires, then destroys every other wire, and the detailed router starts from
