@@ -207,7 +207,9 @@ records `dcu_part_17`, `dcu_top_31` and `dcu_top_34` give the diagnoses.
   with every wire destroyed (commit `a8abaed`). Routing only the changed
   nets among the kept wires left markers all over the die and stopped on
   DRT-1231 at untouched register pins (runs dcu_top_16, dcu_top_19 and
-  dcu_top_34), and the cause of those markers was not found.
+  dcu_top_34). The router's checker reads 640 markers on run dcu_top_34's
+  routed layout as stored, which its route did not count and sign-off's
+  DRC passes, and which shapes differ was not traced.
 - The tree stage builds no tree below the TCK inverter that clocks the
   TAP's falling-edge registers, whose clock pins read 96.0 ps of slew at
   TT against 60 ps on run dcu_top_34. The ECO's slew step buffers that net
