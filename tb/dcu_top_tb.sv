@@ -4790,20 +4790,44 @@ module dcu_top_tb;
   endtask
 
   // One capture, with scan_en falling so that its first sampling edge has
-  // the given frame phase and staying low for low_cycles
+  // the given frame phase and staying low for low_cycles.
+  // A port moves at a capture edge only if its output stage holds a request
+  // that the channel then takes. The channels stay not ready through the
+  // shift, and scan_en falls only after a last shift edge that leaves every
+  // port holding a request, so each port must move at S+11. Ready rises with
+  // the fall, when no shift edge can follow.
   task automatic capture_round(input longint frame, input int phase, input int low_cycles, input int round);
     longint fall;
     longint fall_sync;
     longint rise_sync;
     longint last_edge;
+    longint start;
+    logic   found;
     longint expected [$];
     longint moves [$];
 
-    while ((cycle + 2 - frame) % 5 != phase)
+    // Last shift edge with a request at every port
+    start = cycle;
+    found = 1'b0;
+    while (!found) begin
+      while ((cycle + 2 - frame) % 5 != phase)
+        shift_cycles(1);
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      found = 1'b1;
+      for (int m = 0; m < NUM_CHANNELS; m++)
+        if (channel_req_valid[m] !== 1'b1)
+          found = 1'b0;
+      if (!found && cycle - start >= ENTRY_FILL_CYCLES) begin
+        fail($sformatf("capture %0d: no shift edge left a request at every channel port in %0d cycles",
+                       round, ENTRY_FILL_CYCLES));
+        found = 1'b1;
+      end
       shift_cycles(1);
-    channel_ready_percent = 8'd100;
-    shift_cycles(1);
+    end
+
     clear_edge_logs();
+    channel_ready_percent = 8'd100;
     scan_en   = 1'b0;
     fall      = cycle + 1;
     fall_sync = fall + 1;

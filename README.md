@@ -218,9 +218,12 @@ records `dcu_part_17`, `dcu_top_31` and `dcu_top_34` give the diagnoses.
   is known only once its ECO is routed. With no marker left by the route
   the stage copies the layout, and it is then to leave the build as the
   net renaming did.
-- The capture rounds' check of port moves at S+11 and S+12 still depends
-  on the data in the output stages, like the entry check that failed from
-  seed 3 before commit `69efcb9`.
+- The capture rounds' check of port moves at S+12 still depends on the
+  data in the output stages. Since scan_en falls only after a shift edge
+  that leaves a request at every channel port, with the channels not ready
+  until the fall, each port must move at S+11. It moves at S+12 only if
+  its output stage or crossbar queues hold a second request, which no port
+  shows.
 - A full global route of a routed layout runs four rounds of 50 extra
   iterations against overflow (35 to 38 min), drops the spacing rule of
   four clock branch nets and detours nets, where the flow's global route
