@@ -61,7 +61,13 @@ not run.
 The bench checks review rows V1, V3 and V4 in its tap and mbist runs
 since commit `fd33d12` (adds that meet a BIST start, STATUS during a
 drain, starts during the map clear). CI passed with them at commit
-`f5d133b`, and the partition's `--release` run below was made with them.
+`f5d133b`, and the partition's `--release` run above was made with them.
+Since commit `8b7260c` the capture rounds let `scan_en` fall only after a
+shift edge that leaves a request at every channel port, so that each port
+must move at S+11 whatever the traffic left. No `--release` run has read
+that change. Sign-off's gate-level simulation of the partition passes with it
+(`signoff run signoff/dcu_part.toml --only gatesim` at commit `8b7260c`,
+22 of 22).
 
 The top's last sign-off of a finished layout, run dcu_top_31 (record
 `dcu_top_31`), is of the RTL before the mends (commit `919a0c7`): SIGNOFF
@@ -288,6 +294,9 @@ records `dcu_part_17`, `dcu_top_31` and `dcu_top_34` give the diagnoses.
   table entry per partition since memory BIST was added to it, because two
   entries with BIST did not finish within its time limit (Release protocol
   models, section 2.2).
+- The capture rounds' check of the channel ports would see a group gate
+  clocked at S+13 only if the port happened to move there, and no run
+  has planted that fault.
 - The four-state bench watches `axi_clk` and the AXI4-Lite outputs from
   the sixth edge after the reset release, because the axi_clk divider has
   no reset and takes its phase after the release.
