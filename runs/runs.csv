@@ -52,3 +52,4 @@ dcu_top_33,dcu_top,global route (not routed),-255.4,not measured,18.9,0,not run,
 dcu_top_34,dcu_top,route (ECO not routed),-13.6,not measured,-8.2,0,0,7190,"top of the mended RTL on dcu_part_18's views at commit 1996999 (scan_en held at 1 in the shift constraints again, unset in the shift repair passes): detailed route 3 h 32 min, 0 violations; sign-off of the route's layout before the ECO: SIGNOFF FAIL, setup -13.6 ps at SS (4 endpoints), shift setup -9.6 ps, hold -8.2 ps at FF (9 endpoints), shift hold met, clock slew 96.0 ps at TT on the falling-edge TAP registers, slew row of run dcu_top_31 no longer matched, 27 checks passed; ECO edits made (71 delay cells); its route of the changed nets among the kept wires left 3,186 and 2,451 violations after two passes and stopped on DRT-1231 (commit 6ded57a), and its route from the kept guides with every wire destroyed (commit a8abaed) read 18,270 after its first pass and was stopped in the second"
 dcu_part_18,dcu_part,release,20.2,0.0,7.0,0,0,3619,"signoff run --release on run dcu_part_18's layout at commit 64677bd: SIGNOFF PASS 30 passed"
 dcu_part_18,dcu_part,release,20.2,0.0,7.0,0,0,3619,"signoff run --release on run dcu_part_18's layout at commit f5d133b, with the bench's checks of review rows V1, V3 and V4: SIGNOFF PASS 30 passed"
+dcu_part_18,dcu_part,release,20.2,0.0,7.0,0,0,3619,"signoff run --release on run dcu_part_18's layout at commit 932463e, with the capture rounds of commit 8b7260c: SIGNOFF PASS 30 passed (gatesim 22 of 22, mutants 29 of 30 and 20 of 20)"

@@ -29,9 +29,10 @@ The partition of the mended RTL is **signed off**: run dcu_part_18
 (record `dcu_part_17`) ends SIGNOFF PASS with 30 checks passed at commit
 `4bc214d`, with setup +20.2 ps at SS and hold +7.0 ps at FF, and
 `signoff run --release` on the same layout ends SIGNOFF PASS with 30
-checks passed at commit `64677bd`, and again at commit `f5d133b` with the
-bench's checks of review rows V1, V3 and V4 (gate-level simulation 22 of
-22, mutants 29 of 30 with survivor 28).
+checks passed at commit `64677bd`, again at commit `f5d133b` with the
+bench's checks of review rows V1, V3 and V4, and again at commit
+`932463e` with the capture rounds of commit `8b7260c` (gate-level
+simulation 22 of 22, mutants 29 of 30 with survivor 28, each time).
 
 The top of the mended RTL is **not signed off**. Run dcu_top_34 (record
 `dcu_top_34`, commit `1996999`) is routed with no violation. A sign-off run
@@ -64,10 +65,11 @@ drain, starts during the map clear). CI passed with them at commit
 `f5d133b`, and the partition's `--release` run above was made with them.
 Since commit `8b7260c` the capture rounds let `scan_en` fall only after a
 shift edge that leaves a request at every channel port, so that each port
-must move at S+11 whatever the traffic left. No `--release` run has read
-that change. Sign-off's gate-level simulation of the partition passes with it
-(`signoff run signoff/dcu_part.toml --only gatesim` at commit `8b7260c`,
-22 of 22).
+must move at S+11 whatever the traffic left. The partition's `--release`
+run at commit `932463e` read that change, and sign-off's gate-level
+simulation of the top's routed netlist before its ECO passes with it
+(`signoff run signoff/dcu_top.toml --only gatesim -D
+top_out=build/dcu_top_route` at commit `932463e`, 22 of 22).
 
 The top's last sign-off of a finished layout, run dcu_top_31 (record
 `dcu_top_31`), is of the RTL before the mends (commit `919a0c7`): SIGNOFF
