@@ -117,10 +117,14 @@ checks-hold-buffers:
 	@cat $(hold_report)
 
 # Hold buffers upsized to the largest buffer must fail the area limit. A gate
-# with a hold buffer's name or an ECO delay cell's name, and hold buffers of a
-# stage left off the list, must stop the check.
+# with a hold buffer's name or an ECO delay cell's name, hold buffers of a
+# stage left off the list, and a stage report whose area is 0.3 um2 off must
+# stop the check.
 hold_test  := $(CHECK_OUT)/hold_buffer_test
 hold_alone := $(check_make) checks-hold-buffers CHECK_LEVELS=dcu_part
+hold_first := $(subst $(comma), ,$(firstword $(CHECK_PART_STAGES)))
+hold_moved := $(word 1,$(hold_first)),$(word 2,$(hold_first)),$(hold_test)/report_area.txt \
+              $(wordlist 2,9,$(CHECK_PART_STAGES))
 
 checks-hold-buffers-test:
 	@rm -rf $(hold_test) && mkdir -p $(hold_test)
@@ -139,7 +143,11 @@ checks-hold-buffers-test:
 	! $(hold_alone) CHECK_OUT=$(hold_test)/route_only CHECK_PART_STAGES="$(lastword $(CHECK_PART_STAGES))" \
 	    > $(hold_test)/route_only.txt 2>&1
 	grep -q "hold buffers in .* come from no given stage" $(hold_test)/route_only.txt
-	@echo "checks-hold-buffers-test: upsized hold buffers failed, gates named as a hold buffer and as an ECO delay cell and an unlisted stage stopped the check"
+	python3 $(check_cases)/hold_report_area.py $(word 3,$(hold_first)) 0.3 > $(hold_test)/report_area.txt
+	! $(hold_alone) CHECK_OUT=$(hold_test)/report_area CHECK_PART_STAGES="$(hold_moved)" \
+	    > $(hold_test)/report_area.log 2>&1
+	grep -q "adds [0-9]* hold buffers of .* um2 by name, .*report_area.txt reports" $(hold_test)/report_area.log
+	@echo "checks-hold-buffers-test: upsized hold buffers failed, gates named as a hold buffer and as an ECO delay cell, an unlisted stage and a stage report 0.3 um2 off stopped the check"
 
 # ==============================================================================
 # Clock skew

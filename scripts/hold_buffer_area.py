@@ -103,11 +103,14 @@ for before_path, after_path, report_path in args.stage:
         text = handle.read()
     to_um2 = after_block.getDbUnitsPerMicron() ** 2
     new_area = sum(after[name].getMaster().getWidth() * after[name].getMaster().getHeight() / to_um2 for name in new)
-    # A stage of several hold passes reports each pass on a line of its own
+    # A stage of several hold passes reports each pass on a line of its own.
+    # Each line's area is rounded to 0.1 um2, and a top stage's last line adds
+    # the rounded areas of up to three earlier passes to its own, so the sum
+    # may differ by 0.05 um2 per line and 0.15 um2 more. The count is exact.
     if reported := STAGE_REPORT.findall(text):
         count = sum(int(line[0]) for line in reported)
         area = sum(float(line[1]) for line in reported)
-        if len(new) != count or abs(new_area - area) > 0.1:
+        if len(new) != count or abs(new_area - area) > 0.05 * len(reported) + 0.15 + 1e-9:
             sys.exit(f"hold buffer area: {after_path} adds {len(new)} hold buffers of {new_area:.1f} um2 by name, "
                      f"{report_path} reports {count} of {area:.1f} um2")
         source = "equal to the stage report"
