@@ -22,7 +22,7 @@ TOP_SDC_COMMON := constraints/dcu_top_gates.sdc constraints/dcu_top_ports.sdc /o
 TOP_MODES      := func shift capture
 
 .PHONY: dcu_top dcu_top-estimate dcu_top-synth dcu_top-floorplan dcu_top-bumps dcu_top-global-place dcu_top-place \
-        dcu_top-cts dcu_top-global-route dcu_top-route dcu_top-eco-edit dcu_top-eco dcu_top-vt dcu_top-path dcu_top-repair dcu_top-repair-test dcu_top-final dcu_top-scan-check dcu_top-scan-check-test \
+        dcu_top-cts dcu_top-global-route dcu_top-route dcu_top-eco-edit dcu_top-eco dcu_top-vt dcu_top-path dcu_top-final dcu_top-scan-check dcu_top-scan-check-test \
         dcu_top-scan-shift dcu_top-scan-shift-test dcu_top-chains dcu_top-cts-timing dcu_top-final-timing \
         dcu_top-timing dcu_top-congestion dcu_top-picture dcu_top-check dcu_top-check-test \
         dcu_top-early dcu_top-early-floorplan dcu_top-ci dcu_top-bump-sources dcu_top-bump-check \
@@ -459,48 +459,13 @@ $(TOP_RESULTS)/5_5_path.odb: $(TOP_HASH)/path.sha
 dcu_top-path: $(TOP_RESULTS)/5_5_path.odb
 
 # ==============================================================================
-# 5.6 Router markers
-# ==============================================================================
-
-# Run dcu_top_31's ECO route ended with one M4 spacing marker against the
-# keep-out, at a via that drops an M5 run beside its edge to the M4 jogs at
-# either end. The run moves to a free M5 track away from the keep-out and
-# the jogs follow it. Only that form is repaired: any other marker stops the
-# stage. The swap stages change no wire, so the route's markers still hold.
-top_repair_inputs := $(TOP_RESULTS)/5_5_path.odb $(TOP_REPORTS)/route_drc_eco.rpt $(top_common) \
-                     scripts/wire_off_obstruction.py $(TOP_FLOW)/eco_wire_check.tcl
-
-$(TOP_HASH)/repair.sha: $(call top_made,$(top_repair_inputs)) dcu_top-force
-	$(call top_stamp,$(top_repair_inputs),)
-
-$(TOP_RESULTS)/5_6_repair.odb: $(TOP_HASH)/repair.sha
-	@rm -f $@ $(TOP_RESULTS)/5_6_unchecked.odb
-	$(TOP_OPENROAD) -python scripts/wire_off_obstruction.py $(TOP_FLOW) $(TOP_RESULTS)/5_5_path.odb \
-	  $(TOP_REPORTS)/route_drc_eco.rpt $(TOP_RESULTS)/5_6_unchecked.odb $(TOP_REPORTS) \
-	  $(TOP_REPORTS)/eco_wire_boxes.txt > $(TOP_LOGS)/5_6_wire.log 2>&1 || { cat $(TOP_LOGS)/5_6_wire.log; exit 1; }
-	@grep "^wire_off_obstruction:" $(TOP_LOGS)/5_6_wire.log
-	TOP_WIRE_OUT=5_6_unchecked $(TOP_OPENROAD) -log $(TOP_LOGS)/5_6_wire_check.log $(TOP_FLOW)/eco_wire_check.tcl \
-	  > /dev/null || { grep "eco_wire_check" $(TOP_LOGS)/5_6_wire_check.log; exit 1; }
-	@grep "^eco_wire_check:" $(TOP_LOGS)/5_6_wire_check.log
-	mv $(TOP_RESULTS)/5_6_unchecked.odb $@
-
-dcu_top-repair: $(TOP_RESULTS)/5_6_repair.odb
-
-# The check must fail on the stage's input, where the marker stands
-dcu_top-repair-test: $(TOP_RESULTS)/5_6_repair.odb
-	! TOP_WIRE_OUT=5_5_path $(TOP_OPENROAD) -log $(TOP_LOGS)/5_6_wire_check_test.log $(TOP_FLOW)/eco_wire_check.tcl \
-	  > /dev/null
-	grep -q "eco_wire_check: box 0 .*: [1-9][0-9]* markers" $(TOP_LOGS)/5_6_wire_check_test.log
-	@echo "dcu_top-repair-test: the router's marker is found on the stage's input and not on its output"
-
-# ==============================================================================
 # 6. Fill, final views and GDS
 # ==============================================================================
 
 # TOP_FINISH_IN=5_route finishes the route's layout instead of the ECO's,
-# 5_3_eco the ECO's without its threshold swaps, 5_4_vt the swaps without the
-# clock flavour trims, and 5_5_path the trims without the name and marker repairs
-export TOP_FINISH_IN ?= 5_6_repair
+# 5_3_eco the ECO's without its threshold swaps, and 5_4_vt the swaps without
+# the clock flavour trims
+export TOP_FINISH_IN ?= 5_5_path
 
 $(TOP_HASH)/finish.sha: $(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl dcu_top-force
 	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINISH_IN).odb $(TOP_FLOW)/finish.tcl,TOP_FINISH_IN)

@@ -1,6 +1,10 @@
 # ==============================================================================
 # wire_off_obstruction.py : routed wire moved off an obstruction's edge
 # ==============================================================================
+# Outside the build: stage 5.6 of the top flow ran it up to commit 6634d11
+# (make dcu_top-repair), for the ECO route's marker of run dcu_top_31. Run
+# dcu_top_34's ECO route ended with no marker, and the final layout is made
+# from the clock flavour stage since.
 
 import re
 import sys

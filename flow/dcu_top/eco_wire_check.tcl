@@ -1,6 +1,8 @@
 # -----------------------------------------------------------------------------
 # eco_wire_check.tcl : router's checker around the moved wires
 # -----------------------------------------------------------------------------
+# Outside the build: stage 5.6 of the top flow ran it up to commit 6634d11
+# (make dcu_top-repair, make dcu_top-repair-test), after scripts/wire_off_obstruction.py.
 
 source $::env(TOP_FLOW)/load.tcl
 read_db $::env(TOP_RESULTS)/$::env(TOP_WIRE_OUT).odb

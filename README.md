@@ -163,7 +163,7 @@ command counts as signed off.
 | `make dcu_top-eco` | the timing ECO on the routed top: clock trims at SS, setup and electrical repair, hold at FF and SS, then a route of the changed nets with every other wire kept; the path to the final layout since run dcu_top_25 (`TOP_FINISH_IN=5_route` finishes the route's layout instead). `make dcu_top-eco-edit` stops before the route, and a route that was stopped starts again from the edited database |
 | `make dcu_top-vt` | the last timing fixes on the ECO's routed layout: cells on the data paths of the hold misses at FF swapped to a slower threshold flavour, and of the setup misses at SS to a faster one, each swap guarded by the other corner's slack; the flavours share one footprint, so no wire changes and the routed parasitics stay exact. `TOP_FINISH_IN=5_4_vt` finishes this stage's layout without the stages after it, `TOP_FINISH_IN=5_3_eco` the ECO's without it |
 | `make dcu_top-path` | clock flavour trims after the swaps, with no wire changed: first a hold pass at FF, in which the capture register of a hold miss under 3 ps comes earlier by faster flavours of its leaf buffer and the clock cells above it that clock at most 64 registers (or a partition that launches the miss comes later, while its inputs keep their hold in every mode), each swap checked at SS for the captured and launched setup; then the clock buffer of a lone register at either end of the flat core_clk spread takes another flavour while the spread exceeds 96 ps, and the launch register of a setup miss at SS comes earlier by faster flavours of the clock buffers and gates above it (or a partition's clock later, by the buffers that clock it alone) while every register below keeps its captured setup at SS; sessions at FF in every mode stop the stage if hold falls under 3 ps; reports at every corner in every mode |
-| `make dcu_top-repair`, `make dcu_top-repair-test` | after the clock flavour stage, with no timing change: the ECO route's spacing marker at the keep-out repaired by moving the net's M5 run to a free track, checked by the router's checker; `make dcu_top-final` finishes this stage's layout. The test finds the marker on the stage's input. The renaming of internal nets under a port bit's name (`scripts/port_net_names.py`) was part of this stage up to commit `f5d133b` and is outside the build since |
+| `make dcu_top-final` | finishes the clock flavour stage's layout. Stage 5.6 came between them up to commit `6634d11`: the wire move of run dcu_top_31's marker at the keep-out (`scripts/wire_off_obstruction.py`, checked by `flow/dcu_top/eco_wire_check.tcl`, `make dcu_top-repair` and `make dcu_top-repair-test` at that commit), and up to commit `f5d133b` the renaming of internal nets under a port bit's name (`scripts/port_net_names.py`). Both stay in the tree outside the build, since run dcu_top_34's ECO route ends with no marker and its edited database holds no such net |
 | `make ir-maps`, `make dcu_part-ir-maps`, `make dcu_top-ir-maps`, `make ir-maps-test` | the IR maps of both workloads and rails into each level's views, with the per-rail sum against 3% (run record `ir_maps`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks |
 | `make checks` | flat timing, flat core_clk skew, SLVT share and hold-buffer area on both levels' final netlists |
