@@ -64,23 +64,23 @@ dcu_top,bench_mbist_port_closed_cycles,2817
 dcu_top,bench_mbist_srams_failed,16
 dcu_top,bench_mbist_srams_passed,16
 dcu_top,bench_mbist_start_core_edges,4
-dcu_top,bench_random_channel_requests_per_kcycle,3890
+dcu_top,bench_random_channel_requests_per_kcycle,3875
 dcu_top,bench_single_host_longer_round_trip_requests_per_kcycle,990
 dcu_top,bench_single_host_requests_per_kcycle,1000
 dcu_top,bench_tap_bypass_bits,1
 dcu_top,bench_tap_bypass_instructions,13
-dcu_top,bench_traffic_end_ns,4683
-dcu_top,bench_traffic_start_ns,2683
-dcu_top,cell_area_um2,7075.13
+dcu_top,bench_traffic_end_ns,4687
+dcu_top,bench_traffic_start_ns,2687
+dcu_top,cell_area_um2,7194.78
 dcu_top,core_area_um2,102994
 dcu_top,die_area_um2,103210
-dcu_top,excepted_endpoints,250
+dcu_top,excepted_endpoints,254
 dcu_top,exceptions,14
-dcu_top,hold_slack_ns,0.003058
+dcu_top,hold_slack_ns,0.006663
 dcu_top,max_delays_ns,1
 dcu_top,period_ns,1
-dcu_top,power_mw,149.599
-dcu_top,setup_slack_ns,0.005801
-dcu_top,synth_cells,34552
-dcu_top,timed_endpoints,67746
-dcu_top,wire_length_um,527652
+dcu_top,power_mw,150.253
+dcu_top,setup_slack_ns,0.015168
+dcu_top,synth_cells,34741
+dcu_top,timed_endpoints,67755
+dcu_top,wire_length_um,520245
