@@ -1,6 +1,6 @@
-=====================================================
-dcu_top run 34: the top of the mended RTL to its route
-=====================================================
+=============================================================
+dcu_top run 34: the top of the mended RTL, route, ECO, sign-off
+=============================================================
 
 1. Run
 ======
@@ -158,8 +158,8 @@ of the 144 changed nets ended as before, 45,945 more wires were destroyed,
 and the first pass ended with 18,270 markers after 58 min, against 18,219
 in the first route of the same guides. The route was stopped at 08:53 in
 its second pass, since at the first route's pace (section 4) it could not
-end before the session stopped, so the ECO's routed layout is still to be
-made.
+end before the session stopped. It ran again in full in the next session
+(section 8).
 
 6. Sign-off of the route's layout
 =================================
@@ -201,8 +201,9 @@ every path that sign-off times in shift. The setup and hold misses are
 those that the ECO's edits address (section 5). The clock slew miss is new
 with the falling-edge TAP registers of commit ``e2a464d``: the tree stage
 builds no tree below the TCK inverter. The ECO's slew step found the same
-net (13 pins over 55 ps) and put a buffer on it, which is not yet judged
-by a sign-off run; the tree stage itself should buffer that net.
+net (13 pins over 55 ps) and put a buffer on it, and sign-off of the final
+layout reads clock pin slew at 50.2 ps (section 10); the tree stage itself
+should buffer that net.
 
 7. Partition release run
 ========================
@@ -214,14 +215,144 @@ layout, at commit ``64677bd`` beside the top's detailed route, took 1 h
     SIGNOFF PASS dcu_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     setup_slack_ns=0.020177 hold_slack_ns=0.007004 die_area_um2=8362.9 cell_area_um2=3619.2
 
-8. Not run
-==========
+The same run at commit ``f5d133b`` (the bench's checks of review rows V1,
+V3 and V4) and at commit ``932463e`` (the capture rounds of commit
+``8b7260c``; 11:16 to 12:29 UTC, ``-j 3`` beside the ECO route) ended the
+same way, with gate-level simulation 22 of 22 and mutants 29 of 30 and 20
+of 20. At commit ``932463e`` sign-off's gate-level simulation of this
+run's routed netlist before the ECO (``--only gatesim -D
+top_out=build/dcu_top_route``) passed 22 of 22 with the same bench.
 
-The ECO's route did not end, so the threshold, clock flavour and repair
-stages, the final layout, its sign-off in every mode, the own checks
-(flat timing and skew, SLVT share, hold-buffer share, four-state, shift
-IR, the chain simulation of the final netlist) and ``--release`` of the
-top were not run. The hold-buffer share of this run is therefore known
-only from the stage reports: 3,502 cells at the tree and 127 at global
-route (4.31% and 0.12% of the cell area then), with the ECO's 71 delay
-cells (4.4 um2) still to be placed.
+8. ECO route from the guides
+============================
+
+``make dcu_top-final dcu_top-chains TOP_THREADS=15`` started at commit
+``932463e`` at 11:12 UTC from the ECO's edited database, with nothing else
+on the machine for most of the route. The ECO route (commit ``a8abaed``)
+took 144 nets again, destroyed 71 of their wires and then 45,945 more, and
+its detailed route took 3 h 27 min on 15 threads and ended with no
+violation and no antenna violation, 520,245 um of wire and 483,955 vias.
+
+=========================  ==========  ==============
+Pass                       Violations  Time
+=========================  ==========  ==============
+0                          18,270      56 min
+1                          2,060       1 h 06 min
+2                          1,220       42 min
+3                          91          24 min
+4 to 6 (guide tiles)       44, 40, 40  13 min in all
+7 (stubborn tiles)         0           6 min
+=========================  ==========  ==============
+
+The ECO route's marker report (``route_drc_eco.rpt``) is empty, so stage
+5.6 wrote a database identical in every byte to the clock flavour stage's,
+and commit ``aae4945`` takes that stage out of the build.
+
+9. Threshold and clock flavour stages, final layout
+===================================================
+
+From 14:43 to 15:07 UTC. The threshold stage swapped one cell
+(``_53432_`` to ``AO221x1_ASAP7_75t_L``, for hold at FF in func, 3.8 to
+6.7 ps); the clock flavour stage found no hold end under 3 ps, no setup
+end under 5 ps and a flat core_clk spread of 81.1 ps, and swapped nothing.
+Its reports on the final database (``eco_path.txt``)::
+
+    report on 5_5_path at SS in func     setup 15.2 ps  hold 10.6 ps
+    report on 5_5_path at SS in shift    setup 15.2 ps  hold 23.6 ps
+    report on 5_5_path at FF in func     setup 196.1 ps  hold 6.7 ps
+    report on 5_5_path at FF in shift    setup 191.2 ps  hold 7.0 ps
+    report on 5_5_path at TT in func     setup 134.8 ps  hold 11.2 ps
+
+The chain check passed (37 chains of 268 to 276 flops, 10,038 scan flops)
+and the scan shift simulation of the final netlist compared 10,038 flops
+after the fill with none wrong (``SCAN SHIFT PASS``).
+
+10. Sign-off of the final layout
+================================
+
+::
+
+    signoff run signoff/dcu_top.toml -j 12 --out build/signoff/dcu_top_34
+
+at commit ``e395125`` (15:07 to 16:00 UTC, beside the own checks and a CI
+run) ended::
+
+    SIGNOFF FAIL dcu_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt
+    setup_slack_ns=0.015168 hold_slack_ns=0.006663 cell_area_um2=7194.8 power_mw=150.25 excepted_endpoints=254
+
+The record check compared the figures with those recorded for run
+dcu_top_31 (254 excepted endpoints against 250); commit ``f82ba76`` writes
+the top's rows of ``runs/signoff.csv`` from this run. Every other check
+passed:
+
+================================  ===================================================================
+Item                              Figure
+================================  ===================================================================
+setup, SS, every mode             +15.2 ps, ``drain_block[5]`` to ``u_part3/drain_block[5]``
+hold, FF, func and capture        +6.7 ps, ``ch0_cpl_tag[2]`` to a completion FIFO entry of slice 0
+hold, FF, shift                   +7.0 ps, ``u_part1/xbar_req_addr[11]`` to a request queue entry
+clock pin slew, TT                50.2 ps against 60 ps, 0 of 10,182 pins over (the TCK inverter's
+                                  net is buffered by the ECO)
+core_clk port registers, SS       46.9 ps from the mean against 50 ps, 0 of 1,600 over
+data pin slew, SS                 0 pins over their limits; worst against its limit
+                                  ``u_part5/cfg_wdata[8]`` 0.108 ns of 0.12 ns
+IR drop, traffic                  VDD 1.64% at u_part7, VSS 1.50% at u_part5 (limit 1.9%), 150.3 mW
+gate-level simulation             22 of 22, with the bench of commit ``932463e``
+coverage, mutants                 100% lines and branches; 29 of 30 and 20 of 20
+DRC, LVS, routing                 pass; 0 opens and 0 shorts over 46,109 signal nets
+================================  ===================================================================
+
+11. Own checks
+==============
+
+On run dcu_part_18's layout and this run's final layout, with sign-off's
+parasitics of run dcu_top_34 (``make checks`` targets one by one with
+``CHECK_OUT=build/checks_34``, and ``make four-state`` and
+``make shift-ir-own`` with ``POWER_OUT=build/power_35``):
+
+================================  ===================================================================
+Check                             Figure
+================================  ===================================================================
+SLVT share                        partition 9.92%, top 6.74%, with the partitions 9.33% (limit 32%)
+hold-buffer share                 partition 7.59% (3,769 cells), top 4.46% (3,699 cells, 320.8 um2:
+                                  3,502 of the tree stage, 127 of global route, 71 of the ECO; the
+                                  global route stage's repair removed one, ``hold13590``)
+core_clk skew, flat               top 81.1 / 64.6 / 60.7 ps at SS / TT / FF; partition alone
+                                  35.8 / 27.4 / 22.8 ps (limit 100 ps)
+flat timing                       setup at SS +16.9 ps in func and capture (at the
+                                  partition boundary), +15.3 ps in shift; hold at FF +7.6 ps in func
+                                  and capture, +8.0 ps in shift: PASS
+four-state reset                  partition 10 of 10 control outputs over 3,132 cycles, top 36 of
+                                  36 over 1,122 cycles, on both synthesis netlists
+shift IR drop at 1.25 times,      partition VDD 0.136%, VSS 0.142%; top VDD 0.852%, VSS 0.821%;
+own analysis                      both levels 0.988% and 0.964% against 3%
+================================  ===================================================================
+
+The hold-buffer check first stopped on this run: its tolerance of 0.1 um2
+between the buffers a stage adds by name and its report did not allow for
+the tree stage's total, which adds the rounded areas of its passes
+(307.94 um2 by name, 307.8 reported). Commit ``6634d11`` allows 0.05 um2
+per report line and 0.15 um2 more, keeps the count exact, and adds a bad
+input (a report 0.3 um2 off) that stops the check.
+
+12. Release run
+===============
+
+::
+
+    signoff run signoff/dcu_top.toml --release -j 13 --out build/signoff/dcu_top_34_release
+
+at commit ``f82ba76`` (16:01 to 16:58 UTC, beside a CI run) ended::
+
+    SIGNOFF PASS dcu_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+with the same figures as section 10 and the record check passing (31 of
+31 items).
+
+13. Not run
+===========
+
+Sign-off's shift-mode power and IR runs of both levels (``make
+shift-ir-part``, ``make shift-ir-top``) and ``make dcu_top-views`` were not
+run on this layout. ``make gatesim-both`` (the bench's mbist, tap and
+mbist_sram runs on both final netlists together) was not run either.

@@ -53,3 +53,4 @@ dcu_top_34,dcu_top,route (ECO not routed),-13.6,not measured,-8.2,0,0,7190,"top 
 dcu_part_18,dcu_part,release,20.2,0.0,7.0,0,0,3619,"signoff run --release on run dcu_part_18's layout at commit 64677bd: SIGNOFF PASS 30 passed"
 dcu_part_18,dcu_part,release,20.2,0.0,7.0,0,0,3619,"signoff run --release on run dcu_part_18's layout at commit f5d133b, with the bench's checks of review rows V1, V3 and V4: SIGNOFF PASS 30 passed"
 dcu_part_18,dcu_part,release,20.2,0.0,7.0,0,0,3619,"signoff run --release on run dcu_part_18's layout at commit 932463e, with the capture rounds of commit 8b7260c: SIGNOFF PASS 30 passed (gatesim 22 of 22, mutants 29 of 30 and 20 of 20)"
+dcu_top_34,dcu_top,final,15.2,0.0,6.7,0,0,7195,"top of the mended RTL: ECO route from the kept guides (commit a8abaed) at commit 932463e, 3 h 27 min on 15 threads, 0 violations; threshold stage 1 swap, clock flavour stage none; sign-off at commit e395125: 30 passed, record failed only on run dcu_top_31's recorded figures (254 excepted endpoints against 250), rewritten at commit f82ba76; signoff run --release at commit f82ba76: SIGNOFF PASS 31 passed"

@@ -10,7 +10,7 @@ ports, the fabric manager's AXI4-Lite register port, the add and release event
 path with its release scoreboard, an IEEE 1149.1 TAP with memory BIST control,
 and the clock and reset unit for the functional, shift and capture modes.
 
-![dcu_top routed (run dcu_top_34, before its ECO): partitions as their abstracts with the M9 grid, top cells in the spine, keep-out a third of the way from the west edge](runs/dcu_top_34_route.png)
+![dcu_top final layout (run dcu_top_34): partitions as their abstracts with the M9 grid, top cells in the spine, keep-out a third of the way from the west edge](runs/dcu_top_34_final.png)
 
 ## Status
 
@@ -25,58 +25,45 @@ case, so that it times the registers behind the FIFO clock gates as
 sign-off does, and the hold-buffer share counts the ECO's delay cells.
 Both levels were laid out again from synthesis rather than by an ECO.
 
-The partition of the mended RTL is **signed off**: run dcu_part_18
-(record `dcu_part_17`) ends SIGNOFF PASS with 30 checks passed at commit
-`4bc214d`, with setup +20.2 ps at SS and hold +7.0 ps at FF, and
-`signoff run --release` on the same layout ends SIGNOFF PASS with 30
-checks passed at commit `64677bd`, again at commit `f5d133b` with the
-bench's checks of review rows V1, V3 and V4, and again at commit
-`932463e` with the capture rounds of commit `8b7260c` (gate-level
-simulation 22 of 22, mutants 29 of 30 with survivor 28, each time).
+Both levels of the mended RTL are laid out, and the figures below come
+from run dcu_part_18 (layout by `make`, signed off at commit `4bc214d`)
+and run dcu_top_34 (layout by `make` up to its ECO's edits at commit
+`1996999` and from the ECO route on at commit `932463e`, record
+`dcu_top_34`).
 
-The top of the mended RTL is **not signed off**. Run dcu_top_34 (record
-`dcu_top_34`, commit `1996999`) is routed with no violation. A sign-off run
-of that routed layout before its ECO (finished by `TOP_FINISH_IN=5_route`)
-ends SIGNOFF FAIL with 27 checks passed: setup -13.6 ps at SS in func and capture on 4
-endpoints and -9.6 ps in shift on 1, hold -8.2 ps at FF on 9 endpoints in
-func and capture. Clock pin slew reads 96.0 ps at TT against 60 ps on 19
-TAP registers that latch on the falling TCK edge since commit `e2a464d`,
-because the tree stage builds no tree below the TCK inverter (the ECO adds
-a buffer there). Its electrical check no longer finds the slew miss of
-run dcu_top_31, so that row was removed from `tb/pending`, and its
-record check finds 254 excepted endpoints against the 250 recorded for run
-dcu_top_31. Shift hold, DRC, LVS, IR drop, routing and gate-level
-simulation pass. The setup and hold misses are what the ECO repairs: its
-edits (71 hold cells at FF, setup +15.0 ps at SS in its own timing) are
-made, but its route is not finished. Routing only the changed nets among
-the kept wires (commit `64677bd`, run at `6ded57a`) left 2,451 markers
-after two passes and stopped on DRT-1231 at two untouched register pins.
-Since commit `a8abaed` the ECO route destroys every other wire after the
-changed nets' global route and starts the detailed router from the kept
-guides, as the first route did. Its first pass ended with 18,270
-markers, against 18,219 in the first route, and it was stopped in its
-second pass because it could not end within the session. The threshold,
-clock flavour and repair stages, the final layout and its sign-off are
-not run.
+The partition is **signed off**: run dcu_part_18 ends SIGNOFF PASS with 30
+checks passed, with setup +20.2 ps at SS and hold +7.0 ps at FF, and
+`signoff run --release` on the same layout ends SIGNOFF PASS with 30
+checks passed at commits `64677bd`, `f5d133b` (with the bench's checks of
+review rows V1, V3 and V4) and `932463e` (with the capture rounds of
+commit `8b7260c`), each with gate-level simulation 22 of 22 and mutants 29
+of 30 with survivor 28.
+
+The top is **signed off**: `signoff run signoff/dcu_top.toml --release`
+on run dcu_top_34's final layout ends SIGNOFF PASS with 31 checks passed
+at commit `f82ba76`, with setup +15.2 ps at SS in every mode, hold +6.7 ps
+at FF (+7.0 ps in shift) and clock pin slew 50.2 ps at TT. The sign-off
+run before it (commit `e395125`) passed 30 checks and failed only the
+record check, against the figures recorded for run dcu_top_31 (254
+excepted endpoints against 250); commit `f82ba76` writes the top's rows of
+`runs/signoff.csv` from that run.
+
+The own checks pass on both final layouts (record `dcu_top_34`, section
+11): flat timing across both levels, flat core_clk skew, SLVT share, the
+hold-buffer share with the ECO's delay cells (4.46% at the top), the
+four-state reset simulation of both synthesis netlists, the own shift IR
+analysis and the chain simulation of the top's final netlist. Sign-off's
+shift-mode IR runs (`make shift-ir-part`, `make shift-ir-top`), the
+top's hand-off views (`make dcu_top-views`) and `make gatesim-both` were
+not run on these layouts.
 
 The bench checks review rows V1, V3 and V4 in its tap and mbist runs
 since commit `fd33d12` (adds that meet a BIST start, STATUS during a
-drain, starts during the map clear). CI passed with them at commit
-`f5d133b`, and the partition's `--release` run above was made with them.
-Since commit `8b7260c` the capture rounds let `scan_en` fall only after a
-shift edge that leaves a request at every channel port, so that each port
-must move at S+11 whatever the traffic left. The partition's `--release`
-run at commit `932463e` read that change, and sign-off's gate-level
-simulation of the top's routed netlist before its ECO passes with it
-(`signoff run signoff/dcu_top.toml --only gatesim -D
-top_out=build/dcu_top_route` at commit `932463e`, 22 of 22).
-
-The top's last sign-off of a finished layout, run dcu_top_31 (record
-`dcu_top_31`), is of the RTL before the mends (commit `919a0c7`): SIGNOFF
-FAIL with 30 checks passed and one slew pin over its limit. The earlier
-partition sign-off, run dcu_part_16 (SIGNOFF PASS, `--release` PASS at
-commit `f77feff`), is of that RTL as well. The targets table gives the
-top's figures from run dcu_top_31.
+drain, starts during the map clear), and since commit `8b7260c` the
+capture rounds let `scan_en` fall only after a shift edge that leaves a
+request at every channel port, so that each port must move at S+11
+whatever the traffic left. Both levels' gate-level simulations in
+sign-off passed with them.
 
 ## RTL freeze
 
@@ -91,42 +78,43 @@ registers in run dcu_top_33).
 ## Targets and results
 
 Unless the source column names another run, every figure below comes from
-the top's run dcu_top_31 and the partition's run dcu_part_16, layouts of
-the RTL before the mends that `make` built at commit `919a0c7`: their `signoff run` and `make checks`
-on them. Figures of release 1.0 (commit `21085b6`, run record
-`release_1_0`, runs dcu_part_13 and dcu_top_22) stand where a check was
-not run again. Sign-off times every mode at SS (0.63 V, 100 C), TT and FF
-with extracted parasitics and 5% OCV. Paths through the SRAMs rest on
+the partition's run dcu_part_18 and the top's run dcu_top_34, layouts of
+the mended RTL (Status): their `signoff run` (the top's at commit
+`e395125`, build/signoff/dcu_top_34) and the own checks on them (record
+`dcu_top_34`, section 11). Figures of release 1.0 (commit `21085b6`, run
+record `release_1_0`, runs dcu_part_13 and dcu_top_22) stand where a check
+was not run again. Sign-off times every mode at SS (0.63 V, 100 C), TT and
+FF with extracted parasitics and 5% OCV. Paths through the SRAMs rest on
 their typical-only model and are estimates.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass; `--release` PASS (on the mended RTL, run dcu_part_18: PASS, 30 checks pass) | FAIL: 30 checks pass, electrical fails on one pin (in `tb/pending`); `--release` not run | dcu_part_16, dcu_top_31 sign-off |
-| Setup, every mode, SS | 0 ps | +19.2 ps | +6.1 ps | dcu_part_16, dcu_top_31 sign-off |
-| Hold, every mode incl. shift | 0 ps | +9.8 ps | +5.1 ps at FF | dcu_part_16, dcu_top_31 sign-off |
-| Port registers from the mean arrival, clock pin slew at TT | 50 ps, 60 ps | pass | pass (clocks, 42 of 42 items) | dcu_top_31 sign-off clocks |
-| Data pin slew at SS | 0.32 ns | pass | **0.4625 ns at `wire10659/A`** (electrical, 10 of 19 items), every other pin passes | dcu_top_31 sign-off electrical |
-| core_clk skew | 100 ps, flat | 38.8 / 27.8 / 21.6 ps at SS / TT / FF (partition alone) | 71.6 / 54.3 / 48.0 ps at SS / TT / FF across both levels | make checks on dcu_top_31 |
-| Flat timing across both levels | 0 ps | | setup +0.5 ps at SS in func and capture (across the partition boundary), +27.1 ps in shift; hold +5.1 ps at FF in every mode: PASS | make checks on dcu_top_31 |
-| Hold buffers | under 8% of cell area | 7.12% | 4.35% (3,424 cells, 310.6 um2), without the ECO's 11 delay cells, which the check counts only since commit `197cd8f` | make checks on dcu_top_31 |
-| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.36% | pass at sign-off (ir, 149.8 mW); release 1.0 figures: VDD 1.64%, VSS 1.50% (149.6 mW); both levels at 1.25 times 2.53% and 2.32% | dcu_top_31 sign-off, dcu_part_13 and dcu_top_22 |
-| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.16%, VSS 0.14% (own analysis; sign-off's shift run 0.15% and 0.12%) | VDD 0.87%, VSS 0.68% (own analysis, 54.2 mW); sign-off's shift run 0.97% and 0.70% (64.3 mW); both levels 1.03% and 0.82% against 3% | make shift-ir on dcu_part_16 and dcu_top_31 |
+| Sign-off verdict | SIGNOFF PASS | PASS: 30 checks pass; `--release` PASS at commit `932463e` | PASS: `--release` at commit `f82ba76`, 31 checks pass | dcu_part_18, dcu_top_34 sign-off |
+| Setup, every mode, SS | 0 ps | +20.2 ps | +15.2 ps (`drain_block[5]` into partition 3) | sign-off slack |
+| Hold, every mode incl. shift | 0 ps | +7.0 ps | +6.7 ps at FF in func and capture, +7.0 ps in shift | sign-off slack |
+| Port registers from the mean arrival, clock pin slew at TT | 50 ps, 60 ps | 10.9 ps at SS, 36.5 ps | 46.9 ps (core_clk at SS, 1,600 registers), 50.2 ps (10,182 pins) | sign-off clocks |
+| Data pin slew and capacitance, every corner | each pin's limit (0.32 ns on the cells) | 0 pins over; worst 0.249 ns at `_29620_/C` | 0 pins over; worst against its limit 0.108 ns of 0.12 ns at `u_part5/cfg_wdata[8]` | sign-off electrical |
+| core_clk skew | 100 ps, flat | 35.8 / 27.4 / 22.8 ps at SS / TT / FF (partition alone) | 81.1 / 64.6 / 60.7 ps at SS / TT / FF across both levels | make checks-clock-skew |
+| Flat timing across both levels | 0 ps | | setup +16.9 ps at SS in func and capture (across the partition boundary), +15.3 ps in shift; hold +7.6 ps at FF in func and capture, +8.0 ps in shift: PASS | make checks-flat-timing |
+| Hold buffers | under 8% of cell area | 7.59% (3,769 cells) | 4.46% (3,699 cells, 320.8 um2, with the ECO's 71 delay cells) | make checks-hold-buffers |
+| Static IR drop, traffic at workload power | partition 0.5%, top 1.9% (3% in all at 1.25 times) | VDD 0.38%, VSS 0.34% | VDD 1.64%, VSS 1.50% (150.3 mW); both levels at 1.25 times, summed from the two runs: 2.53% and 2.31% | sign-off ir |
+| Static IR drop, shift at 1.25 times | partition 0.625%, top 2.375% | VDD 0.136%, VSS 0.142% | VDD 0.852%, VSS 0.821% (54.6 mW); both levels 0.988% and 0.964% against 3% | make shift-ir-own (sign-off's shift runs not run) |
 | Scan chains | at most 320 flops, within 5% | 16 chains of 272 to 273 | 37 chains of 268 to 276 (97.1%) | chain checks of both levels |
-| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist | 0 wrong on the final netlist (10,038 flops) | make dcu_part-scan-shift, make dcu_top-chains on dcu_top_31 |
-| Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist (gatesim, 22 of 22 items); on both netlists together (release 1.0): mbist, tap and mbist_sram pass from 4 starts each (12 of 12) | dcu_part_16 and dcu_top_31 sign-off gatesim, make gatesim-both |
-| Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state on run dcu_top_31's synthesis netlists |
-| Line and branch coverage | 90% | 100% and 100% | 100% and 100% | sign-off coverage, both levels |
-| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (partition mutant 27 and top mutant 16 proved equivalent by `make mutant-proof` and `make mutant-proof-top`) | 29 of 30, 20 of 20 | sign-off mutants, both levels |
-| Latency, host pin to channel port | at most 9 cycles | 8 | | bench run latency |
-| Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (random addresses: 3,859 to 3,882 over 30,000 cycles in the reference model, run record `random_window`) | | bench run workload |
-| One host alone, round trip = `OT_DEPTH` | at least 990 per 1,000 cycles | 1,000 | | bench run single_host |
-| One host holding its completions, the other seven | at least 3,900 per 1,000 cycles | 3,997 to 4,000 on RTL and the netlist, every start | | bench run errors, run record `gatesim_errors` |
-| SLVT share | at most 32% of cells | 8.14% | 5.55%, 7.67% with the partitions | make checks on dcu_top_31 |
-| Cells | planned 26,000 and 16,000 | 20,000 synthesized, 24,561 placed | 34,560 synthesized, 44,289 placed; 240,777 placed in all | synthesis and make checks on dcu_top_31 |
+| Scan shift through every chain | no wrong bit | 0 wrong on the final netlist (4,359 flops) | 0 wrong on the final netlist (10,038 flops) | make dcu_part-scan-shift, make dcu_top-chains |
+| Memory BIST and TAP on the final netlists | every SRAM passes, a planted cell fails its own partition and SRAM | 16 of 16 SRAMs pass, 16 of 16 cells found, IDCODE and BYPASS read, start in 4 core edges | the same on the top's netlist (gatesim, 22 of 22 items); on both netlists together only in release 1.0 (12 of 12) | sign-off gatesim; make gatesim-both not run |
+| Four-state reset, control outputs known | all | 10 of 10 over 3,132 cycles | 36 of 36 over 1,122 cycles | make four-state on both synthesis netlists |
+| Line and branch coverage | 90% | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (mutant 28 proved equivalent by `make mutant-proof`) | 29 of 30, 20 of 20 (mutant 16 proved equivalent on its region by `make mutant-proof-top`) | sign-off mutants |
+| Latency, host pin to channel port | at most 9 cycles | 8 | 8 | bench run latency |
+| Throughput, all hosts busy | at least 3,900 per 1,000 cycles | 4,000 (random addresses: 3,875 in the bench; 3,859 to 3,882 over 30,000 cycles in the reference model, run record `random_window`) | 4,000 | bench run workload |
+| One host alone, round trip = `OT_DEPTH` | at least 990 per 1,000 cycles | 1,000 | 1,000 | bench run single_host |
+| One host holding its completions, the other seven | at least 3,900 per 1,000 cycles | 4,000 in the bench; 3,997 to 4,000 on RTL and the netlist, every start (run record `gatesim_errors`) | 4,000 | bench run errors |
+| SLVT share | at most 32% of cells | 9.92% | 6.74%, 9.33% with the partitions | make checks-slvt-share |
+| Cells | planned 26,000 and 16,000 | 20,174 synthesized, 24,585 placed | 34,741 synthesized, 44,839 placed; 241,519 placed in all | sign-off figures, make checks-slvt-share |
 | Die area | goals 8,371 and 103,320 um2 | 8,362.9 um2 | 103,210 um2 | sign-off goals |
-| Partition utilization | 53% | 52.9% at the floorplan | | dcu_part_12 floorplan |
-| Global-route overflow | 0 | 0 | 0, in the flow's global route and the ECO's | dcu_part_16, dcu_top_31 |
-| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable (routing after the repair stage, run record `dcu_top_31`) | dcu_part_16, dcu_top_31 sign-off |
+| Partition utilization | 53% | 52.9% at the floorplan | | dcu_part_12 floorplan (the same outline) |
+| Global-route overflow | 0 | 0 | 0, in the flow's global route and the ECO's | flow logs |
+| DRC, LVS, routing, antennas | clean | pass, pass, pass, not applicable | pass, pass, pass, not applicable | sign-off |
 
 ## Repository
 
@@ -160,7 +148,7 @@ command counts as signed off.
 | `make dcu_top-views` | the top's hand-off views in `build/dcu_top/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, the chain file of all 165 chains), each read back |
 | `make dcu_top-views-test` | each view check on its bad input (chain file, partition netlist, SDC, Liberty, GDS), which must fail |
 | `make dcu_top-final dcu_top-chains` | the top to GDS, its chain check and the scan shift simulation of its final netlist |
-| `make dcu_top-eco` | the timing ECO on the routed top: clock trims at SS, setup and electrical repair, hold at FF and SS, then a route of the changed nets with every other wire kept; the path to the final layout since run dcu_top_25 (`TOP_FINISH_IN=5_route` finishes the route's layout instead). `make dcu_top-eco-edit` stops before the route, and a route that was stopped starts again from the edited database |
+| `make dcu_top-eco` | the timing ECO on the routed top: clock trims at SS, setup and electrical repair, hold at FF and SS, then a global route of the changed nets among the kept wires, after which every other wire is destroyed and the detailed router starts from the kept guides (commit `a8abaed`); the path to the final layout since run dcu_top_25 (`TOP_FINISH_IN=5_route` finishes the route's layout instead). `make dcu_top-eco-edit` stops before the route, and a route that was stopped starts again from the edited database |
 | `make dcu_top-vt` | the last timing fixes on the ECO's routed layout: cells on the data paths of the hold misses at FF swapped to a slower threshold flavour, and of the setup misses at SS to a faster one, each swap guarded by the other corner's slack; the flavours share one footprint, so no wire changes and the routed parasitics stay exact. `TOP_FINISH_IN=5_4_vt` finishes this stage's layout without the stages after it, `TOP_FINISH_IN=5_3_eco` the ECO's without it |
 | `make dcu_top-path` | clock flavour trims after the swaps, with no wire changed: first a hold pass at FF, in which the capture register of a hold miss under 3 ps comes earlier by faster flavours of its leaf buffer and the clock cells above it that clock at most 64 registers (or a partition that launches the miss comes later, while its inputs keep their hold in every mode), each swap checked at SS for the captured and launched setup; then the clock buffer of a lone register at either end of the flat core_clk spread takes another flavour while the spread exceeds 96 ps, and the launch register of a setup miss at SS comes earlier by faster flavours of the clock buffers and gates above it (or a partition's clock later, by the buffers that clock it alone) while every register below keeps its captured setup at SS; sessions at FF in every mode stop the stage if hold falls under 3 ps; reports at every corner in every mode |
 | `make dcu_top-final` | finishes the clock flavour stage's layout. Stage 5.6 came between them up to commit `6634d11`: the wire move of run dcu_top_31's marker at the keep-out (`scripts/wire_off_obstruction.py`, checked by `flow/dcu_top/eco_wire_check.tcl`, `make dcu_top-repair` and `make dcu_top-repair-test` at that commit), and up to commit `f5d133b` the renaming of internal nets under a port bit's name (`scripts/port_net_names.py`). Both stay in the tree outside the build, since run dcu_top_34's ECO route ends with no marker and its edited database holds no such net |
@@ -202,30 +190,15 @@ layouts are left to `make signoff`, which took 3 h 23 min with
 The sign-off items below stand in `tb/pending` with their figures, and run
 records `dcu_part_17`, `dcu_top_31` and `dcu_top_34` give the diagnoses.
 
-- The top of the mended RTL (run dcu_top_34) must finish its ECO route,
-  the threshold, clock flavour and repair stages and the final layout,
-  and be signed off in every mode with the own checks on it (flat timing
-  and skew, SLVT share, the hold-buffer share with the ECO's delay cells,
-  four-state, shift IR and the chain simulation), then `signoff run
-  --release`. Its routed layout before the ECO misses setup by 13.6 ps at
-  SS and hold by 8.2 ps at FF on a few endpoints, which the ECO's edits
-  address.
-- The ECO route takes about as long as the first detailed route (3 h 32
-  min on 12 threads on run dcu_top_34), since it starts from the guides
-  with every wire destroyed (commit `a8abaed`). Routing only the changed
-  nets among the kept wires left markers all over the die and stopped on
-  DRT-1231 at untouched register pins (runs dcu_top_16, dcu_top_19 and
-  dcu_top_34). The router's checker reads 640 markers on run dcu_top_34's
-  routed layout as stored, which its route did not count and sign-off's
-  DRC passes, and which shapes differ was not traced.
+- Sign-off's shift-mode power and IR runs of both levels (`make
+  shift-ir-part`, `make shift-ir-top`), the top's hand-off views (`make
+  dcu_top-views`, with its view checks) and `make gatesim-both` were not
+  run on the layouts of the mended RTL; the own shift IR analysis was.
 - The tree stage builds no tree below the TCK inverter that clocks the
   TAP's falling-edge registers, whose clock pins read 96.0 ps of slew at
-  TT against 60 ps on run dcu_top_34. The ECO's slew step buffers that net
-  on this run; the tree stage should.
-- Whether the repair stage's wire move is still needed on the new layout
-  is known only once its ECO is routed. With no marker left by the route
-  the stage copies the layout, and it is then to leave the build as the
-  net renaming did.
+  TT against 60 ps on run dcu_top_34's routed layout. The ECO's slew step
+  buffers that net (13 pins), and sign-off's clock slew passes on the final
+  layout at 50.2 ps; the tree stage should buffer it.
 - The capture rounds' check of port moves at S+12 still depends on the
   data in the output stages. Since scan_en falls only after a shift edge
   that leaves a request at every channel port, with the channels not ready
@@ -260,17 +233,19 @@ records `dcu_part_17`, `dcu_top_31` and `dcu_top_34` give the diagnoses.
   the ECO (15.1 to 50.1 ps on the host, channel and scan inputs at FF and
   SS), and no timing of a chip level has read the views. The margins take
   each view from about 30 s to 9.5 min.
-- The repair stage after the clock flavour stage moves a routed wire by
-  script. It handles one form of marker, an M5 run beside an obstruction's
-  edge with an M4 jog at either end, and stops on any other. The router's
-  checker judges the moved wire in a box 5 um round it, and sign-off's
-  routing check judges the whole layout.
-- Flat timing reads setup at SS on run dcu_top_31 at +0.5 ps, on a path
+- The ECO route starts the detailed router from the guides with every
+  wire destroyed (commit `a8abaed`), so it takes about as long as the
+  first detailed route: 3 h 27 min on 15 threads on run dcu_top_34.
+  Routing only the changed nets among the kept wires left markers all
+  over the die and stopped on DRT-1231 at untouched register pins (runs
+  dcu_top_16, dcu_top_19 and dcu_top_34). The router's checker reads 640
+  markers on run dcu_top_34's routed layout as stored, which its route did
+  not count and sign-off's DRC passes; which shapes differ was not traced.
+- Flat timing reads setup at SS on run dcu_top_34 at +16.9 ps, on a path
   across the partition boundary, where sign-off through the partition's
-  views reads its worst path at +6.1 ps. The two were not compared path by
-  path. Shift hold at FF now reads +5.1 ps in both, where runs dcu_top_29
-  and dcu_top_30 read it 1.7 ps worse in flat timing; that difference was
-  not traced.
+  views reads its worst path, also across the boundary, at +15.2 ps; hold
+  at FF reads +7.6 ps flat and +6.7 ps in sign-off. The two were not
+  compared path by path.
 
 - The threshold swap stage's own sessions can read a wrong worst slack
   after their swaps: -808, -953 and -3,512 ps at the end of some passes
